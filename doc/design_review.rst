@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+and again after its first fixes (cases S1 to S4). The specification's changes
+were then reviewed again by a reviewer who saw only the statement of work and
+the changed specification (cases T1 to T14). Each finding below was shown with
+a concrete failing case. The fixes are part of the specification.
+
+.. table:: Findings
+
+   ====  ========  ===========================================================  ===========================================================  ==========================================================
+   ID    Severity  Failing case                                                 Fix                                                          Covered by
+   ====  ========  ===========================================================  ===========================================================  ==========================================================
+   R1    serious   Slots 50 and 52 write r5 on ports 0 and 1 in one cycle.      Core rule 3. The outcome when it is broken is specified      bench assertion on the core model, bench run test=rules
+                   Both capture the older value, so a redirect at slot 51       (highest port written, every port captures the old value).
+                   restores the wrong value.
+   R2    serious   A redirect one cycle after its branch completes lets the     Core rule 4. Retirement stops from the edge that samples     bench assertion on the core model, bench run test=rules
+                   branch and three wrong-path slots retire first.              a flush.
+   R3    serious   The bound ignored values still in the capture registers.     Valid capture registers count as occupancy, and the          bench assertion in overflow_queue, bench run
+                   Four bank-0 writebacks a cycle from 28 pending slots         specification proves the bound for the pipeline as built.    test=collision
+                   reach 17 entries.
+   R4    serious   A redirect to an older slot extends a walk that then reads   Per-slot capture-pending bit. A group is read only with      bench run test=nested
+                   slots whose captures are still queued.                       none pending, at a start and in every extension.
+   R5    serious   Ring reads return the previous snapshot, and multi-byte      A snapshot is a ring write, copied into a ring-domain        bench run test=ring
+                   counters tear while the core rewrites them.                  buffer that the core never writes.
+   R6    serious   Read checks in the final revision fire on reads of           ``operand_select_valid`` in both revisions, and core rule    bench run test=operand, final revision four-state
+                   unwritten registers after power-up.                          5.                                                           simulation of ``machine_check``
+   R7    serious   A core reset alone returns the core's mode copy to its       The core side asks for the mode word after its reset, and    bench run test=core_reset
+                   defaults while the ring keeps the old settings.              ``dispatch_ready`` waits for it.
+   R8    serious   An asynchronous reset reaches 6,000 synchronously reset      Both reset edges are synchronized, and ``dispatch_ready``    bench run test=core_reset, bench run test=ring_reset,
+                   flops untimed, and ``dispatch_ready`` stays high into the    falls one cycle before the logic resets.                     signoff crossings check
+                   resetting edge.
+   R9    serious   The operand read needs 353 to 392 ps against 376 ps.         Decode in the input cycle, one-hot select registers at the   signoff timing, setup at SS (at least 40 ps on operand
+                                                                                array middle, word lines on M7, SLVT read slices.            paths)
+   R10   serious   The SRAM strip drops 22 mV against 21 mV with the bump       A VDD and a VSS bump column over the SRAM columns, M8 and    signoff ir with bump sources
+                   column 49 um away.                                           M9 straps at 30% or more per rail.
+   R11   minor     SRAM clock pins on the balanced tree need 1,300 to 2,000     SRAM clocks from a tap about 40 ps early, ``wmask_in``       signoff timing, hold at FF, hold buffer count in the run
+                   hold buffers at FF.                                          tied high.                                                   record
+   R12   minor     Two drains per bank need eight queue read ports and about    One drain per bank, later replaced by S1. The crossbar is    first synthesis cell count per unit
+                   14,000 cells.                                                estimated at about 14,000 cells again.
+   R13   minor     A first restore at E6 passed the walk goal.                  Figure ``first_restore_cycles`` with a goal of at most 5.    bench run test=walk, its FIGURE lines and the goals check
+   S1    serious   With one drain per bank, two banks with 28 pending slots     Two drains per bank when it has no new capture, and a        bench assertion in overflow_queue, bench run
+                   each, written four per cycle first in bank 0 and then in     proof that the queue then grows only while one bank holds    test=collision (two-bank order)
+                   bank 1, reach 21 queue entries.                              all values above two.
+   S2    serious   The clock-gate force-on bit writes every register each       Bit removed from the mode register. Only ``scan_enable``     bench run test=ring (mode bits read back), bench run
+                   cycle, overwriting values that no slot records.              opens the gates.                                             test=random +seed=1
+   S3    serious   A core reset during a snapshot clears or rewrites the        The holding register is not reset. An overlap status bit     bench run test=ring (snapshot overlapping a core reset)
+                   holding register while the ring copies it, and the torn      marks the result, and a snapshot requested during a reset
+                   values read as valid.                                        completes without the core.
+   S4    minor     "Held" operand data cannot be held. The output follows       ``operand_data`` is valid only in the cycle after a valid    bench run test=operand
+                   later writes of the selected register, and after a reset     select, shows the last selected register otherwise, and
+                   it shows an unknown register.                                reads 0 after a reset until the first valid select.
+   T1    serious   Four writing lanes a cycle written back 22 cycles later      Bound per bank, max(x_b, 2) + ceil(P_b/2) <= 16, with P_b    bench assertion in overflow_queue, bench run test=workload
+                   give one capture per bank and 22 pending slots per bank.     counting only slots with the writes-register flag. Proof     (writeback latency 22) and test=collision
+                   The total bound reads 4 + 11 + 2 = 17 and stops dispatch     restated. Full rate holds up to 28 cycles from allocation
+                   with the queue empty.                                        to writeback.
+   T2    serious   Slot 28 wrote r5. A walk to flush point 30 has read row 7    A row already read is read again for the slots between the   bench run test=nested (extension after the old flush
+                   when a redirect to slot 25 extends it. Continuing at row 6   new and the old flush point, after its first restores. A     point's row was read)
+                   never restores slots 28 and 29, so r5 keeps the wrong        row not yet read is read once.
+                   value.
+   T3    minor     A redirect may name a lane allocated at E0, yet the text     Lanes allocated at E0 follow the general rule. The tail      bench run test=nested (redirect to a lane allocated at E0)
+                   undid every such lane.                                       after the walk is flush_tag + 1.
+   T4    minor     A writeback during a walk whose capture collides in a row    At least one cycle, longer while a capture is pending in a   bench run test=nested (loaded queue)
+                   still to be read delays the walk by more than the stated     group still to be read.
+                   one cycle.
+   T5    minor     The overlap bit had no clear condition, no window in ring    Cleared at the start, set over edges r to s + 2, and set     bench run test=ring (snapshot overlapping a core reset)
+                   edges, and no rule for a snapshot that starts while the      for a snapshot that starts while mode ready is low.
+                   post-reset mode request is pending.
+   T6    minor     A snapshot requested during a core reset before any          The buffer is loaded with 0, and complete and overlap are    bench run test=ring
+                   snapshot copies a holding register that was never written,   set.
+                   unknown in four-state simulation.
+   T7    minor     The core's mode values between a core reset and the arrival  Retire width limit 4, counter enable 1, counter clear 0.     bench run test=core_reset (modes read back)
+                   of the mode word were not given.
+   T8    minor     Which input edges around a core reset are taken was stated   Inputs are taken to edge j+2, ignored from j+3 to k+2 and    bench run test=core_reset (dispatch offered in every cycle
+                   only for the end of the reset.                               taken from k+3.                                              around it)
+   T9    minor     Counters for dropped lanes, ignored redirects and walk       Boundaries stated for each counter and for status bit 3.     bench run test=ring, bench run test=random +seed=1
+                   cycles, and the end of mode transfer busy, had no exact
+                   boundaries.
+   T10   minor     A redirect at the edge that ends a walk, and one naming an   The first is taken as during the walk. Core rule 8 excludes  bench run test=nested
+                   undone slot, had no stated outcome.                          the second.
+   T11   minor     The writeback budget ended at the register, but the write    Budget stated to the clock-gate enable.                      signoff timing, gating setup at SS
+                   enable passes the undone-slot check and must meet the
+                   setup of the clock gate, whose clock arrives early. About
+                   475 ps remain, not 530.
+   T12   minor     64 slices at 3 um fill the 192 um east edge and leave no     72 columns of 2.67 um, one free column after each byte.      floorplan, final revision placement in the base outline
+                   room for the final revision's parity.
+   T13   minor     A VDD and a VSS bump column 50 um apart cannot both lie      VDD and VSS columns interleaved 25 um apart, one of each     floorplan, signoff ir with bump sources
+                   over the 30 um SRAM strip.                                   over the strip. Drop figure kept as an estimate.
+   T14   minor     For a fault, E0 is two edges after the slot reaches the      The five cycles count from the flush, which for a fault is   bench run test=fault, bench run test=walk
+                   head, so the first restore comes seven cycles after that,    the flush request.
+                   not five.
+   ====  ========  ===========================================================  ===========================================================  ==========================================================

@@ -1,0 +1,593 @@
+History unit specification
+==========================
+
+The history unit holds the integer register file of one core and the history
+buffer that keeps the core's exceptions precise. Results are written into the
+register file out of order, as they complete. Each write saves the value that
+it overwrites into the history slot of the writing instruction. A flush walks
+the slots from the youngest back to the flush point and writes the saved values
+back, so that every older instruction has completed and no younger one has
+changed state (Moudgill and Vassiliadis, "Precise Interrupts", IEEE Micro,
+February 1996, section "Precise interrupts").
+
+The block is one flat level, ``history_unit``, in ASAP7. The core clock ``clk``
+runs at 850 MHz (1,176 ps) and the register ring clock ``ring_clk`` at 100 MHz,
+asynchronous to ``clk``. The parameter ``HISTORY_DEPTH`` sets the number of
+slots. It is 256 in this design and may be set from 192 to 256 in steps of 4.
+The ports, the ring registers and the rules that the core must keep are given
+in the interface specification. This document describes
+how the block meets them.
+
+Overview and data flow
+----------------------
+
+An instruction enters at dispatch with a 64-bit metadata word and takes the
+next slot. Its metadata word is written into the metadata SRAM of the slot's
+bank. When the instruction completes, a writeback port writes its result into
+the register file and, in the same cycle, reads the value that it overwrites
+into a capture register. The capture crossbar writes that old value into one
+of the two capture SRAMs of the slot's bank, or into the overflow queue when
+both are taken. Retirement frees completed slots in order from the head. A
+redirect from the core, or a fault found at the head, starts a walk that reads
+the undone slots back from the SRAMs and restores their old values through the
+register-file write ports.
+
+.. table:: Units
+
+   ====================  ============================================================  =================
+   Unit                  Contents                                                      Cells (estimate)
+   ====================  ============================================================  =================
+   ``register_file``     32 x 64 flops, four write, four capture read and four         22,500
+                         operand read ports, one clock gate per register, bit-sliced
+   ``dispatch_stage``    input register, slot allocation, lane rotation onto banks,    2,000
+                         ``dispatch_ready``
+   ``slot_state``        per-slot state bits, writeback tag decode, per-bank pending   6,500
+                         counts
+   ``capture_crossbar``  four capture registers, eight SRAM write ports,               14,000
+                         ``overflow_queue`` with two drains per bank
+   ``retire_unit``       in-order retirement, fault detection, flush request           1,500
+   ``walk_unit``         flush control, group reads, restore registers                 3,000
+   ``event_counters``    eight 32-bit counters                                         2,500
+   ``ring_node``         ring stage, node registers, mode and snapshot handshakes      1,500
+   ====================  ============================================================  =================
+
+With clock-tree and repair buffers the total is about 55,000 cells. These are
+estimates until the first synthesis replaces them. The crossbar figure is
+higher than the plan's 11,000 because the queue again drains two entries per
+bank (see the design review, S1).
+
+Tags, slots and banks
+---------------------
+
+A tag is a wrap bit above an 8-bit slot index, and the index lies in
+[0, ``HISTORY_DEPTH``). Slot s is held in bank s mod 4 at row s div 4, so any
+four consecutive slots fall in four different banks and one row of the four
+banks is a group of four consecutive slots. After a core reset the head and the
+tail are both slot 0 with wrap bit 0. The window is empty when head and tail
+are equal and full when they differ only in the wrap bit.
+
+Between two tags in the window, the older one is the one with the lower index
+when the wrap bits are equal, and the one with the higher index when they
+differ. Incrementing a tag past index ``HISTORY_DEPTH`` - 1 returns the index
+to 0 and inverts the wrap bit.
+
+Each slot holds seven state bits.
+
+.. table:: Slot state
+
+   ================  ===================================================================
+   Bit               Set and cleared
+   ================  ===================================================================
+   valid             set at allocation, cleared at retirement or when the walk undoes it
+   done              set when a writeback for the slot is sampled
+   wrote             set when that writeback has ``writeback_write`` set
+   capture pending   set with wrote, cleared when the old value is written to SRAM
+   way               capture SRAM (0 or 1) that holds the old value
+   fault             set at allocation when the exception class is nonzero
+   writes            set at allocation from the metadata writes-register flag [4]
+   ================  ===================================================================
+
+Dispatch
+--------
+
+A lane transfers in cycle c when its ``dispatch_valid`` bit is set and
+``dispatch_ready`` is high. Lanes need not be contiguous. Lane i takes slot
+tail + (number of valid lanes below i). The lanes are registered at the end of
+cycle c. At the end of cycle c+1 their slots are allocated, the metadata words
+are rotated onto the banks and written into the four metadata SRAMs (one write
+per bank), and the tail advances. The earliest writeback for a slot dispatched
+in cycle c is therefore in cycle c+2.
+
+``dispatch_ready`` is a flop. It is high in cycle c+1 only if every condition
+below held in cycle c.
+
+* The core domain is out of reset and its early reset is deasserted.
+* The mode word has arrived since the last core reset.
+* No flush is sampled or raised at the end of cycle c, and no walk remains
+  active after that edge.
+* At least 12 slots are free. The lanes in the input register, the lanes
+  transferring in cycle c and those in cycle c+1 can take four each.
+* For every bank b, max(x_b, 2) + ceil(P_b / 2) <= 16, with x_b and P_b as
+  defined in the overflow proof below.
+
+Lanes presented in the cycle that ends at a flush edge (E0) are dropped, for a
+redirect and for a fault alike. Lanes already in the input register at E0 are
+allocated at E0 and follow the general rule. Those from the flush point on are
+undone and the older ones survive, so a redirect may name one of them and the
+tail after the walk is ``flush_tag`` + 1.
+
+Writeback and capture
+---------------------
+
+A writeback sampled at the end of cycle c sets the done bit of its slot. With
+``writeback_write`` set it also writes ``writeback_result`` into
+``writeback_target`` at that edge, sets the wrote and capture-pending bits, and
+loads the port's capture register with the slot's bank and row and with the
+target's value from before the edge. When two ports write one register at one
+edge, the highest-numbered port's result is written and every port captures the
+value from before the edge. Writebacks sampled while the core domain is in
+reset are ignored. During a walk, a writeback for an undone slot is dropped and
+one for a surviving slot proceeds and stalls the walk.
+
+Operand port i loads a one-hot select register (32 bits) at the end of every
+cycle in which ``operand_select_valid[i]`` is set. ``operand_data`` of port i
+is a 32-to-1 multiplexer of the registers driven by that one-hot register, so
+in the cycle after a valid select it shows the selected register after every
+write at the previous edge. There is no other bypass. A core reset clears the
+select registers, so ``operand_data`` reads 0 until the first valid select. The
+register file itself is never reset.
+
+Capture crossbar and overflow queue
+-----------------------------------
+
+The capture registers are loaded at the edge that samples the writeback. In the
+next cycle each bank's two capture SRAM write ports (way 0 and way 1) are
+assigned as follows.
+
+.. table:: Write port assignment per bank
+
+   ================================  ====================================  ====================================
+   Bank state in the cycle           Way 0                                 Way 1
+   ================================  ====================================  ====================================
+   queued entries and new captures   oldest queued entry                   first new capture in port order
+   queued entries, no new capture    oldest queued entry                   second oldest queued entry
+   no queued entry                   first new capture in port order       second new capture in port order
+   ================================  ====================================  ====================================
+
+The port that writes a value sets the slot's way bit and clears its capture
+pending bit at that edge. New captures that get no port enter the queue at the
+same edge, in port order. The queue holds 16 entries (valid, bank, row and the
+64-bit value) ordered by age of entry. Without a collision the old value is in
+SRAM at the end of the cycle after the writeback. A slot retires only with its
+capture-pending bit clear, so it is never reused while its old value is in
+flight.
+
+Overflow proof
+~~~~~~~~~~~~~~
+
+No port can stop a writeback, so the queue must never hold more than 16
+entries. Quantities are taken in a cycle, that is, as held after an edge. For
+bank b let C_b be the valid capture registers of bank b, Q_b its queued entries
+and x_b = C_b + Q_b. Let P_b be the slots of bank b that are allocated, have
+the writes bit set and have no writeback sampled yet, and w_b the writebacks
+with a write that are sampled for bank b at the end of the cycle. A slot
+without the writes bit never writes (core rule 6), so every w_b comes from
+P_b. Let X be the sum of x_b, Q the sum of Q_b and W the sum of w_b. Four
+ports give W <= 4, and four capture registers give X <= Q + 4.
+
+The assignment above removes min(2, x_b) values from bank b in every case, so
+from one cycle to the next
+
+   Q_b' = max(x_b - 2, 0),   C_b' = w_b,   x_b' = max(x_b - 2, 0) + w_b.
+
+P_b falls by at least w_b, since every writeback of a counted slot and every
+counted slot that a walk undoes lowers it, and rises by one for each writing
+slot of bank b allocated at the edge. A transfer holds at most four
+consecutive slots, so it allocates at most one slot per bank.
+
+*Lemma 1 (one bank).* Let F_b be allocations of writing slots to bank b that
+are already committed but not yet made, and let
+phi_b = max(x_b, 2) + ceil((P_b + F_b) / 2). In a cycle in which no allocation
+outside F_b occurs, phi_b does not increase. An allocation from F_b moves one
+from F_b to P_b and leaves phi_b unchanged. For a write, with P = P_b + F_b and
+w = w_b <= P_b, ceil((P - w)/2) <= ceil(P/2) - floor(w/2). If x_b >= 2 and
+x_b' >= 2, then phi_b' <= x_b - 2 + ceil(w/2) + ceil(P/2) <= phi_b, because
+ceil(w/2) <= 2. If x_b >= 2 and x_b' < 2, then phi_b' <= 2 + ceil(P/2) <=
+phi_b. If x_b < 2, then x_b' = w and phi_b' <= max(w, 2) - floor(w/2) +
+ceil(P/2) <= 2 + ceil(P/2) = phi_b for every w from 0 to 4. Since
+Q_b <= x_b <= phi_b, no bank ever holds more than its starting phi_b.
+
+*Lemma 2 (all banks).* Call a cycle wide when at least two banks have
+x_b >= 2, and narrow otherwise. In a wide cycle the banks give up at least 4
+values and take at most W <= 4, so X' <= X, and Q' = sum of max(x_b - 2, 0)
+<= X - 4. In a narrow cycle with bank a the only bank with x_a >= 2, every
+other bank empties, so Q' = x_a - 2 and X' = x_a - 2 + W <= x_a + 2. In a
+narrow cycle with no such bank Q' = 0 and X' = W <= 4. Follow a run of wide
+cycles back to the narrow cycle s before it. Then in every cycle of the run
+Q' <= X - 4 <= X(s+1) - 4 <= x_a(s) - 2. Hence, from a starting cycle c0 with
+no allocation outside F_b after it,
+
+   Q(t) <= max(X(c0) - 4, max over b of phi_b(c0) - 2, 0)   for every t > c0.
+
+The queue therefore grows only while one bank holds every value above two. Two
+banks with two or more values each drain at least as fast as four ports can
+write.
+
+*Theorem.* The queue never holds more than 16 entries. The rule
+max(x_b, 2) + ceil(P_b/2) <= 16 is evaluated for every bank on the state of
+cycle c and gates the transfer in cycle c+1. The counts P_b of cycle c miss
+three groups of lanes: those in the input register (allocated at the end of
+c), those transferring in c (allocated at the end of c+1) and those that may
+transfer in c+1 (allocated at the end of c+2). Each group adds at most one
+slot per bank, so F_b <= 3 and ceil((P_b + F_b)/2) <= ceil(P_b/2) + 2. Take any
+cycle T and let c0 be the last cycle before T in which the rule held. No
+transfer after cycle c0 + 1 is allowed before T, so no allocation outside F_b
+follows c0. In cycle c0, phi_b <= 16 + 2 = 18 for every bank, and by induction
+on T, Q(c0) <= 16 and X(c0) <= 20. Lemma 2 then gives
+Q(T) <= max(20 - 4, 18 - 2, 0) = 16. If the rule never held before T, no slot
+was allocated and Q(T) = 0. Walks and dropped writebacks only lower P_b and
+take no part in the queue.
+
+The rule requires P_b <= 28 in every bank, which allows about 124 writing
+slots outstanding in the window at once (112 counted and 12 committed).
+Dispatch at full rate, one writing slot per bank per cycle, therefore continues
+while each is written back within 28 cycles of its allocation. This is a property of the 16-entry queue. With one drain per bank
+the same rule would allow 21 entries (two banks of 28 pending slots, bank 0
+written four per cycle and then bank 1).
+
+Verification asserts that the queue never overflows and drives it to its bound
+with the two-bank order above (runs ``collision`` and ``nested``).
+
+Retirement
+----------
+
+At each edge the retire unit frees, in order from the head, up to
+min(4, retire width limit) slots that are done, have capture pending clear and
+have fault clear. It stops at the first slot that does not qualify. It frees
+no slot at any edge from the one that samples a flush or raises a flush request
+up to and including the edge at which the walk ends. ``retire_count`` is a
+flop. In cycle c+1 it shows the number freed at the end of cycle c.
+
+Faults
+------
+
+The fault bit of a slot is set at allocation when metadata bits [3:0] are
+nonzero. When a fault slot becomes the head, done or not, the retire unit reads
+its metadata word at the next edge at which retirement is allowed, and raises
+``flush_request_valid`` with ``flush_request_tag`` and ``flush_request_meta``
+at the edge after that. That edge is E0. The request is high for exactly one
+cycle. The walk undoes the fault slot and every younger slot. When a redirect is
+sampled at the same E0, the fault wins and the redirect is ignored. No fault is
+raised during a walk. A fault slot that survives a walk is found again when the
+walk has ended.
+
+Flush and walk
+--------------
+
+A redirect undoes every slot younger than ``flush_tag``. A fault undoes its own
+slot and every younger one. The oldest undone slot is the flush point. The edge
+that samples the redirect, or raises the flush request, is E0. From E1 until
+the walk ends, a writeback for an undone slot is dropped with no register
+write, no capture and no state change. For the slots that an extension adds,
+dropping starts at the edge after the one that samples the extension. The walk
+ends at the edge that writes the restores of its last row, whether or not that
+row has a slot to restore, or at E1 when it undoes nothing.
+
+The walk visits one group (one row of the four banks) per cycle, from the row
+of the youngest undone slot back to the row of the flush point. In a visit only
+the undone slots of that row that have the wrote bit set are restored. A group
+is read only in a cycle in which none of its slots has capture pending set, so
+the walk never reads a value that is still in a capture register, in the queue
+or being written at the same edge. The rule holds at the start of a walk and in
+every extension.
+
+.. table:: Walk timeline without contention
+
+   =====  =================================================================================
+   Edge   Event
+   =====  =================================================================================
+   E0     flush sampled or raised, lanes of this cycle dropped, retirement stops
+   E1     captures sampled at E0 reach SRAM, writebacks for undone slots dropped from here
+   E2     first group read (metadata SRAM and both capture SRAMs of each bank)
+   E3     read data registered
+   E4     restore registers loaded with the old value and the metadata target
+   E5     first restores written into the register file
+   =====  =================================================================================
+
+The slot of bank b in a group is restored through write port 3 - b. Bank 0 holds
+the oldest slot of a row, and port 3 wins when two ports name one register, so
+the oldest slot's old value, which is the value from before the whole group,
+is the one that remains. Older groups are written in later cycles and override
+younger ones. Restores go to the metadata target and do not capture.
+
+Any valid writeback in a cycle, including one that is dropped, means that no
+restore is written at the end of that cycle. The read pipeline then holds, so
+the walk loses at least one cycle, and longer while a capture is pending in a
+group still to be read. After the walk the tail is the flush point and the head is unchanged.
+``dispatch_ready`` can be high from the cycle after the edge at which the walk
+ends.
+
+A redirect sampled during a walk, up to and including the edge at which it
+ends, extends the walk when it names a slot older than the youngest surviving
+one. The new flush point replaces the old one. If the read of the old flush
+point's row has not yet been presented to the SRAMs, the walk reads that row
+once, with the new flush point. If that read was presented at or before the
+edge that samples the extension, the walk reads the row again next, restoring
+only the slots older than the old flush point and not older than the new one,
+and then goes on to older rows. The re-read waits for the capture-pending rule
+like any read. Its restores are written after those of the first read, so the
+older slots' values remain. A redirect that names the youngest surviving slot
+undoes nothing more and is ignored. Core rule 8 excludes a redirect that names
+an undone slot.
+
+A walk visits G rows, where G is the number of rows between the rows of the
+youngest undone slot and of the flush point, both counted. Without contention
+the last restores are written at E(G + 4). When the undone slots start at a row
+boundary, G = ceil(N/4) for N undone slots, so a walk of the whole window ends
+by E(``HISTORY_DEPTH``/4 + 4), which is E68 for 256 slots. A window whose oldest
+undone slot is not at a row boundary visits its first and last rows separately,
+and a fault with a full window and a misaligned head visits
+``HISTORY_DEPTH``/4 + 1 rows and ends by E69. Both meet the 69-cycle limit and
+the goal of at most five cycles beyond ``HISTORY_DEPTH``/4. The statement of
+work counts these cycles from the flush, which for a fault is the flush request
+at E0. E0 comes two edges after the fault slot becomes the head, so the first
+restore is written seven cycles after that.
+
+The ring
+--------
+
+The ring is a daisy chain of 8-bit nodes on ``ring_clk``. This block is one
+node with one register stage from ``ring_in`` to ``ring_out``. The frame
+format, the node registers and the status bits are in the interface
+specification.
+
+The node register stage passes every byte with one ``ring_clk`` cycle of delay.
+It counts the valid bytes of a frame and returns to the header position after
+any byte with ``ring_in_valid`` low. A frame for this node is recognized on its
+header, so the header's status is set from the header alone (done for a read or
+a write, error for a reserved operation). The header leaves the node before the
+address arrives, so an unknown address cannot be reported in the status. A read
+of an unknown address returns 0 and a write to an unknown or read-only address
+changes nothing. Reads replace the data byte with the register's value at the
+edge that registers the data byte, and writes take effect at that edge.
+
+Mode transfer
+~~~~~~~~~~~~~
+
+The mode word (retire width limit, counter enable and counter clear) crosses
+into the core domain through a four-phase, level handshake. The ring side loads
+a transfer word from the mode register, raises its request, and holds the word
+stable until the acknowledge returns low. The core side copies the word when it
+sees the synchronized request and raises its acknowledge. The ring side starts
+a transfer after every write to the mode register, after a ring reset, and when
+the core side asks for one after a core reset. A request that arrives while a
+transfer is in progress starts a new transfer, with the mode register's value
+at that time, once the current one has completed. The core side holds a mode
+ready flag, cleared by a core reset and set by the first word that arrives
+after it. While the flag is low, the core side asks for a transfer by that
+level alone, and it uses retire width limit 4, counter enable 1 and counter
+clear 0. The mode transfer busy status bit is high from the request of any
+transfer (a mode write, a ring reset or the core's request) until the
+acknowledge of the last one returns low with no further transfer pending.
+
+Snapshot
+~~~~~~~~
+
+A ring write of 1 to bit 0 of the control register starts a snapshot if none is
+busy. The ring side raises a four-phase request. The core side, on the
+synchronized request, copies the live counters into its holding register and
+acknowledges. The ring side, on the synchronized acknowledge, copies the held
+word into the ring-domain buffer and sets complete. Ring reads return only that
+buffer, which the core domain never writes. The holding register is written
+only on a synchronized request and is not reset by the core reset, so it is
+stable while the ring side copies it.
+
+A snapshot starts at the ``ring_clk`` edge r that registers the data byte of
+the write, and the buffer is copied at edge s. Edge r clears the complete and
+overlap bits. The ring side sets the overlap bit when it sees the synchronized
+core reset at any edge from r to s + 2, or the synchronized mode ready flag low
+at any edge from r + 1 to s + 2. A low mode ready flag is the core's post-reset
+request, so a snapshot that starts while that request is still pending is
+marked overlapped, even when the reset ended earlier. If the core is in reset
+at edge r, the ring side raises no request. At edge r it loads 0 into the
+buffer and sets complete and overlap, so the buffer never takes a holding
+register that was not written.
+
+Counters
+~~~~~~~~
+
+The eight counters are in the core domain, 32 bits each, saturating at all ones
+and reset by the core reset. They count only while counter enable is set and
+are held at zero while counter clear is set. The events that each counts are
+defined in the interface specification.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously. Each passes a
+three-flop synchronizer on its own clock, on both edges, and no flop of the
+block has an asynchronous reset. The second stage is the early reset and the
+third the reset of the logic. Every flop of a domain resets synchronously from
+its third stage, except the register file, the SRAMs and the core-side snapshot
+holding register. The clock of a domain must run while its reset is held. In
+``scan_mode`` the logic's reset comes straight from the inverted pin, so the
+tester controls it.
+
+Let rst_n be first sampled low at edge j. The early reset is high after edge
+j+1, so ``dispatch_ready`` is low from the cycle after edge j+2. The logic
+resets at every edge from j+3 while the reset is held, and no lane is accepted
+at an edge that clears it. Let rst_n be first sampled high at edge k. Edge k+2
+is the last that resets the logic, and the cycle that ends at edge k+3 is the
+first cycle after the reset. Inputs sampled up to edge j+2 are taken, those
+sampled from edge j+3 to edge k+2 are ignored, and those sampled from edge k+3
+on are taken. The ring domain follows the same count on ``ring_clk``.
+
+.. table:: Reset of one domain alone
+
+   ==============  ===================================================================================
+   Domain          Effect
+   ==============  ===================================================================================
+   core            Empties the history buffer (head, tail, slot state, walk, capture registers, queue),
+                   clears the operand select registers, the counters and the mode ready flag, holds
+                   ``dispatch_ready``, ``retire_count`` and ``flush_request_valid`` low and ignores
+                   writebacks, flushes and operand selects. Register values, SRAM contents and the
+                   holding register are kept. A walk in progress stops, so registers are left partly
+                   restored. After the reset the core side asks the ring for the mode word and
+                   ``dispatch_ready`` stays low until it arrives. Until then the core side uses
+                   retire width limit 4, counter enable 1 and counter clear 0. The ring keeps
+                   running.
+   ring            Returns the mode register to its defaults, clears the status bits and the snapshot
+                   buffer, and drops bytes on ``ring_in`` (``ring_out_valid`` low). After the reset
+                   the ring side sends the default mode word, which the core follows. A snapshot in
+                   progress is lost. The core keeps working with its current mode word meanwhile.
+   ==============  ===================================================================================
+
+Clocks and scan
+---------------
+
+``clk`` drives about 6,900 flops, 32 register clock gates and 24 SRAM clock
+pins. Each register-file gate is an ICGx1 whose enable is the register's write
+enable and whose test enable is ``scan_enable``. Only ``scan_enable`` opens the
+gates. A mode bit that forced them on would write registers that no slot
+records. The SRAM clock pins are fed from a tap about 40 ps ahead of the
+register leaves, because the SRAM's 55 ps derated hold at FF would otherwise
+need over a thousand hold buffers. The input paths of the SRAMs keep over
+500 ps of setup slack with that skew. ``ring_clk`` has its own small tree in
+the south.
+
+.. table:: Flop estimate
+
+   ===========================================  ======
+   Group                                        Flops
+   ===========================================  ======
+   register file                                 2,048
+   one-hot operand selects                         128
+   capture registers and queue                   1,460
+   slot state (256 x 7)                          1,792
+   dispatch input register                         260
+   walk read and restore registers                 560
+   counters and holding register                   512
+   control and synchronizers                       about 100
+   ring domain (stage, registers, buffer)          about 300
+   ===========================================  ======
+
+Full scan uses eight chains that never mix clock domains. Chain 7 holds the
+ring-clock flops. Chains 0 to 6 share the core flops equally, about 980 each,
+so a full shift at 100 MHz takes about 9.8 us. The ASAP7 scan flops (SDFH) have
+an inverting output, so scan data inverts at every flop. The shift simulation
+predicts ``scan_out`` from the parity of each chain.
+
+Memories
+--------
+
+Twelve ``fakeregfile_64x64`` macros (64 words of 64 bits, one read and one write
+port, 8.36 x 28 um, pins on the west edge on M4) are each behind
+``sram_64x64``. Four hold the metadata banks and eight the capture values, two
+per bank. The wrapper drives ``rclk`` and ``wclk`` from one clock and ties
+``wmask_in`` high. The macro has typical-corner Liberty only, which sign-off
+derates by 10%, so clock to output (218 ps) and setup (50 ps) read as 240 ps and
+55 ps. Read data is valid 240 ps after the edge that samples the address and
+is registered at the next edge, which leaves about 900 ps. Every figure that
+rests on these views is an estimate.
+
+No SRAM is read and written at one address at one edge. A metadata row is read
+only for slots in the window, which are never being allocated, and a capture
+row is read only when none of its slots has capture pending.
+
+Timing budgets
+--------------
+
+The period is 1,176 ps, with 35 ps setup and 8 ps hold uncertainty and 5%
+derates on cells and nets, at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold. Port budgets are measured from the mean clock arrival at the port
+registers. Every port has a BUFx2 driver and a 10 fF load.
+
+.. table:: Budgets inside the block
+
+   =============================================  ============  ==============================================
+   Path                                           Port delay    Available
+   =============================================  ============  ==============================================
+   operand select to one-hot select register      765 ps in     1176 - 765 - 35 = 376 ps less setup, about 350
+   one-hot select register to ``operand_data``    765 ps out    376 ps, about 358 ps after derate
+   writeback to register clock-gate enable        590 ps in     551 ps less gate setup and the gate-to-leaf
+                                                                delay, about 475
+   writeback to capture register                  590 ps in     551 ps less setup, about 530
+   dispatch and flush to their registers          530 ps in     611 ps less setup, about 590
+   ``retire_count`` and ``flush_request_*``       590 ps out    551 ps
+   ``dispatch_ready``                             530 ps out    611 ps
+   ring ports on ``ring_clk``                     5 ns          4.965 ns
+   every port in ``shift`` (10 ns)                5 ns          4.965 ns
+   =============================================  ============  ==============================================
+
+The write enable of a register passes the check that drops writebacks for
+undone slots before it reaches the clock gate. The gate's clock arrives earlier
+than the register's by the gate and the tree after it, so that path has about
+475 ps, and signoff checks it as a gating setup check at SS.
+
+The operand read is the binding path. The decode is done in the input cycle,
+the one-hot select registers sit at the vertical middle of the array, word
+lines run on M7 over at most half its height, and the read slices use SLVT
+(about 13% of cells, within the 32% limit). The base must close that path with
+at least 40 ps of setup slack at SS, which the final revision's read checks
+will use.
+
+Floorplan
+---------
+
+Cell area is estimated at about 6,900 scan flops at 0.36 um2 and 48,400 other
+cells at about 0.1 um2, or 7,300 um2. The twelve SRAMs add 2,810 um2. At 44%
+starting utilization the core needs about 23,000 um2, which at 1.6 times as
+tall as wide is about 120 x 192 um. The first full synthesis replaces this
+estimate, and the outline is fixed from it at RTL freeze.
+
+.. table:: Pins per edge
+
+   ======  =========================================================  =====
+   Edge    Ports                                                      Pins
+   ======  =========================================================  =====
+   north   dispatch, operand select, retire, flush, flush request,    373
+           ``machine_check``
+   east    ``writeback_*`` and ``operand_data``                       576
+   south   clocks, resets, ring and scan                              40
+   ======  =========================================================  =====
+
+* West. Two columns of six SRAMs, both mirrored so that their pins face east,
+  the western column against the core edge and a routing channel between them.
+  Six macros stack to 168 um, which leaves about 24 um of the 192 um height for
+  halos. From the north come metadata banks 0 and 1, then banks 2 and 3, then
+  the capture pairs of banks 0 to 3 with each bank's two capture SRAMs side by
+  side. The strip is about 30 um wide.
+* East. The bit-sliced register file along the east edge with its slices in bit
+  order, grouped by byte. The 192 um edge is divided into 72 columns of
+  2.67 um, eight for the bits of each byte and one left free after each byte
+  for the final revision's parity slice. Each slice's eight pins
+  (``writeback_result`` and ``operand_data`` of that bit on all four ports) sit
+  in front of it, and the writeback control pins sit at its middle.
+* Middle. Capture registers, crossbar and queue beside the capture SRAMs, the
+  walk datapath between the SRAMs and the register file, slot state and
+  retirement in the centre, and dispatch under the north pins.
+* South strip. Ring node, counters, reset synchronizers and the scan ports.
+* North pins. Dispatch over the western half toward the metadata SRAMs,
+  operand select at the eastern end, and retire, flush and flush request
+  between them.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M5 straps over each SRAM to
+reach its M4 supply stripes, and M7, M8 and M9 straps, with M8 and M9 carrying
+the main distribution. Signals are routed on M1 to M7. The supply enters
+through the chip's bump array. Each rail's bump columns are 50 um apart, and
+the VDD and VSS columns are interleaved 25 um apart. The IR analysis feeds each
+rail at its bump sites on M9.
+
+The static drop limit is 3% per rail, 21 mV at 0.7 V, counting each SRAM at
+3 mW. The twelve SRAMs draw 36 mW, about 70% of the block's current, in the
+western strip. With the nearest bump column 49 um away the drop was estimated
+at 22 mV before the local M4 to M7 stack. The block's origin on the bump grid
+therefore puts a VDD column and a VSS column, 25 um apart, over the 30 um SRAM
+strip, and M8 and M9 straps cover at least 30% of their layer per rail. The
+integration notes state both. With a column of each rail over the strip the
+drop there is expected well under the limit, but that figure is an estimate
+until signoff ir with the bump sources replaces it. In a hierarchy the 3% is shared between the levels, since their drops
+add.

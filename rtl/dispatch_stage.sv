@@ -1,0 +1,137 @@
+module dispatch_stage #(
+  parameter int HISTORY_DEPTH = 256
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         early_reset,
+  input  logic         mode_ready,
+  input  logic [3:0]   dispatch_valid,
+  input  logic [255:0] dispatch_meta,
+  output logic         dispatch_ready,
+  input  logic         flush_valid,
+  input  logic         fault_raise,
+  input  logic         walk_block,
+  input  logic         tail_load,
+  input  logic [8:0]   tail_value,
+  input  logic [8:0]   head,
+  input  logic [4:0]   queue_total,
+  input  logic [3:0]   capture_valid,
+  input  logic [27:0]  unwritten_count,
+  output logic [8:0]   tail,
+  output logic [8:0]   occupancy,
+  output logic [3:0]   allocate,
+  output logic [23:0]  allocate_row,
+  output logic [3:0]   allocate_fault,
+  output logic [255:0] allocate_meta,
+  output logic [2:0]   dispatched_count,
+  output logic         dispatch_stall
+);
+
+  localparam int ROWS = HISTORY_DEPTH / 4;
+
+  logic [3:0]      lane_valid;
+  logic [3:0][63:0] lane_meta;
+  logic [3:0][1:0] lane_offset;
+  logic [2:0]      lane_count;
+  logic [1:0]      tail_lane;
+  logic [5:0]      tail_row;
+  logic [5:0]      next_row;
+  logic [3:0]      same_row;
+  logic [8:0]      tail_sum;
+  logic [8:0]      tail_next;
+  logic [3:0][3:0] bank_lane;
+  logic [6:0]      unwritten_max_low;
+  logic [6:0]      unwritten_max_high;
+  logic [6:0]      unwritten_max;
+  logic [5:0]      pending_half;
+  logic [6:0]      load;
+  logic            window_room;
+  logic            queue_room;
+  logic            ready_next;
+
+  // input registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= '0;
+      lane_meta <= '0;
+    end else begin
+      lane_valid <= dispatch_valid & {4{dispatch_ready && !flush_valid && !fault_raise}};
+      lane_meta <= dispatch_meta;
+    end
+  end
+
+  // slot offset of each lane among the valid lanes below it
+  assign lane_offset[0] = 2'd0;
+  assign lane_offset[1] = 2'(lane_valid[0]);
+  assign lane_offset[2] = 2'(lane_valid[0]) + 2'(lane_valid[1]);
+  assign lane_offset[3] = 2'(lane_valid[0]) + 2'(lane_valid[1]) + 2'(lane_valid[2]);
+  assign lane_count = 3'(lane_valid[0]) + 3'(lane_valid[1]) + 3'(lane_valid[2]) + 3'(lane_valid[3]);
+
+  assign tail_lane = tail[1:0];
+  assign tail_row = tail[7:2];
+  assign next_row = (tail_row == 6'(ROWS - 1)) ? 6'd0 : tail_row + 6'd1;
+
+  // banks below the tail lane are already in the next row
+  assign same_row = 4'b1111 << tail_lane;
+
+  // rotation of lanes onto banks
+  for (genvar bank = 0; bank < 4; bank++) begin : rotate
+    for (genvar lane = 0; lane < 4; lane++) begin : pick
+      assign bank_lane[bank][lane] = lane_valid[lane] && (tail_lane + lane_offset[lane] == 2'(bank));
+    end
+
+    assign allocate[bank] = |bank_lane[bank];
+    assign allocate_row[6*bank +: 6] = same_row[bank] ? tail_row : next_row;
+
+    always_comb begin
+      allocate_meta[64*bank +: 64] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        allocate_meta[64*bank +: 64] |= lane_meta[lane] & {64{bank_lane[bank][lane]}};
+      end
+    end
+
+    assign allocate_fault[bank] = |allocate_meta[64*bank +: 4];
+  end
+
+  // tail
+  assign tail_sum = {1'b0, tail[7:0]} + 9'(lane_count);
+  assign tail_next = (tail_sum >= 9'(HISTORY_DEPTH)) ? {!tail[8], 8'(tail_sum - 9'(HISTORY_DEPTH))} : {tail[8], tail_sum[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail <= '0;
+    end else if (tail_load) begin
+      tail <= tail_value;
+    end else begin
+      tail <= tail_next;
+    end
+  end
+
+  // window room for every lane that can still arrive before dispatch_ready falls
+  assign occupancy = (tail[8] == head[8]) ? {1'b0, tail[7:0]} - {1'b0, head[7:0]} : {1'b0, tail[7:0]} + 9'(HISTORY_DEPTH) - {1'b0, head[7:0]};
+  assign window_room = occupancy <= 9'(HISTORY_DEPTH - 12);
+
+  // overflow bound
+  assign unwritten_max_low = (unwritten_count[6:0] > unwritten_count[13:7]) ? unwritten_count[6:0] : unwritten_count[13:7];
+  assign unwritten_max_high = (unwritten_count[20:14] > unwritten_count[27:21]) ? unwritten_count[20:14] : unwritten_count[27:21];
+  assign unwritten_max = (unwritten_max_low > unwritten_max_high) ? unwritten_max_low : unwritten_max_high;
+  assign pending_half = 6'((unwritten_max + 7'd1) >> 1);
+  assign load = 7'(queue_total) + 7'(capture_valid[0]) + 7'(capture_valid[1]) + 7'(capture_valid[2]) + 7'(capture_valid[3]);
+  assign queue_room = load + 7'(pending_half) <= 7'd14;
+
+  // ready
+  assign ready_next = window_room && queue_room && mode_ready && !walk_block && !flush_valid && !fault_raise && !early_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dispatch_ready <= 1'b0;
+    end else begin
+      dispatch_ready <= ready_next;
+    end
+  end
+
+  // events
+  assign dispatched_count = dispatch_ready ? 3'(dispatch_valid[0]) + 3'(dispatch_valid[1]) + 3'(dispatch_valid[2]) + 3'(dispatch_valid[3]) : 3'd0;
+  assign dispatch_stall = |dispatch_valid && !dispatch_ready;
+
+endmodule

@@ -1,0 +1,244 @@
+module walk_unit #(
+  parameter int HISTORY_DEPTH = 256
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_enable,
+  input  logic         flush_valid,
+  input  logic [8:0]   flush_tag,
+  input  logic         fault_raise,
+  input  logic [8:0]   fault_tag,
+  input  logic [8:0]   tail,
+  input  logic [3:0]   writeback_valid,
+  input  logic [35:0]  writeback_tag,
+  output logic [3:0]   writeback_drop,
+  output logic [5:0]   walk_row,
+  output logic [3:0]   undo,
+  input  logic [3:0]   walk_pending,
+  input  logic [3:0]   walk_wrote,
+  input  logic [3:0]   walk_way,
+  output logic [3:0]   meta_read_enable,
+  output logic [7:0]   capture_read_enable,
+  input  logic [255:0] meta_read_data,
+  input  logic [511:0] capture_read_data,
+  output logic [3:0]   restore_valid,
+  output logic [19:0]  restore_target,
+  output logic [255:0] restore_data,
+  output logic         tail_load,
+  output logic [8:0]   tail_value,
+  output logic         walk_busy,
+  output logic         walk_block,
+  output logic         walk_active,
+  output logic         walk_counted,
+  output logic         redirect
+);
+
+  localparam int ROWS = HISTORY_DEPTH / 4;
+
+  logic            request_valid;
+  logic            request_fault;
+  logic [8:0]      request_boundary;
+  logic [8:0]      boundary;
+  logic [8:0]      remaining;
+  logic [5:0]      cursor_row;
+  logic [1:0]      cursor_lane;
+  logic            primed;
+  logic            walk_ended;
+  logic [2:0]      stage_valid;
+  logic [3:0]      group_write;
+  logic [3:0]      group_way;
+  logic [3:0]      read_enable_held;
+  logic [3:0][4:0] read_register;
+  logic [3:0][63:0] read_value;
+  logic [3:0]      restore_enable;
+  logic [3:0][4:0] restore_register;
+  logic [3:0][63:0] restore_value;
+
+  logic            accept;
+  logic            start;
+  logic            extend;
+  logic [8:0]      added;
+  logic            stall;
+  logic            stage_clock;
+  logic [3:0]      lane_mask;
+  logic [3:0]      mask;
+  logic [2:0]      lane_span;
+  logic            short_group;
+  logic [2:0]      taken;
+  logic            guard;
+  logic            issue;
+  logic [8:0]      remaining_next;
+  logic [2:0]      stage_valid_next;
+  logic            active_next;
+  logic [5:0]      previous_row;
+  logic [5:0]      tail_previous_row;
+
+  // flush sample (E0)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_fault <= 1'b0;
+      request_boundary <= '0;
+    end else begin
+      request_valid <= flush_valid || fault_raise;
+      request_fault <= fault_raise;
+      request_boundary <= fault_raise ? fault_tag : increment(flush_tag);
+    end
+  end
+
+  // an older redirect extends a running walk, a younger one is ignored; a walk
+  // that ended at the sampling edge still counts as running
+  assign accept = request_valid && (!(walk_active || walk_ended) || !at_or_after(request_boundary, boundary));
+  assign start = accept && !walk_active;
+  assign extend = accept && walk_active;
+  assign added = distance(walk_active ? boundary : tail, request_boundary);
+
+  assign tail_load = accept;
+  assign tail_value = request_boundary;
+  assign redirect = accept && !request_fault;
+
+  // writebacks for undone slots are dropped from E1 on
+  for (genvar port = 0; port < 4; port++) begin : drop
+    logic [8:0] tag;
+    assign tag = writeback_tag[9*port +: 9];
+    assign writeback_drop[port] = writeback_valid[port] && ((walk_active && at_or_after(tag, boundary)) || (accept && at_or_after(tag, request_boundary)));
+  end
+
+  // group at the cursor, youngest lane down to the boundary
+  assign short_group = remaining < 9'd4;
+  assign lane_span = 3'(cursor_lane) + 3'd1;
+
+  assign lane_mask = 4'b1111 >> (2'd3 - cursor_lane);
+
+  for (genvar k = 0; k < 4; k++) begin : group_mask
+    assign mask[k] = lane_mask[k] && (!short_group || 3'(cursor_lane - 2'(k)) < remaining[2:0]);
+  end
+
+  assign taken = (short_group && remaining[2:0] < lane_span) ? remaining[2:0] : lane_span;
+
+  // a group is read only when no slot of its row has a capture in flight
+  assign guard = !(|walk_pending);
+
+  // any valid writeback holds the whole walk for the cycle
+  assign stall = |writeback_valid;
+  assign issue = remaining != 9'd0 && guard && primed && !stall;
+
+  assign walk_row = cursor_row;
+  assign undo = mask & {4{issue}};
+
+  for (genvar k = 0; k < 4; k++) begin : read_enable
+    assign meta_read_enable[k] = undo[k] && walk_wrote[k];
+    assign capture_read_enable[2*k] = undo[k] && walk_wrote[k] && !walk_way[k];
+    assign capture_read_enable[2*k + 1] = undo[k] && walk_wrote[k] && walk_way[k];
+  end
+
+  // walk state
+  assign remaining_next = (start ? added : remaining - (issue ? 9'(taken) : 9'd0)) + (extend ? added : 9'd0);
+  assign stage_valid_next = stall ? stage_valid : {stage_valid[1:0], issue};
+  assign active_next = remaining_next != 9'd0 || stage_valid_next != 3'd0;
+
+  assign previous_row = (cursor_row == 6'd0) ? 6'(ROWS - 1) : cursor_row - 6'd1;
+  assign tail_previous_row = (tail[7:2] == 6'd0) ? 6'(ROWS - 1) : tail[7:2] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_active <= 1'b0;
+      walk_ended <= 1'b0;
+      primed <= 1'b0;
+      boundary <= '0;
+      remaining <= '0;
+      cursor_row <= '0;
+      cursor_lane <= '0;
+      stage_valid <= '0;
+      group_write <= '0;
+      group_way <= '0;
+    end else begin
+      walk_active <= active_next;
+      walk_ended <= walk_active && !active_next;
+      primed <= active_next && (primed || !stall);
+      remaining <= remaining_next;
+      stage_valid <= stage_valid_next;
+
+      if (accept) begin
+        boundary <= request_boundary;
+      end
+
+      if (start) begin
+        cursor_lane <= tail[1:0] - 2'd1;
+        cursor_row <= (tail[1:0] == 2'd0) ? tail_previous_row : tail[7:2];
+      end else if (issue) begin
+        cursor_lane <= cursor_lane - 2'(taken);
+        cursor_row <= (taken == lane_span) ? previous_row : cursor_row;
+      end
+
+      if (issue) begin
+        group_write <= mask & walk_wrote;
+        group_way <= walk_way;
+      end
+    end
+  end
+
+  // read data registers (E3) and restore registers (E4), clocked in cycles
+  // without writebacks; lane k drives write port 3 - k so the oldest slot of a
+  // group wins
+  clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (!stall || rst),
+    .test_enable (scan_enable),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    if (rst) begin
+      read_enable_held <= '0;
+      read_register <= '0;
+      read_value <= '0;
+      restore_enable <= '0;
+      restore_register <= '0;
+      restore_value <= '0;
+    end else begin
+      read_enable_held <= group_write & {4{stage_valid[0]}};
+      for (int k = 0; k < 4; k++) begin
+        read_register[k] <= meta_read_data[64*k + 5 +: 5];
+        read_value[k] <= group_way[k] ? capture_read_data[128*k + 64 +: 64] : capture_read_data[128*k +: 64];
+      end
+      restore_enable <= read_enable_held;
+      restore_register <= read_register;
+      restore_value <= read_value;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : restore_port
+    assign restore_valid[3 - k] = stage_valid[2] && restore_enable[k];
+    assign restore_target[5*(3 - k) +: 5] = restore_register[k];
+    assign restore_data[64*(3 - k) +: 64] = restore_value[k];
+  end
+
+  assign walk_busy = request_valid || walk_active;
+  assign walk_counted = accept || walk_active;
+  assign walk_block = active_next;
+
+  function automatic logic [8:0] increment(input logic [8:0] tag);
+    if (tag[7:0] == 8'(HISTORY_DEPTH - 1)) begin
+      return {!tag[8], 8'd0};
+    end
+    return {tag[8], tag[7:0] + 8'd1};
+  endfunction
+
+  // tag in the window at or after the boundary
+  function automatic logic at_or_after(input logic [8:0] tag, input logic [8:0] mark);
+    if (tag[8] == mark[8]) begin
+      return tag[7:0] >= mark[7:0];
+    end
+    return tag[7:0] < mark[7:0];
+  endfunction
+
+  // slots from older up to younger, younger excluded
+  function automatic logic [8:0] distance(input logic [8:0] younger, input logic [8:0] older);
+    if (younger[8] == older[8]) begin
+      return {1'b0, younger[7:0]} - {1'b0, older[7:0]};
+    end
+    return {1'b0, younger[7:0]} + 9'(HISTORY_DEPTH) - {1'b0, older[7:0]};
+  endfunction
+
+endmodule

@@ -1,0 +1,1714 @@
+`timescale 1ns / 1ps
+
+package history_bench_pkg;
+
+  import history_model_pkg::*;
+
+  class history_bench;
+
+    virtual history_unit_ports ports;
+
+    // inputs, copied onto the ports by the top level
+    logic [255:0] drive_dispatch_meta;
+    logic [3:0] drive_dispatch_valid;
+    logic [8:0] drive_flush_tag;
+    logic drive_flush_valid;
+    logic [19:0] drive_operand_select;
+    logic [3:0] drive_operand_select_valid;
+    logic [7:0] drive_ring_in_data;
+    logic drive_ring_in_valid;
+    logic drive_ring_rst_n;
+    logic drive_rst_n;
+    logic drive_scan_enable;
+    logic [7:0] drive_scan_in;
+    logic drive_scan_mode;
+    logic [255:0] drive_writeback_result;
+    logic [35:0] drive_writeback_tag;
+    logic [19:0] drive_writeback_target;
+    logic [3:0] drive_writeback_valid;
+    logic [3:0] drive_writeback_write;
+
+    typedef struct packed {
+      logic base;
+      logic [8:0] tag;
+      logic [63:0] value;
+    } history_entry_t;
+
+    localparam real RING_PERIOD = 10.0;
+    localparam longint MAX_ERRORS = 12;
+
+    // run settings
+    real period_ns;
+    string test_name;
+    int seed;
+    longint cycle;
+    int errors;
+    bit checking;
+    bit check_rules;
+    bit check_precise;
+    bit debug;
+    int cautious_cycles;
+    string last_head;
+    string last_ready;
+
+    history_model model;
+    ring_model ring;
+    core_inputs_t stimulus;
+    core_inputs_t previous;
+
+    // core view of the window
+    logic [8:0] core_head;
+    logic [8:0] core_tail;
+    bit core_live [DEPTH];
+    bit core_done [DEPTH];
+    bit core_hold [DEPTH];
+    bit core_undone [DEPTH];
+    bit core_walking;
+    int readback_group;
+    bit walk_was_active;
+    logic [8:0] core_tag [DEPTH];
+    logic [63:0] core_meta [DEPTH];
+    longint core_due [DEPTH];
+    int writers [REGISTERS][$];
+    history_entry_t history [REGISTERS][$];
+    int pending [$];
+    longint instructions;
+    int lane_latency [4];
+    bit lane_hold [4];
+
+    // traffic settings
+    int offer_percent;
+    int write_percent;
+    int fault_permille;
+    int minimum_latency;
+    int maximum_latency;
+    int writeback_percent;
+    int select_percent;
+    int redirect_permille;
+    bit ports_by_bank;
+    int target_mode;
+    int bank_filter;
+
+    // observation
+    int retired_total;
+    longint reset_release_cycle;
+    int fault_seen;
+
+    // ring side
+    logic [8:0] ring_send [$];
+    logic [7:0] ring_reply [$];
+    bit ring_checking;
+    bit ring_reset_pin;
+    bit ring_reset_request;
+    bit snapshot_started;
+    logic [7:0] holding_word [32];
+
+    function void mismatch(string port, string expected, string seen);
+      errors++;
+      if (errors <= MAX_ERRORS)
+        $display("BENCH ERROR %s cycle %0d %s expected %s seen %s", test_name, cycle, port, expected, seen);
+    endfunction
+
+    function void complain(string text);
+      errors++;
+      if (errors <= MAX_ERRORS)
+        $display("BENCH ERROR %s cycle %0d %s", test_name, cycle, text);
+    endfunction
+
+    function void rule(bit holds, string text);
+      if (!check_rules || holds)
+        return;
+      errors++;
+      $error("core rule broken by the bench: %s at cycle %0d", text, cycle);
+    endfunction
+
+    task finish_run();
+      if (cautious_cycles > 0)
+        $display("dispatch_ready was low in %0d cycles in which the rules allowed a transfer", cautious_cycles);
+      while (model.errors.size() > 0)
+        complain(model.errors.pop_front());
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $finish;
+    endtask
+
+    // stimulus
+
+    function void clear_stimulus();
+      logic reset_pin = stimulus.reset_pin;
+      stimulus = '0;
+      stimulus.reset_pin = reset_pin;
+      for (int p = 0; p < 4; p++) begin
+        stimulus.dispatch_meta[p] = {$urandom, $urandom};
+        stimulus.writeback_result[p] = {$urandom, $urandom};
+        stimulus.select[p] = 5'($urandom);
+        lane_latency[p] = 2;
+        lane_hold[p] = 0;
+      end
+      stimulus.writeback_tag = {$urandom, $urandom};
+      stimulus.writeback_target = 20'($urandom);
+      stimulus.flush_tag = 9'($urandom);
+    endfunction
+
+    function logic [63:0] make_meta(bit writes, logic [4:0] target, logic [3:0] exception);
+      logic [63:0] meta;
+      meta = {$urandom, $urandom};
+      meta[3:0] = exception;
+      meta[4] = writes;
+      meta[9:5] = target;
+      return meta;
+    endfunction
+
+    function void offer(int lane, logic [63:0] meta, int latency, bit hold);
+      stimulus.dispatch_valid[lane] = 1'b1;
+      stimulus.dispatch_meta[lane] = meta;
+      lane_latency[lane] = latency;
+      lane_hold[lane] = hold;
+    endfunction
+
+    function void select_register(int port, int register_index);
+      stimulus.select_valid[port] = 1'b1;
+      stimulus.select[port] = 5'(register_index);
+    endfunction
+
+    function bit port_free(int port);
+      return !stimulus.writeback_valid[port];
+    endfunction
+
+    function bit target_taken(logic [4:0] target);
+      for (int p = 0; p < 4; p++)
+        if (stimulus.writeback_valid[p] && stimulus.writeback_write[p] && stimulus.writeback_target[p] == target)
+          return 1;
+      return 0;
+    endfunction
+
+    function void send_writeback(int port, int slot);
+      logic [63:0] meta = core_meta[slot];
+      stimulus.writeback_valid[port] = 1'b1;
+      stimulus.writeback_write[port] = meta[4];
+      stimulus.writeback_tag[port] = core_tag[slot];
+      stimulus.writeback_target[port] = meta[4] ? meta[9:5] : 5'($urandom);
+      stimulus.writeback_result[port] = {$urandom, $urandom};
+    endfunction
+
+    // a writer may go only when every older writer of its register has gone
+    function bit writeback_allowed(int slot);
+      logic [63:0] meta = core_meta[slot];
+      if (!core_live[slot] || core_done[slot] || core_hold[slot] || core_due[slot] > cycle)
+        return 0;
+      if (!meta[4])
+        return 1;
+      if (writers[meta[9:5]].size() == 0 || writers[meta[9:5]][0] != slot)
+        return 0;
+      return !target_taken(meta[9:5]);
+    endfunction
+
+    function void plan_writebacks(int limit);
+      int sent = 0;
+      int kept [$];
+      foreach (pending[k]) begin
+        int slot = pending[k];
+        if (core_live[slot] && !core_done[slot])
+          kept.push_back(slot);
+      end
+      pending = kept;
+      foreach (pending[k]) begin
+        int slot = pending[k];
+        int port = -1;
+        if (sent >= limit)
+          break;
+        if (bank_filter != 0 && !bank_filter[slot % 4])
+          continue;
+        if (!writeback_allowed(slot))
+          continue;
+        if ($urandom_range(99) >= writeback_percent)
+          continue;
+        if (ports_by_bank) begin
+          if (port_free(slot % 4))
+            port = slot % 4;
+        end
+        else begin
+          int start = $urandom_range(3);
+          for (int n = 0; n < 4; n++)
+            if (port < 0 && port_free((start + n) % 4))
+              port = (start + n) % 4;
+        end
+        if (port < 0)
+          continue;
+        send_writeback(port, slot);
+        sent++;
+      end
+    endfunction
+
+    function bit register_known(int register_index);
+      return history[register_index].size() > 0 && model.known[register_index];
+    endfunction
+
+    function void random_selects();
+      if (readback_group >= 0 && !model.walk_active) begin
+        for (int p = 0; p < 4; p++)
+          if (register_known(4 * readback_group + p))
+            select_register(p, 4 * readback_group + p);
+        readback_group = readback_group == REGISTERS / 4 - 1 ? -1 : readback_group + 1;
+        return;
+      end
+      for (int p = 0; p < 4; p++) begin
+        int register_index = $urandom_range(REGISTERS - 1);
+        if ($urandom_range(99) < select_percent && register_known(register_index))
+          select_register(p, register_index);
+      end
+    endfunction
+
+    function logic [4:0] next_target();
+      instructions++;
+      if (target_mode == 1)
+        return 5'(instructions % REGISTERS);
+      return 5'($urandom);
+    endfunction
+
+    function void random_dispatch();
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] exception = '0;
+        if ($urandom_range(99) >= offer_percent)
+          continue;
+        if ($urandom_range(999) < fault_permille)
+          exception = 4'($urandom_range(15, 1));
+        offer(i, make_meta($urandom_range(99) < write_percent, next_target(), exception),
+              $urandom_range(maximum_latency, minimum_latency), 0);
+      end
+    endfunction
+
+    function bit random_redirect();
+      int window = tag_distance(core_head, core_tail);
+      logic [8:0] tag;
+      int slot;
+      if (window == 0 || $urandom_range(999) >= redirect_permille)
+        return 0;
+      tag = tag_add(core_head, $urandom_range(window - 1));
+      slot = tag[7:0];
+      if (!core_live[slot] || core_done[slot])
+        return 0;
+      for (int p = 0; p < 4; p++)
+        if (stimulus.writeback_valid[p] && stimulus.writeback_tag[p] == tag && $urandom_range(1) == 0)
+          stimulus.writeback_valid[p] = 1'b0;
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag;
+      return 1;
+    endfunction
+
+    function bit writeback_sent_for(logic [8:0] tag);
+      for (int p = 0; p < 4; p++)
+        if (stimulus.writeback_valid[p] && stimulus.writeback_tag[p] == tag)
+          return 1;
+      return 0;
+    endfunction
+
+    function void random_traffic();
+      random_dispatch();
+      plan_writebacks(4);
+      random_selects();
+      void'(random_redirect());
+    endfunction
+
+    // rules the core keeps, checked on what is driven
+    function void check_stimulus();
+      for (int p = 0; p < 4; p++) begin
+        int slot = stimulus.writeback_tag[p][7:0];
+        logic [63:0] meta = core_meta[slot];
+        if (!stimulus.writeback_valid[p] || stimulus.reset_pin)
+          continue;
+        rule(core_tag[slot] == stimulus.writeback_tag[p] && (core_live[slot] || core_undone[slot] && core_walking),
+             "writeback for a slot outside the window");
+        rule(!core_done[slot], "second writeback for a slot");
+        rule(core_due[slot] <= cycle, "writeback earlier than two cycles after transfer");
+        if (stimulus.writeback_write[p]) begin
+          rule(meta[4] && meta[9:5] == stimulus.writeback_target[p], "write that does not match the metadata");
+          rule(writers[stimulus.writeback_target[p]].size() > 0 && writers[stimulus.writeback_target[p]][0] == slot,
+               "writes to one register out of program order");
+          for (int q = p + 1; q < 4; q++)
+            rule(!(stimulus.writeback_valid[q] && stimulus.writeback_write[q]
+                   && stimulus.writeback_target[q] == stimulus.writeback_target[p]),
+                 "two writes to one register in one cycle");
+        end
+      end
+      if (stimulus.flush_valid && !stimulus.reset_pin) begin
+        int slot = stimulus.flush_tag[7:0];
+        rule(core_tag[slot] == stimulus.flush_tag && (core_live[slot] || core_undone[slot] && core_walking),
+             "redirect to a slot outside the window");
+        rule(!core_done[slot], "redirect later than its branch's writeback");
+      end
+      for (int p = 0; p < 4; p++)
+        if (stimulus.select_valid[p] && !stimulus.reset_pin)
+          rule(register_known(stimulus.select[p]), "operand read of a register not yet written");
+    endfunction
+
+    function void apply_stimulus();
+      check_stimulus();
+      drive_rst_n = !stimulus.reset_pin;
+      drive_dispatch_valid = stimulus.dispatch_valid;
+      drive_dispatch_meta = stimulus.dispatch_meta;
+      drive_operand_select_valid = stimulus.select_valid;
+      drive_operand_select = stimulus.select;
+      drive_writeback_valid = stimulus.writeback_valid;
+      drive_writeback_write = stimulus.writeback_write;
+      drive_writeback_tag = stimulus.writeback_tag;
+      drive_writeback_target = stimulus.writeback_target;
+      drive_writeback_result = stimulus.writeback_result;
+      drive_flush_valid = stimulus.flush_valid;
+      drive_flush_tag = stimulus.flush_tag;
+    endfunction
+
+    // core bookkeeping
+
+    function void forget_writer(int slot);
+      logic [63:0] meta = core_meta[slot];
+      if (!meta[4])
+        return;
+      foreach (writers[meta[9:5]][k])
+        if (writers[meta[9:5]][k] == slot) begin
+          writers[meta[9:5]].delete(k);
+          break;
+        end
+    endfunction
+
+    // distances are taken modulo two laps, so a full window still has its head in range
+    function bit tag_in_range(logic [8:0] tag, logic [8:0] first, logic [8:0] last);
+      int offset = (tag_distance(first, tag) + 2 * DEPTH) % (2 * DEPTH);
+      return offset < tag_distance(first, last);
+    endfunction
+
+    // undo point and every younger slot in the core's view
+    function void core_cancel(logic [8:0] point);
+      logic [8:0] tag = point;
+      int count = tag_distance(point, core_tail);
+      for (int n = 0; n < count; n++) begin
+        int slot = tag[7:0];
+        if (core_live[slot]) begin
+          forget_writer(slot);
+          core_live[slot] = 0;
+          core_undone[slot] = 1;
+        end
+        tag = tag_add(tag, 1);
+      end
+      for (int r = 0; r < REGISTERS; r++)
+        while (history[r].size() > 0 && !history[r][history[r].size() - 1].base
+               && tag_in_range(history[r][history[r].size() - 1].tag, point, core_tail))
+          void'(history[r].pop_back());
+      core_tail = point;
+      core_walking = 1;
+    endfunction
+
+    function void core_retire(int count);
+      for (int n = 0; n < count; n++) begin
+        int slot = core_head[7:0];
+        logic [63:0] meta = core_meta[slot];
+        if (core_head == core_tail || !core_live[slot] || !core_done[slot]) begin
+          complain($sformatf("retire_count frees slot %03h, which has not completed", core_head));
+          return;
+        end
+        if (meta[4])
+          while (history[meta[9:5]].size() > 0) begin
+            if (!history[meta[9:5]][0].base && history[meta[9:5]][0].tag == core_head) begin
+              history[meta[9:5]][0].base = 1;
+              break;
+            end
+            void'(history[meta[9:5]].pop_front());
+          end
+        core_live[slot] = 0;
+        core_head = tag_add(core_head, 1);
+        retired_total++;
+      end
+    endfunction
+
+    // after a core reset the window is empty and the registers hold what was last written
+    function void core_forget_window();
+      for (int s = 0; s < DEPTH; s++) begin
+        core_live[s] = 0;
+        core_done[s] = 0;
+        core_hold[s] = 0;
+        core_undone[s] = 0;
+      end
+      core_walking = 0;
+      for (int r = 0; r < REGISTERS; r++) begin
+        history_entry_t entry;
+        writers[r].delete();
+        history[r].delete();
+        entry.base = 1;
+        entry.tag = '0;
+        entry.value = model.registers[r];
+        if (model.known[r])
+          history[r].push_back(entry);
+      end
+      pending.delete();
+      core_head = '0;
+      core_tail = '0;
+    endfunction
+
+    function void core_observe();
+      if (ports.dispatch_ready === 1'b1 && core_walking) begin
+        core_walking = 0;
+        for (int s = 0; s < DEPTH; s++)
+          core_undone[s] = 0;
+      end
+      core_retire(ports.retire_count);
+      if (ports.flush_request_valid === 1'b1) begin
+        if (debug)
+          $display("debug cycle %0d flush request for %03h", cycle, ports.flush_request_tag);
+        fault_seen++;
+        if (core_live[ports.flush_request_tag[7:0]] && core_tag[ports.flush_request_tag[7:0]] == ports.flush_request_tag)
+          core_cancel(ports.flush_request_tag);
+        else
+          complain($sformatf("flush request names tag %03h, not in the core's window", ports.flush_request_tag));
+      end
+      if (stimulus.reset_pin)
+        return;
+      for (int p = 0; p < 4; p++) begin
+        int slot = stimulus.writeback_tag[p][7:0];
+        if (debug && stimulus.writeback_valid[p])
+          $display("debug cycle %0d writeback port %0d tag %03h write %0b r%0d", cycle, p, stimulus.writeback_tag[p],
+                   stimulus.writeback_write[p], stimulus.writeback_target[p]);
+        if (!stimulus.writeback_valid[p] || !core_live[slot] || core_tag[slot] != stimulus.writeback_tag[p])
+          continue;
+        core_done[slot] = 1;
+        if (stimulus.writeback_write[p]) begin
+          history_entry_t entry;
+          entry.base = 0;
+          entry.tag = stimulus.writeback_tag[p];
+          entry.value = stimulus.writeback_result[p];
+          forget_writer(slot);
+          history[stimulus.writeback_target[p]].push_back(entry);
+          if (debug)
+            $display("debug cycle %0d port %0d tag %03h writes r%0d = %016h", cycle, p, stimulus.writeback_tag[p], stimulus.writeback_target[p], stimulus.writeback_result[p]);
+        end
+      end
+      if (stimulus.flush_valid) begin
+        if (debug)
+          $display("debug cycle %0d redirect to %03h", cycle, stimulus.flush_tag);
+        if (tag_in_range(stimulus.flush_tag, core_head, core_tail) && core_live[stimulus.flush_tag[7:0]])
+          core_cancel(tag_add(stimulus.flush_tag, 1));
+        return;
+      end
+      if (ports.dispatch_ready !== 1'b1 || ports.flush_request_valid === 1'b1)
+        return;
+      for (int i = 0; i < 4; i++) begin
+        int slot = core_tail[7:0];
+        logic [63:0] meta = stimulus.dispatch_meta[i];
+        if (!stimulus.dispatch_valid[i])
+          continue;
+        if (core_live[slot])
+          complain($sformatf("dispatch_ready let slot %03h be reused while in the window", core_tail));
+        core_live[slot] = 1;
+        core_done[slot] = 0;
+        core_hold[slot] = lane_hold[i];
+        core_tag[slot] = core_tail;
+        core_meta[slot] = meta;
+        core_due[slot] = cycle + lane_latency[i];
+        if (meta[4])
+          writers[meta[9:5]].push_back(slot);
+        pending.push_back(slot);
+        core_tail = tag_add(core_tail, 1);
+      end
+    endfunction
+
+    // checks of the outputs against the model
+
+    function logic [63:0] precise_value(int register_index);
+      return history[register_index][history[register_index].size() - 1].value;
+    endfunction
+
+    function void check_outputs();
+      if (ports.dispatch_ready !== model.dispatch_ready()) begin
+        if (ports.dispatch_ready === 1'b1 && !model.mode_ready && model.ready_without_mode && !ring.in_reset()) begin
+          model.mode_arrived(ring.mode);
+          if (cycle - reset_release_cycle > 120)
+            complain($sformatf("mode word arrived %0d cycles after the core reset ended", cycle - reset_release_cycle));
+        end
+        // the rules allow a transfer only when they hold, so a low dispatch_ready is followed and counted
+        else if (ports.dispatch_ready === 1'b0 && model.dispatch_ready()) begin
+          model.ready_q = 0;
+          cautious_cycles++;
+        end
+        else
+          mismatch("dispatch_ready", $sformatf("%0b", model.dispatch_ready()), $sformatf("%0b (before the edge %s, after %s)", ports.dispatch_ready, last_ready, model.describe_ready()));
+      end
+      if (ports.retire_count !== model.retire_count && !model.take_alternative(int'(ports.retire_count))) begin
+        mismatch("retire_count", $sformatf("%0d", model.retire_count), $sformatf("%0d (%s)", ports.retire_count, last_head));
+        model.follow_retire(int'(ports.retire_count));
+      end
+      if (ports.flush_request_valid !== model.flush_request_valid)
+        mismatch("flush_request_valid", $sformatf("%0b", model.flush_request_valid), $sformatf("%0b", ports.flush_request_valid));
+      else if (model.flush_request_valid) begin
+        if (ports.flush_request_tag !== model.flush_request_tag)
+          mismatch("flush_request_tag", $sformatf("%03h", model.flush_request_tag), $sformatf("%03h", ports.flush_request_tag));
+        if (ports.flush_request_meta !== model.flush_request_meta)
+          mismatch("flush_request_meta", $sformatf("%016h", model.flush_request_meta), $sformatf("%016h", ports.flush_request_meta));
+      end
+      for (int p = 0; p < 4; p++) begin
+        logic [63:0] seen = ports.operand_data[64 * p +: 64];
+        if (!model.operand_known(p))
+          continue;
+        if (seen !== model.operand(p))
+          mismatch($sformatf("operand_data[%0d] (r%0d%s)", p, model.select[p], previous.select_valid[p] ? ", valid" : ""),
+                   $sformatf("%016h", model.operand(p)), $sformatf("%016h", seen));
+        else if (check_precise && previous.select_valid[p] && !stimulus.reset_pin && !previous.reset_pin && model.select_loaded[p] && !model.walk_active
+                 && history[model.select[p]].size() > 0 && seen !== precise_value(model.select[p]))
+          mismatch($sformatf("operand_data[%0d] precise r%0d", p, model.select[p]),
+                   $sformatf("%016h", precise_value(model.select[p])), $sformatf("%016h", seen));
+      end
+      if (ports.machine_check !== 1'b0)
+        mismatch("machine_check", "0", $sformatf("%0b", ports.machine_check));
+    endfunction
+
+    // one core cycle: drive at a quarter period, sample before the edge, model the edge
+    task step();
+      apply_stimulus();
+      #(period_ns * 0.65);
+      if (checking)
+        check_outputs();
+      core_observe();
+      previous = stimulus;
+      @(posedge ports.clk);
+      walk_was_active = model.walk_active;
+      last_head = model.describe_head();
+      if (debug)
+        $display("debug cycle %0d time %0t ready %0b model %0b state %s", cycle, $time, ports.dispatch_ready, model.dispatch_ready(), model.describe_ready());
+      last_ready = model.describe_ready();
+      model.clock(stimulus);
+      if (walk_was_active && !model.walk_active)
+        readback_group = 0;
+      while (model.errors.size() > 0)
+        complain(model.errors.pop_front());
+      cycle++;
+      if (errors > MAX_ERRORS)
+        finish_run();
+      #(period_ns * 0.25);
+      clear_stimulus();
+    endtask
+
+    task idle(int count);
+      repeat (count)
+        step();
+    endtask
+
+    function bit core_quiet();
+      return core_head == core_tail && !model.walk_active && model.queue.size() == 0
+             && model.capture_occupancy() == 0 && !model.fault_read_pending && model.input_count() == 0;
+    endfunction
+
+    // let every outstanding slot complete and retire
+    task drain(int limit);
+      int spent = 0;
+      while (!core_quiet() || spent < 2) begin
+        for (int s = 0; s < DEPTH; s++)
+          core_hold[s] = 0;
+        bank_filter = 0;
+        writeback_percent = 100;
+        plan_writebacks(4);
+        step();
+        spent++;
+        if (spent > limit) begin
+          complain("window did not drain");
+          finish_run();
+        end
+      end
+    endtask
+
+    // read every register back and compare with the model and with the core's precise state
+    task check_registers();
+      bit saved = check_precise;
+      check_precise = 1;
+      for (int group = 0; group < REGISTERS / 4; group++) begin
+        for (int p = 0; p < 4; p++)
+          if (register_known(4 * group + p))
+            select_register(p, 4 * group + p);
+        step();
+      end
+      step();
+      check_precise = saved;
+    endtask
+
+    // ring side
+
+    task ring_apply_reset(bit value);
+      ring_reset_pin = value;
+      ring_reset_request = 1;
+      while (ring_reset_request)
+        @(posedge ports.clk);
+    endtask
+
+    task ring_process();
+      drive_ring_in_valid = 1'b0;
+      drive_ring_in_data = 8'h00;
+      drive_ring_rst_n = 1'b0;
+      forever begin
+        @(posedge ports.ring_clk);
+        ring.clock(!ports.ring_rst_n, ports.ring_in_valid, ports.ring_in_data);
+        if (ring.asked_snapshot && !snapshot_started) begin
+          snapshot_started = 1;
+          ring.buffer_known = 0;
+        end
+        #(RING_PERIOD * 0.25);
+        if (ring_reset_request) begin
+          drive_ring_rst_n = !ring_reset_pin;
+          ring_reset_request = 0;
+        end
+        if (ring_send.size() > 0) begin
+          logic [8:0] next = ring_send.pop_front();
+          drive_ring_in_valid = next[8];
+          drive_ring_in_data = next[7:0];
+        end
+        else begin
+          drive_ring_in_valid = 1'b0;
+          drive_ring_in_data = 8'($urandom);
+        end
+        #(RING_PERIOD * 0.65);
+        if (ring_checking) begin
+          if (ports.ring_out_valid !== ring.out_valid)
+            mismatch("ring_out_valid", $sformatf("%0b", ring.out_valid), $sformatf("%0b", ports.ring_out_valid));
+          else if (ring.out_valid && ring.check_data && ports.ring_out_data !== ring.out_data)
+            mismatch("ring_out_data", $sformatf("%02h", ring.out_data), $sformatf("%02h", ports.ring_out_data));
+          else if (!ring.out_valid && !ring.in_reset() && ring.check_data && ports.ring_out_data !== ring.out_data)
+            mismatch("ring_out_data (valid low)", $sformatf("%02h", ring.out_data), $sformatf("%02h", ports.ring_out_data));
+        end
+        if (ports.ring_out_valid === 1'b1)
+          ring_reply.push_back(ports.ring_out_data);
+      end
+    endtask
+
+    // send one frame and wait for its three bytes to come back
+    task ring_frame(logic [7:0] header, logic [7:0] address, logic [7:0] data, output logic [7:0] reply [3]);
+      int waited = 0;
+      ring_reply.delete();
+      ring_send.push_back({1'b1, header});
+      ring_send.push_back({1'b1, address});
+      ring_send.push_back({1'b1, data});
+      while (ring_reply.size() < 3) begin
+        @(posedge ports.ring_clk);
+        waited++;
+        if (waited > 20) begin
+          complain($sformatf("ring frame %02h %02h %02h did not return", header, address, data));
+          reply[0] = 'x;
+          reply[1] = 'x;
+          reply[2] = 'x;
+          return;
+        end
+      end
+      for (int k = 0; k < 3; k++)
+        reply[k] = ring_reply[k];
+      @(posedge ports.ring_clk);
+    endtask
+
+    task ring_read(logic [7:0] address, output logic [7:0] value);
+      logic [7:0] reply [3];
+      ring_frame(8'h00, address, 8'($urandom), reply);
+      if (reply[0] !== 8'h01)
+        mismatch($sformatf("ring read %02h header", address), "01", $sformatf("%02h", reply[0]));
+      value = reply[2];
+    endtask
+
+    task ring_write(logic [7:0] address, logic [7:0] value);
+      logic [7:0] reply [3];
+      ring_frame(8'h04, address, value, reply);
+      if (reply[0] !== 8'h05)
+        mismatch($sformatf("ring write %02h header", address), "05", $sformatf("%02h", reply[0]));
+    endtask
+
+    // core side keeps running while the ring side works
+    bit ring_busy;
+
+    int background_mode;
+
+    task core_background(int mode);
+      while (ring_busy) begin
+        if (mode == 1)
+          random_traffic();
+        if (mode == 2)
+          offer_every_lane();
+        step();
+      end
+    endtask
+
+    function void offer_every_lane();
+      for (int i = 0; i < 4; i++)
+        offer(i, make_meta($urandom_range(99) < write_percent, next_target(), 4'd0),
+              $urandom_range(maximum_latency, minimum_latency), 0);
+      plan_writebacks(4);
+      random_selects();
+    endfunction
+
+    task ring_read_idle(logic [7:0] address, output logic [7:0] value);
+      logic [7:0] result;
+      ring_busy = 1;
+      fork
+        begin
+          ring_read(address, result);
+          ring_busy = 0;
+        end
+        core_background(background_mode);
+      join
+      value = result;
+    endtask
+
+    task ring_write_idle(logic [7:0] address, logic [7:0] value);
+      ring_busy = 1;
+      fork
+        begin
+          ring_write(address, value);
+          ring_busy = 0;
+        end
+        core_background(background_mode);
+      join
+    endtask
+
+    // write the mode register and wait until the core side has it
+    task set_mode(logic [7:0] value);
+      logic [7:0] status;
+      int polls = 0;
+      ring_write_idle(8'h01, value);
+      do begin
+        ring_read_idle(8'h02, status);
+        polls++;
+      end while (status[3] && polls < 20);
+      if (status[3])
+        complain("mode transfer stayed busy");
+      idle(4);
+      model.apply_mode(value);
+      ring_read_idle(8'h01, status);
+      if (status !== {3'b000, value[4:0]})
+        mismatch("mode register", $sformatf("%02h", {3'b000, value[4:0]}), $sformatf("%02h", status));
+    endtask
+
+    // take a snapshot with the core idle and compare it with the model's counters
+    task check_counters();
+      logic [7:0] status;
+      logic [7:0] value;
+      int polls = 0;
+      idle(4);
+      for (int k = 0; k < 8; k++)
+        for (int b = 0; b < 4; b++)
+          holding_word[4 * k + b] = model.counters[k][8 * b +: 8];
+      snapshot_started = 0;
+      ring_write_idle(8'h02, 8'h01);
+      do begin
+        ring_read_idle(8'h02, status);
+        polls++;
+      end while (!(status[1] && !status[0]) && polls < 20);
+      if (status[2:0] !== 3'b010)
+        mismatch("snapshot status", "complete, not busy, no overlap", $sformatf("%02h", status));
+      for (int k = 0; k < 32; k++)
+        ring.buffer[k] = holding_word[k];
+      ring.buffer_known = 1;
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] counter;
+        for (int b = 0; b < 4; b++) begin
+          ring_read_idle(8'(8'h10 + 4 * k + b), value);
+          counter[8 * b +: 8] = value;
+        end
+        if (counter !== model.counters[k])
+          mismatch($sformatf("counter %0d", k), $sformatf("%0d", model.counters[k]), $sformatf("%0d", counter));
+      end
+    endtask
+
+    // power-up and resets
+
+    task start_up();
+      stimulus = '0;
+      clear_stimulus();
+      stimulus.reset_pin = 1;
+      drive_rst_n = 1'b0;
+      drive_scan_enable = 1'b0;
+      drive_scan_mode = 1'b0;
+      drive_scan_in = 8'h00;
+      apply_stimulus();
+      @(posedge ports.clk);
+      #(period_ns * 0.25);
+      idle(60);
+      ring_apply_reset(0);
+      ring_checking = 1;
+      checking = 1;
+      stimulus.reset_pin = 0;
+      release_core_reset();
+    endtask
+
+    task release_core_reset();
+      int waited = 0;
+      stimulus.reset_pin = 0;
+      reset_release_cycle = cycle + 3;
+      step();
+      while (!model.mode_ready) begin
+        step();
+        waited++;
+        if (waited > 150) begin
+          complain("dispatch_ready did not rise after reset");
+          finish_run();
+        end
+      end
+      core_forget_window();
+    endtask
+
+    // every register gets a known value through the ordinary path
+    task initialise_registers();
+      for (int group = 0; group < REGISTERS / 4; group++) begin
+        for (int i = 0; i < 4; i++)
+          offer(i, make_meta(1, 5'(4 * group + i), 4'd0), 2, 0);
+        while (1) begin
+          bit taken = ports.dispatch_ready === 1'b1;
+          plan_writebacks(4);
+          step();
+          if (taken)
+            break;
+          for (int i = 0; i < 4; i++)
+            offer(i, make_meta(1, 5'(4 * group + i), 4'd0), 2, 0);
+        end
+      end
+      drain(200);
+    endtask
+
+    function void default_traffic();
+      offer_percent = 60;
+      write_percent = 80;
+      fault_permille = 0;
+      minimum_latency = 2;
+      maximum_latency = 12;
+      writeback_percent = 70;
+      select_percent = 50;
+      redirect_permille = 0;
+      ports_by_bank = 0;
+      target_mode = 0;
+      bank_filter = 0;
+    endfunction
+
+    // runs
+
+    task test_workload();
+      longint retired_start;
+      longint retired_end;
+      initialise_registers();
+      target_mode = 1;
+      ports_by_bank = 1;
+      writeback_percent = 100;
+      select_percent = 100;
+      for (int n = 0; n < 2400; n++) begin
+        for (int i = 0; i < 4; i++)
+          offer(i, make_meta(1, next_target(), 4'd0), 4, 0);
+        plan_writebacks(4);
+        random_selects();
+        if (n == 300)
+          retired_start = retired_total;
+        if (n == 2300)
+          retired_end = retired_total;
+        step();
+      end
+      $display("FIGURE workload_retired %0d", retired_end - retired_start);
+      $display("FIGURE workload_cycles %0d", 2000);
+      drain(200);
+      check_registers();
+    endtask
+
+    // the whole window behind one branch, then a redirect to it
+    task test_walk();
+      logic [8:0] branch;
+      int filled;
+      int waited;
+      int edges;
+      int first_restore;
+      int last_restore;
+      logic [63:0] young_value;
+      logic [63:0] old_value;
+      initialise_registers();
+      branch = core_tail;
+      if (branch[1:0] != 2'd0)
+        complain("walk run expects the window to start on a row boundary");
+      ports_by_bank = 1;
+      writeback_percent = 100;
+      filled = 0;
+      waited = 0;
+      while (filled < DEPTH && waited < 400) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        for (int i = 0; i < 4 && filled + i < DEPTH; i++) begin
+          int position = filled + i;
+          logic [4:0] target;
+          if (position >= 1 && position <= 3)
+            target = 5'(position);
+          else if (position >= DEPTH - 4)
+            target = 5'(position - (DEPTH - 4) + 4);
+          else
+            target = 5'(8 + position % 24);
+          offer(i, make_meta(position != 0, target, 4'd0), 2, position == 0);
+        end
+        plan_writebacks(4);
+        step();
+        if (taken)
+          filled += 4;
+        waited++;
+      end
+      repeat (20) begin
+        plan_writebacks(4);
+        step();
+      end
+      if (model.queue.size() != 0 || model.capture_occupancy() != 0)
+        complain("captures still pending before the walk");
+
+      // young group restores r4, the oldest group r1
+      young_value = history[4][0].value;
+      old_value = history[1][0].value;
+      select_register(0, 4);
+      select_register(1, 1);
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = branch;
+      step();
+      edges = 0;
+      first_restore = -1;
+      last_restore = -1;
+      while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
+        if (debug)
+          $display("debug walk edge %0d r4 design %016h model %016h r1 design %016h model %016h", edges,
+                   ports.operand_data[63:0], model.registers[4], ports.operand_data[127:64], model.registers[1]);
+        if (first_restore < 0 && ports.operand_data[63:0] === young_value)
+          first_restore = edges;
+        if (last_restore < 0 && ports.operand_data[127:64] === old_value)
+          last_restore = edges;
+        select_register(0, 4);
+        select_register(1, 1);
+        step();
+        edges++;
+      end
+      $display("FIGURE history_depth %0d", filled);
+      $display("FIGURE first_restore_cycles %0d", first_restore);
+      $display("FIGURE walk_cycles %0d", last_restore);
+      if (first_restore < 0 || last_restore < 0)
+        complain("restores of the walk were not seen at the operand ports");
+      check_registers();
+      drain(400);
+      check_registers();
+      check_counters();
+    endtask
+
+    // fill to the overflow bound, then one bank at a time and two banks together
+    task test_collision();
+      int stalled;
+      initialise_registers();
+      target_mode = 1;
+      stalled = 0;
+      while (stalled < 6) begin
+        for (int i = 0; i < 4; i++)
+          offer(i, make_meta(1, next_target(), 4'd0), 2, 0);
+        stalled = ports.dispatch_ready === 1'b1 ? 0 : stalled + 1;
+        step();
+      end
+      writeback_percent = 100;
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_filter = 1 << bank;
+        repeat (12) begin
+          plan_writebacks(4);
+          step();
+        end
+      end
+      $display("queue high-water after the two-bank drain %0d", model.counters[6]);
+      for (int n = 0; n < 600; n++) begin
+        int choice = $urandom_range(5);
+        if ($urandom_range(99) < 80)
+          for (int i = 0; i < 4; i++)
+            offer(i, make_meta($urandom_range(9) != 0, next_target(), 4'd0), $urandom_range(6, 2), 0);
+        bank_filter = choice == 0 ? 4'b0011 : choice == 1 ? 4'b1100 : choice == 2 ? 4'b0101 : 4'(1 << $urandom_range(3));
+        plan_writebacks(4);
+        random_selects();
+        step();
+      end
+      bank_filter = 0;
+      drain(400);
+      check_registers();
+      check_counters();
+    endtask
+
+    // hold writebacks of the given bank among slots from first to last
+    function void hold_bank(logic [8:0] first, logic [8:0] last, int bank, bit value);
+      logic [8:0] tag = first;
+      while (tag != last) begin
+        if (tag[1:0] == bank[1:0] && core_live[tag[7:0]])
+          core_hold[tag[7:0]] = value;
+        tag = tag_add(tag, 1);
+      end
+    endfunction
+
+    // send up to four held writebacks of one bank between first and last
+    function void release_bank(logic [8:0] first, logic [8:0] last, int bank);
+      logic [8:0] tag = first;
+      int port = 0;
+      while (tag != last && port < 4) begin
+        int slot = tag[7:0];
+        if (tag[1:0] == bank[1:0] && core_hold[slot] && (core_live[slot] || core_undone[slot]) && !core_done[slot]
+            && (!core_meta[slot][4] || !target_taken(core_meta[slot][9:5]))) begin
+          core_hold[slot] = 0;
+          send_writeback(port, slot);
+          port++;
+        end
+        tag = tag_add(tag, 1);
+      end
+    endfunction
+
+    function void fill_lanes(ref int placed, input int total, input int hold_position [$]);
+      for (int i = 0; i < 4 && placed + i < total; i++) begin
+        bit hold = 0;
+        foreach (hold_position[k])
+          if (hold_position[k] == placed + i)
+            hold = 1;
+        offer(i, make_meta(!hold, next_target(), 4'd0), $urandom_range(5, 2), hold);
+      end
+    endfunction
+
+    // dispatch count slots, those at the hold positions without writeback
+    task dispatch_block(int total, int hold_position [$], output logic [8:0] first);
+      int placed = 0;
+      int waited = 0;
+      first = core_tail;
+      while (placed < total && waited < 600) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        fill_lanes(placed, total, hold_position);
+        plan_writebacks(4);
+        step();
+        if (taken)
+          placed += total - placed < 4 ? total - placed : 4;
+        waited++;
+      end
+    endtask
+
+    task test_nested();
+      logic [8:0] first;
+      logic [8:0] older_branch;
+      logic [8:0] middle_branch;
+      logic [8:0] younger_branch;
+      logic [8:0] end_tag;
+      int holds [$];
+      initialise_registers();
+      target_mode = 1;
+      writeback_percent = 100;
+      // branches end rows, so both flush points start a row
+      holds = '{39, 63, 87};
+      dispatch_block(128, holds, first);
+      older_branch = tag_add(first, 39);
+      middle_branch = tag_add(first, 63);
+      younger_branch = tag_add(first, 87);
+      end_tag = core_tail;
+      hold_bank(tag_add(first, 40), end_tag, 0, 1);
+      repeat (30) begin
+        plan_writebacks(4);
+        step();
+      end
+
+      // loaded queue at the first redirect
+      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      step();
+      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = younger_branch;
+      step();
+      step();
+
+      // older redirect extends the walk, with captures of newly undone slots in flight
+      release_bank(tag_add(older_branch, 1), younger_branch, 0);
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = older_branch;
+      step();
+
+      // writebacks for undone slots are dropped and stall the walk
+      release_bank(tag_add(older_branch, 1), end_tag, 0);
+      step();
+      step();
+
+      // a redirect to an undone slot, younger than the point, is ignored
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = middle_branch;
+      step();
+      repeat (80)
+        step();
+      if (model.walk_active)
+        complain("walk still active after 80 cycles");
+      check_registers();
+      for (int s = 0; s < DEPTH; s++)
+        core_hold[s] = 0;
+      drain(400);
+      check_registers();
+      check_counters();
+    endtask
+
+    task wait_for_fault(int limit);
+      int waited = 0;
+      while (fault_seen == 0 && waited < limit) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+      end
+      if (fault_seen == 0)
+        complain("no flush request was raised");
+    endtask
+
+    task dispatch_with_fault(int total, int fault_position, bit fault_held, int hold_position [$],
+                                       output logic [8:0] first);
+      int placed = 0;
+      int waited = 0;
+      first = core_tail;
+      while (placed < total && waited < 600) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        for (int i = 0; i < 4 && placed + i < total; i++) begin
+          bit hold = 0;
+          foreach (hold_position[k])
+            if (hold_position[k] == placed + i)
+              hold = 1;
+          if (placed + i == fault_position)
+            offer(i, make_meta(1, next_target(), 4'd9), 3, fault_held);
+          else
+            offer(i, make_meta(!hold, next_target(), 4'd0), $urandom_range(5, 2), hold);
+        end
+        plan_writebacks(4);
+        step();
+        if (taken)
+          placed += total - placed < 4 ? total - placed : 4;
+        waited++;
+      end
+    endtask
+
+    task test_fault();
+      logic [8:0] first;
+      int no_holds [$];
+      int holds [$];
+      int waited;
+      initialise_registers();
+      target_mode = 1;
+      writeback_percent = 100;
+
+      // fault slot that never completes
+      fault_seen = 0;
+      dispatch_with_fault(24, 9, 1, no_holds, first);
+      wait_for_fault(100);
+      drain(300);
+      check_registers();
+
+      // fault slot that completed with a write
+      fault_seen = 0;
+      dispatch_with_fault(24, 13, 0, no_holds, first);
+      wait_for_fault(100);
+      drain(300);
+      check_registers();
+
+      // redirect sampled at the edge that raises the fault
+      fault_seen = 0;
+      holds = '{6};
+      dispatch_with_fault(16, 2, 1, holds, first);
+      waited = 0;
+      while (!model.fault_read_pending && waited < 100) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+      end
+      if (!model.fault_read_pending)
+        complain("fault slot did not reach the head");
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(first, 6);
+      step();
+      wait_for_fault(10);
+      drain(300);
+      check_registers();
+
+      // fault slot at the head while a walk runs
+      fault_seen = 0;
+      holds = '{5};
+      dispatch_with_fault(20, 1, 1, holds, first);
+      waited = 0;
+      while (model.head != tag_add(first, 1) && waited < 100) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+      end
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(first, 5);
+      step();
+      wait_for_fault(200);
+      drain(300);
+      check_registers();
+      check_counters();
+    endtask
+
+    task test_rules();
+      logic [8:0] first;
+      int holds [$];
+      logic [63:0] prior;
+      int slot_a;
+      int slot_b;
+      initialise_registers();
+      writeback_percent = 100;
+
+      // two writes to r5 in one cycle, the older slot also being the branch
+      for (int order = 0; order < 2; order++) begin
+        first = core_tail;
+        while (1) begin
+          bit taken = ports.dispatch_ready === 1'b1;
+          for (int i = 0; i < 4; i++)
+            offer(i, make_meta(1, i == 0 || i == 2 ? 5'd5 : 5'(20 + i), 4'd0), 2, i == 0 || i == 2);
+          step();
+          if (taken)
+            break;
+        end
+        repeat (6) begin
+          plan_writebacks(4);
+          step();
+        end
+        slot_a = first[7:0];
+        slot_b = 8'(tag_add(first, 2));
+        prior = model.registers[5];
+        check_rules = 0;
+        check_precise = 0;
+        send_writeback(order == 0 ? 0 : 1, slot_a);
+        send_writeback(order == 0 ? 1 : 0, slot_b);
+        core_hold[slot_a] = 0;
+        core_hold[slot_b] = 0;
+        select_register(0, 5);
+        stimulus.flush_valid = 1'b1;
+        stimulus.flush_tag = first;
+        step();
+        check_rules = 1;
+        repeat (12)
+          step();
+        select_register(0, 5);
+        step();
+        if (ports.operand_data[63:0] !== prior)
+          mismatch("r5 after two writes in one cycle and a walk", $sformatf("%016h", prior),
+                   $sformatf("%016h", ports.operand_data[63:0]));
+        history[5].delete();
+        begin
+          history_entry_t entry;
+          entry.base = 1;
+          entry.tag = '0;
+          entry.value = model.registers[5];
+          history[5].push_back(entry);
+        end
+        check_precise = 1;
+        drain(200);
+        check_registers();
+      end
+
+      // redirect in the cycle of its branch's writeback
+      holds = '{3};
+      dispatch_block(16, holds, first);
+      repeat (10) begin
+        plan_writebacks(4);
+        step();
+      end
+      slot_a = 8'(tag_add(first, 3));
+      send_writeback(2, slot_a);
+      core_hold[slot_a] = 0;
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(first, 3);
+      step();
+      repeat (12)
+        step();
+      check_registers();
+      drain(200);
+      check_registers();
+    endtask
+
+    task read_status(output logic [7:0] status);
+      ring_read_idle(8'h02, status);
+    endtask
+
+    task test_core_reset();
+      logic [7:0] value;
+      initialise_registers();
+      set_mode(8'h0b);
+      write_percent = 80;
+      minimum_latency = 2;
+      maximum_latency = 8;
+      writeback_percent = 80;
+      repeat (200) begin
+        offer_every_lane();
+        step();
+      end
+
+      // reset in mid-traffic, lanes offered in every cycle
+      stimulus.reset_pin = 1;
+      repeat (10) begin
+        offer_every_lane();
+        step();
+      end
+      background_mode = 2;
+      read_status(value);
+      if (value[4] !== 1'b1)
+        mismatch("status core domain in reset", "1", $sformatf("%02h", value));
+      background_mode = 0;
+      repeat (4) begin
+        offer_every_lane();
+        step();
+      end
+      stimulus.reset_pin = 0;
+      reset_release_cycle = cycle + 3;
+      core_forget_window();
+      while (!model.mode_ready && cycle - reset_release_cycle < 200) begin
+        for (int i = 0; i < 4; i++)
+          offer(i, make_meta(1, next_target(), 4'd0), 2, 0);
+        step();
+      end
+      if (!model.mode_ready)
+        complain("dispatch_ready did not rise after the core reset");
+      repeat (300) begin
+        offer_every_lane();
+        step();
+      end
+      ring_read_idle(8'h01, value);
+      if (value !== 8'h0b)
+        mismatch("mode after core reset", "0b", $sformatf("%02h", value));
+      read_status(value);
+      if (value[4] !== 1'b0)
+        mismatch("status core domain in reset", "0", $sformatf("%02h", value));
+      drain(300);
+      check_registers();
+      check_counters();
+    endtask
+
+    task test_ring_reset();
+      logic [7:0] value;
+      logic [7:0] reply [3];
+      int polls;
+      initialise_registers();
+      set_mode(8'h0a);
+      offer_percent = 100;
+      repeat (100) begin
+        random_traffic();
+        step();
+      end
+
+      // ring reset with a frame in flight and core traffic running
+      ring_busy = 1;
+      fork
+        begin
+          for (int k = 0; k < 4; k++) begin
+            ring_send.push_back({1'b1, 8'h00});
+            ring_send.push_back({1'b1, 8'h00});
+            ring_send.push_back({1'b1, 8'h00});
+          end
+          repeat (4)
+            @(posedge ports.ring_clk);
+          model.begin_limit_change(3'd4);
+          ring_reset_pin = 1;
+          ring_reset_request = 1;
+          @(posedge ports.ring_clk);
+          repeat (6)
+            @(posedge ports.ring_clk);
+          ring_send.delete();
+          ring_reset_pin = 0;
+          ring_reset_request = 1;
+          @(posedge ports.ring_clk);
+          // released after this edge, and bytes sampled from the third edge on are taken
+          @(posedge ports.ring_clk);
+          @(posedge ports.ring_clk);
+          ring_reply.delete();
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h55});
+          repeat (6)
+            @(posedge ports.ring_clk);
+          if (ring_reply.size() != 3 || ring_reply[0] !== 8'h01 || ring_reply[2] !== 8'h48)
+            complain($sformatf("ring access in the first cycle after the ring reset returned %0d bytes", ring_reply.size()));
+          ring_busy = 0;
+        end
+        core_background(1);
+      join
+      background_mode = 1;
+      polls = 0;
+      do begin
+        read_status(value);
+        polls++;
+      end while (value[3] && polls < 20);
+      repeat (20) begin
+        random_traffic();
+        step();
+      end
+      model.end_limit_change();
+      ring_read_idle(8'h01, value);
+      background_mode = 0;
+      if (value !== 8'h0c)
+        mismatch("mode after ring reset", "0c", $sformatf("%02h", value));
+      repeat (300) begin
+        random_traffic();
+        step();
+      end
+      drain(300);
+      check_registers();
+      check_counters();
+    endtask
+
+    task ring_raw_frame(logic [7:0] header, logic [7:0] address, logic [7:0] data, logic [7:0] expected [3]);
+      logic [7:0] reply [3];
+      ring_busy = 1;
+      fork
+        begin
+          ring_frame(header, address, data, reply);
+          ring_busy = 0;
+        end
+        core_background(0);
+      join
+      for (int k = 0; k < 3; k++)
+        if (reply[k] !== expected[k])
+          mismatch($sformatf("ring frame %02h %02h %02h byte %0d", header, address, data, k),
+                   $sformatf("%02h", expected[k]), $sformatf("%02h", reply[k]));
+    endtask
+
+    task test_ring();
+      logic [7:0] value;
+      logic [7:0] expected [3];
+      initialise_registers();
+      ring_read_idle(8'h00, value);
+      if (value !== 8'h48)
+        mismatch("identity", "48", $sformatf("%02h", value));
+      ring_read_idle(8'h01, value);
+      if (value !== 8'h0c)
+        mismatch("mode reset value", "0c", $sformatf("%02h", value));
+
+      // frame handling
+      expected = '{8'h0a, 8'h01, 8'h33};
+      ring_raw_frame(8'h08, 8'h01, 8'h33, expected);
+      expected = '{8'h0e, 8'h01, 8'h33};
+      ring_raw_frame(8'h0c, 8'h01, 8'h33, expected);
+      expected = '{8'h20, 8'h00, 8'h77};
+      ring_raw_frame(8'h30, 8'h00, 8'h77, expected);
+      expected = '{8'h01, 8'h00, 8'h77};
+      ring_raw_frame(8'h01, 8'h00, 8'h77, expected);
+      expected = '{8'h06, 8'h01, 8'h1f};
+      ring_raw_frame(8'h06, 8'h01, 8'h1f, expected);
+      expected = '{8'h01, 8'h55, 8'h00};
+      ring_raw_frame(8'h00, 8'h55, 8'h99, expected);
+      expected = '{8'h05, 8'h00, 8'h12};
+      ring_raw_frame(8'h04, 8'h00, 8'h12, expected);
+      ring_read_idle(8'h00, value);
+      if (value !== 8'h48)
+        mismatch("identity after a write", "48", $sformatf("%02h", value));
+
+      // a gap inside a frame, then a whole frame
+      ring_busy = 1;
+      fork
+        begin
+          ring_reply.delete();
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h01});
+          ring_send.push_back({1'b0, 8'h00});
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h00});
+          ring_send.push_back({1'b1, 8'h01});
+          ring_send.push_back({1'b1, 8'h00});
+          repeat (14)
+            @(posedge ports.ring_clk);
+          if (ring_reply.size() != 8 || ring_reply[4] !== 8'h48 || ring_reply[7] !== 8'h0c)
+            complain($sformatf("frames after a gap returned %0d bytes", ring_reply.size()));
+          ring_busy = 0;
+        end
+        core_background(0);
+      join
+
+      // unused mode bits read as zero
+      set_mode(8'he9);
+      set_mode(8'h0c);
+
+      // counters from zero over mixed traffic
+      set_mode(8'h1c);
+      check_counters();
+      set_mode(8'h0c);
+      default_traffic();
+      fault_permille = 10;
+      redirect_permille = 10;
+      repeat (500) begin
+        random_traffic();
+        step();
+      end
+      drain(400);
+      check_counters();
+
+      // counters stop with enable clear
+      set_mode(8'h04);
+      repeat (200) begin
+        random_traffic();
+        step();
+      end
+      drain(400);
+      check_counters();
+      set_mode(8'h0c);
+
+      // snapshot requested while the core is in reset keeps the previous word
+      stimulus.reset_pin = 1;
+      idle(12);
+      snapshot_started = 0;
+      ring_write_idle(8'h02, 8'h01);
+      begin
+        int polls = 0;
+        do begin
+          read_status(value);
+          polls++;
+        end while (!(value[1] && !value[0]) && polls < 20);
+      end
+      if (value[2:0] !== 3'b110)
+        mismatch("status after a snapshot during a core reset", "complete and overlap", $sformatf("%02h", value));
+      for (int k = 0; k < 32; k++)
+        ring.buffer[k] = holding_word[k];
+      ring.buffer_known = 1;
+      for (int k = 0; k < 32; k++)
+        ring_read_idle(8'(8'h10 + k), value);
+      stimulus.reset_pin = 0;
+      release_core_reset();
+
+      // snapshot overlapping a core reset
+      snapshot_started = 0;
+      ring_write_idle(8'h02, 8'h01);
+      stimulus.reset_pin = 1;
+      idle(40);
+      stimulus.reset_pin = 0;
+      release_core_reset();
+      begin
+        int polls = 0;
+        do begin
+          read_status(value);
+          polls++;
+        end while (!(value[1] && !value[0]) && polls < 20);
+      end
+      if (value[2:0] !== 3'b110)
+        mismatch("status after a snapshot across a core reset", "complete and overlap", $sformatf("%02h", value));
+      initialise_registers();
+      check_counters();
+    endtask
+
+    task test_operand();
+      logic [8:0] first;
+      idle(20);
+      initialise_registers();
+      for (int r = 0; r < REGISTERS; r++) begin
+        for (int p = 0; p < 4; p++)
+          select_register(p, (r + 9 * p) % REGISTERS);
+        step();
+        step();
+      end
+
+      // same-cycle write and read, then the write seen without a new select
+      for (int n = 0; n < 40; n++) begin
+        int target = $urandom_range(REGISTERS - 1);
+        first = core_tail;
+        while (1) begin
+          bit taken = ports.dispatch_ready === 1'b1;
+          offer(0, make_meta(1, 5'(target), 4'd0), 2, 1);
+          step();
+          if (taken)
+            break;
+        end
+        step();
+        step();
+        core_hold[first[7:0]] = 0;
+        send_writeback($urandom_range(3), first[7:0]);
+        select_register(n % 4, target);
+        step();
+        step();
+        step();
+      end
+      default_traffic();
+      select_percent = 30;
+      repeat (400) begin
+        random_traffic();
+        step();
+      end
+      drain(300);
+
+      // a core reset clears the selects
+      stimulus.reset_pin = 1;
+      idle(10);
+      stimulus.reset_pin = 0;
+      release_core_reset();
+      idle(10);
+      check_registers();
+    endtask
+
+    task test_random();
+      default_traffic();
+      initialise_registers();
+      fault_permille = 6;
+      redirect_permille = 12;
+      offer_percent = 70;
+      for (int n = 0; n < 4000; n++) begin
+        random_traffic();
+        step();
+        if (n % 1000 == 999) begin
+          logic [7:0] value;
+          background_mode = 1;
+          ring_read_idle(8'h00, value);
+          background_mode = 0;
+        end
+      end
+      drain(400);
+      check_registers();
+      check_counters();
+    endtask
+
+    task run();
+      model = new();
+      ring = new();
+      errors = 0;
+      cycle = 0;
+      checking = 0;
+      check_rules = 1;
+      check_precise = 1;
+      ring_checking = 0;
+      ring_reset_request = 0;
+      ring_busy = 0;
+      background_mode = 0;
+      instructions = 0;
+      retired_total = 0;
+      readback_group = -1;
+      cautious_cycles = 0;
+      snapshot_started = 0;
+      ring_reset_pin = 0;
+      walk_was_active = 0;
+      core_walking = 0;
+      for (int k = 0; k < 32; k++)
+        holding_word[k] = '0;
+      for (int s = 0; s < DEPTH; s++) begin
+        core_live[s] = 0;
+        core_done[s] = 0;
+        core_hold[s] = 0;
+        core_tag[s] = '0;
+        core_meta[s] = '0;
+        core_due[s] = 0;
+        core_undone[s] = 0;
+      end
+      default_traffic();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      debug = $test$plusargs("debug");
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+      $display("history_unit_tb test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "walk": test_walk();
+        "collision": test_collision();
+        "nested": test_nested();
+        "fault": test_fault();
+        "rules": test_rules();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "ring": test_ring();
+        "operand": test_operand();
+        "random": test_random();
+        default: complain($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+    function new(virtual history_unit_ports bench_ports);
+      ports = bench_ports;
+      period_ns = 1.176;
+      void'($value$plusargs("period_ns=%f", period_ns));
+    endfunction
+
+  endclass
+
+endpackage

@@ -71,7 +71,9 @@ when the wrap bits are equal, and the one with the higher index when they
 differ. Incrementing a tag past index ``HISTORY_DEPTH`` - 1 returns the index
 to 0 and inverts the wrap bit.
 
-Each slot holds seven state bits.
+Each slot has the seven state bits below. Valid follows from the head and
+the tail, and capture pending from the slot numbers held in the capture
+registers and the overflow queue, so neither is stored per slot.
 
 .. table:: Slot state
 
@@ -303,9 +305,10 @@ younger ones. Restores go to the metadata target and do not capture.
 Any valid writeback in a cycle, including one that is dropped, means that no
 restore is written at the end of that cycle. The read pipeline then holds, so
 the walk loses at least one cycle, and longer while a capture is pending in a
-group still to be read. After the walk the tail is the flush point and the head is unchanged.
-``dispatch_ready`` can be high from the cycle after the edge at which the walk
-ends.
+group still to be read. The tail moves to the flush point at the edge that
+accepts the flush or its extension, and the head is unchanged. Dispatch stays
+blocked until the walk ends, so ``dispatch_ready`` can be high from the cycle
+after the edge at which the walk ends.
 
 A redirect sampled during a walk, up to and including the edge at which it
 ends, extends the walk when it names a slot older than the youngest surviving

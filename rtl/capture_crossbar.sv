@@ -9,6 +9,7 @@ module capture_crossbar (
   output logic [47:0]  store_row,
   output logic [511:0] store_data,
   output logic [4:0]   queue_total,
+  output logic [19:0]  queue_count,
   output logic [2:0]   collision_count,
   input  logic [23:0]  retire_row,
   output logic [3:0]   retire_pending,
@@ -150,6 +151,7 @@ module capture_crossbar (
   end
 
   assign walk_pending = queue_walk_pending | capture_walk_pending;
+  assign queue_count = bank_count;
   assign retire_pending = queue_retire_pending | capture_retire_pending;
 
   overflow_queue queue (

@@ -14,14 +14,17 @@ module dispatch_stage #(
   input  logic         tail_load,
   input  logic [8:0]   tail_value,
   input  logic [8:0]   head,
-  input  logic [4:0]   queue_total,
+  input  logic [19:0]  queue_count,
   input  logic [3:0]   capture_valid,
+  input  logic [7:0]   capture_bank,
   input  logic [27:0]  unwritten_count,
+  input  logic [11:0]  written_count,
   output logic [8:0]   tail,
   output logic [8:0]   occupancy,
   output logic [3:0]   allocate,
   output logic [23:0]  allocate_row,
   output logic [3:0]   allocate_fault,
+  output logic [3:0]   allocate_writes,
   output logic [255:0] allocate_meta,
   output logic [2:0]   dispatched_count,
   output logic         dispatch_stall
@@ -40,13 +43,8 @@ module dispatch_stage #(
   logic [8:0]      tail_sum;
   logic [8:0]      tail_next;
   logic [3:0][3:0] bank_lane;
-  logic [6:0]      unwritten_max_low;
-  logic [6:0]      unwritten_max_high;
-  logic [6:0]      unwritten_max;
-  logic [5:0]      pending_half;
-  logic [6:0]      load;
   logic            window_room;
-  logic            queue_room;
+  logic [3:0]      queue_room;
   logic            ready_next;
 
   // input registers
@@ -91,6 +89,7 @@ module dispatch_stage #(
     end
 
     assign allocate_fault[bank] = |allocate_meta[64*bank +: 4];
+    assign allocate_writes[bank] = allocate_meta[64*bank + 4];
   end
 
   // tail
@@ -111,16 +110,27 @@ module dispatch_stage #(
   assign occupancy = (tail[8] == head[8]) ? {1'b0, tail[7:0]} - {1'b0, head[7:0]} : {1'b0, tail[7:0]} + 9'(HISTORY_DEPTH) - {1'b0, head[7:0]};
   assign window_room = occupancy <= 9'(HISTORY_DEPTH - 12);
 
-  // overflow bound
-  assign unwritten_max_low = (unwritten_count[6:0] > unwritten_count[13:7]) ? unwritten_count[6:0] : unwritten_count[13:7];
-  assign unwritten_max_high = (unwritten_count[20:14] > unwritten_count[27:21]) ? unwritten_count[20:14] : unwritten_count[27:21];
-  assign unwritten_max = (unwritten_max_low > unwritten_max_high) ? unwritten_max_low : unwritten_max_high;
-  assign pending_half = 6'((unwritten_max + 7'd1) >> 1);
-  assign load = 7'(queue_total) + 7'(capture_valid[0]) + 7'(capture_valid[1]) + 7'(capture_valid[2]) + 7'(capture_valid[3]);
-  assign queue_room = load + 7'(pending_half) <= 7'd14;
+  // overflow bound per bank, max(x, 2) + ceil(p / 2) <= 16 taken as
+  // 2 max(x, 2) + p <= 32, where p is the unwritten count less the writebacks
+  // of the last edge
+  for (genvar bank = 0; bank < 4; bank++) begin : bound
+    logic [3:0] capture_hit;
+    logic [4:0] held;
+    logic [4:0] held_floor;
+    logic [7:0] load;
+
+    for (genvar port = 0; port < 4; port++) begin : port_hit
+      assign capture_hit[port] = capture_valid[port] && capture_bank[2*port +: 2] == 2'(bank);
+    end
+
+    assign held = queue_count[5*bank +: 5] + 5'(capture_hit[0]) + 5'(capture_hit[1]) + 5'(capture_hit[2]) + 5'(capture_hit[3]);
+    assign held_floor = (held < 5'd2) ? 5'd2 : held;
+    assign load = {2'b00, held_floor, 1'b0} + 8'(unwritten_count[7*bank +: 7]);
+    assign queue_room[bank] = load <= 8'd32 + 8'(written_count[3*bank +: 3]);
+  end
 
   // ready
-  assign ready_next = window_room && queue_room && mode_ready && !walk_block && !flush_valid && !fault_raise && !early_reset;
+  assign ready_next = window_room && (&queue_room) && mode_ready && !walk_block && !flush_valid && !fault_raise && !early_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,8 +140,8 @@ module dispatch_stage #(
     end
   end
 
-  // events
-  assign dispatched_count = dispatch_ready ? 3'(dispatch_valid[0]) + 3'(dispatch_valid[1]) + 3'(dispatch_valid[2]) + 3'(dispatch_valid[3]) : 3'd0;
+  // events, without the lanes dropped at a flush
+  assign dispatched_count = (dispatch_ready && !flush_valid && !fault_raise) ? 3'(dispatch_valid[0]) + 3'(dispatch_valid[1]) + 3'(dispatch_valid[2]) + 3'(dispatch_valid[3]) : 3'd0;
   assign dispatch_stall = |dispatch_valid && !dispatch_ready;
 
 endmodule

@@ -43,6 +43,7 @@ module history_unit #(
   logic [3:0]   allocate;
   logic [23:0]  allocate_row;
   logic [3:0]   allocate_fault;
+  logic [3:0]   allocate_writes;
   logic [255:0] allocate_meta;
   logic [2:0]   dispatched_count;
   logic         dispatch_stall;
@@ -56,8 +57,10 @@ module history_unit #(
   logic [47:0]  store_row;
   logic [511:0] store_data;
   logic [4:0]   queue_total;
+  logic [19:0]  queue_count;
   logic [2:0]   collision_count;
   logic [27:0]  unwritten_count;
+  logic [11:0]  written_count;
 
   logic [23:0]  retire_row;
   logic [3:0]   head_done;
@@ -86,6 +89,7 @@ module history_unit #(
   logic         walk_busy;
   logic         walk_block;
   logic         walk_active;
+  logic         walk_port;
   logic         walk_counted;
   logic         redirect;
 
@@ -133,14 +137,17 @@ module history_unit #(
     .tail_load        (tail_load),
     .tail_value       (tail_value),
     .head             (head),
-    .queue_total      (queue_total),
+    .queue_count      (queue_count),
     .capture_valid    (capture_valid),
+    .capture_bank     ({capture_slot[25:24], capture_slot[17:16], capture_slot[9:8], capture_slot[1:0]}),
     .unwritten_count  (unwritten_count),
+    .written_count    (written_count),
     .tail             (tail),
     .occupancy        (occupancy),
     .allocate         (allocate),
     .allocate_row     (allocate_row),
     .allocate_fault   (allocate_fault),
+    .allocate_writes  (allocate_writes),
     .allocate_meta    (allocate_meta),
     .dispatched_count (dispatched_count),
     .dispatch_stall   (dispatch_stall)
@@ -157,6 +164,7 @@ module history_unit #(
     .allocate         (allocate),
     .allocate_row     (allocate_row),
     .allocate_fault   (allocate_fault),
+    .allocate_writes  (allocate_writes),
     .writeback_accept (writeback_accept),
     .writeback_write  (writeback_write),
     .writeback_tag    (writeback_tag),
@@ -171,7 +179,8 @@ module history_unit #(
     .undo             (undo),
     .walk_wrote       (walk_wrote),
     .walk_way         (walk_way),
-    .unwritten_count  (unwritten_count)
+    .unwritten_count  (unwritten_count),
+    .written_count    (written_count)
   );
 
   capture_crossbar crossbar (
@@ -185,6 +194,7 @@ module history_unit #(
     .store_row       (store_row),
     .store_data      (store_data),
     .queue_total     (queue_total),
+    .queue_count     (queue_count),
     .collision_count (collision_count),
     .retire_row      (retire_row),
     .retire_pending  (head_pending),
@@ -249,6 +259,7 @@ module history_unit #(
     .walk_busy           (walk_busy),
     .walk_block          (walk_block),
     .walk_active         (walk_active),
+    .walk_port           (walk_port),
     .walk_counted        (walk_counted),
     .redirect            (redirect)
   );
@@ -258,7 +269,7 @@ module history_unit #(
     sram_64x64 memory (
       .clk           (clk),
       .read_enable   (walk_meta_read[bank] || head_read_enable[bank]),
-      .read_address  (walk_active ? walk_row : head_read_row),
+      .read_address  (walk_port ? walk_row : head_read_row),
       .read_data     (meta_read_data[64*bank +: 64]),
       .write_enable  (allocate[bank]),
       .write_address (allocate_row[6*bank +: 6]),

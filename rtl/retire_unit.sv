@@ -37,6 +37,7 @@ module retire_unit #(
   logic [3:0]      allowed;
   logic [3:0]      free_slot;
   logic            retire_hold;
+  logic [2:0]      free_count;
   logic [8:0]      head_sum;
   logic [8:0]      head_next;
   logic            head_settled;
@@ -66,18 +67,20 @@ module retire_unit #(
   assign limit = (retire_limit == 3'd0 || retire_limit > 3'd4) ? 3'd4 : retire_limit;
   assign allowed = {limit > 3'd3, limit > 3'd2, limit > 3'd1, 1'b1};
 
-  // retirement stops from the edge that samples a flush until the walk ends
-  assign retire_hold = flush_valid || fault_raise || walk_busy;
+  // retirement stops from the edge that samples a flush until the walk ends;
+  // the late flush input only clears the result
+  assign retire_hold = fault_raise || walk_busy;
 
   assign free_slot[0] = in_order[0] && allowed[0] && !retire_hold;
   assign free_slot[1] = free_slot[0] && in_order[1] && allowed[1];
   assign free_slot[2] = free_slot[1] && in_order[2] && allowed[2];
   assign free_slot[3] = free_slot[2] && in_order[3] && allowed[3];
 
-  assign retired_count = 3'(free_slot[0]) + 3'(free_slot[1]) + 3'(free_slot[2]) + 3'(free_slot[3]);
+  assign free_count = 3'(free_slot[0]) + 3'(free_slot[1]) + 3'(free_slot[2]) + 3'(free_slot[3]);
+  assign retired_count = flush_valid ? 3'd0 : free_count;
 
   // head
-  assign head_sum = {1'b0, head[7:0]} + 9'(retired_count);
+  assign head_sum = {1'b0, head[7:0]} + 9'(free_count);
   assign head_next = (head_sum >= 9'(HISTORY_DEPTH)) ? {!head[8], 8'(head_sum - 9'(HISTORY_DEPTH))} : {head[8], head_sum[7:0]};
 
   always_ff @(posedge clk) begin
@@ -85,7 +88,9 @@ module retire_unit #(
       head <= '0;
       retire_count <= '0;
     end else begin
-      head <= head_next;
+      if (!flush_valid) begin
+        head <= head_next;
+      end
       retire_count <= retired_count;
     end
   end

@@ -247,9 +247,13 @@ module ring_node (
     end
   end
 
-  // the holding register is stable from the acknowledge until the request falls
+  // the holding register is stable from the acknowledge until the request falls;
+  // a snapshot started while the core is in reset completes at once with zeros,
+  // because the holding register may never have been written
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
+      snapshot_buffer <= '0;
+    end else if (snapshot_start && core_reset_sync) begin
       snapshot_buffer <= '0;
     end else if (snapshot_copy) begin
       snapshot_buffer <= snapshot_holding;

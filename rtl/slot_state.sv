@@ -6,6 +6,7 @@ module slot_state #(
   input  logic [3:0]  allocate,
   input  logic [23:0] allocate_row,
   input  logic [3:0]  allocate_fault,
+  input  logic [3:0]  allocate_writes,
   input  logic [3:0]  writeback_accept,
   input  logic [3:0]  writeback_write,
   input  logic [35:0] writeback_tag,
@@ -20,7 +21,8 @@ module slot_state #(
   input  logic [3:0]  undo,
   output logic [3:0]  walk_wrote,
   output logic [3:0]  walk_way,
-  output logic [27:0] unwritten_count
+  output logic [27:0] unwritten_count,
+  output logic [11:0] written_count
 );
 
   localparam int ROWS = HISTORY_DEPTH / 4;
@@ -35,6 +37,7 @@ module slot_state #(
   logic [3:0][ROWS-1:0]  wrote;
   logic [3:0][ROWS-1:0]  way;
   logic [3:0][ROWS-1:0]  fault;
+  logic [3:0][ROWS-1:0]  writes;
   logic [3:0][6:0]       unwritten;
 
   // writeback registers
@@ -70,7 +73,8 @@ module slot_state #(
     logic [ROWS-1:0] done_seen;
     logic [3:0]      bank_hit;
     logic            undo_unwritten;
-    logic [3:0]      accepted;
+    logic [3:0]      written_hit;
+    logic [2:0]      written_total;
     logic [6:0]      unwritten_base;
 
     assign allocate_line = decode(allocate_row[6*bank +: 6]) & {ROWS{allocate[bank]}};
@@ -90,11 +94,13 @@ module slot_state #(
         wrote[bank] <= '0;
         way[bank] <= '0;
         fault[bank] <= '0;
+        writes[bank] <= '0;
       end else begin
         done[bank] <= ~allocate_line & (done[bank] | done_line);
         wrote[bank] <= ~allocate_line & (wrote[bank] | store_zero_line | store_one_line);
         way[bank] <= store_one_line | (way[bank] & ~store_zero_line);
         fault[bank] <= (allocate_line & {ROWS{allocate_fault[bank]}}) | (fault[bank] & ~allocate_line);
+        writes[bank] <= (allocate_line & {ROWS{allocate_writes[bank]}}) | (writes[bank] & ~allocate_line);
       end
     end
 
@@ -106,30 +112,31 @@ module slot_state #(
     assign walk_wrote[bank] = |(walk_line & wrote[bank]);
     assign walk_way[bank] = |(walk_line & way[bank]);
 
-    // slots allocated and without a writeback sampled yet; the late writeback
-    // count selects among differences formed early in the cycle
-    assign undo_unwritten = undo[bank] && !(|(walk_line & done_seen));
-    assign unwritten_base = unwritten[bank] + 7'(allocate[bank]) - 7'(undo_unwritten);
-
-    for (genvar port = 0; port < 4; port++) begin : accepted_port
-      assign accepted[port] = writeback_accept[port] && writeback_tag[9*port +: 2] == 2'(bank);
+    // writing slots allocated without a writeback sampled yet. The count follows
+    // the registered writebacks, so it still includes those sampled at the last
+    // edge, which written_count gives.
+    for (genvar port = 0; port < 4; port++) begin : written_port
+      assign written_hit[port] = bank_hit[port] && |(written_line[port] & writes[bank]);
     end
+
+    assign written_total = 3'(written_hit[0]) + 3'(written_hit[1]) + 3'(written_hit[2]) + 3'(written_hit[3]);
+    assign unwritten_base = unwritten[bank] + 7'(allocate[bank] && allocate_writes[bank]) - 7'(written_total);
+
+    // the walk's undo comes late in the cycle and only selects
+    assign undo_unwritten = undo[bank] && |(walk_line & writes[bank] & ~done_seen);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         unwritten[bank] <= '0;
+      end else if (undo_unwritten) begin
+        unwritten[bank] <= unwritten_base - 7'd1;
       end else begin
-        case (3'(accepted[0]) + 3'(accepted[1]) + 3'(accepted[2]) + 3'(accepted[3]))
-          3'd0: unwritten[bank] <= unwritten_base;
-          3'd1: unwritten[bank] <= unwritten_base - 7'd1;
-          3'd2: unwritten[bank] <= unwritten_base - 7'd2;
-          3'd3: unwritten[bank] <= unwritten_base - 7'd3;
-          default: unwritten[bank] <= unwritten_base - 7'd4;
-        endcase
+        unwritten[bank] <= unwritten_base;
       end
     end
 
     assign unwritten_count[7*bank +: 7] = unwritten[bank];
+    assign written_count[3*bank +: 3] = written_total;
   end
 
   // row decode through two predecoded halves

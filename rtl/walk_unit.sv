@@ -29,6 +29,7 @@ module walk_unit #(
   output logic         walk_busy,
   output logic         walk_block,
   output logic         walk_active,
+  output logic         walk_port,
   output logic         walk_counted,
   output logic         redirect
 );
@@ -54,9 +55,9 @@ module walk_unit #(
   logic [3:0][4:0] restore_register;
   logic [3:0][63:0] restore_value;
 
+  logic            running;
   logic            accept;
   logic            start;
-  logic            extend;
   logic [8:0]      added;
   logic            stall;
   logic            stage_clock;
@@ -66,7 +67,12 @@ module walk_unit #(
   logic            short_group;
   logic [2:0]      taken;
   logic            guard;
+  logic            issue_ready;
   logic            issue;
+  logic [8:0]      remaining_now;
+  logic [8:0]      remaining_issued;
+  logic            active_held;
+  logic            active_issued;
   logic [8:0]      remaining_next;
   logic [2:0]      stage_valid_next;
   logic            active_next;
@@ -87,11 +93,12 @@ module walk_unit #(
   end
 
   // an older redirect extends a running walk, a younger one is ignored; a walk
-  // that ended at the sampling edge still counts as running
-  assign accept = request_valid && (!(walk_active || walk_ended) || !at_or_after(request_boundary, boundary));
-  assign start = accept && !walk_active;
-  assign extend = accept && walk_active;
-  assign added = distance(walk_active ? boundary : tail, request_boundary);
+  // that ended at the sampling edge still counts as running, and its cursor
+  // already stands at the slot below the old flush point
+  assign running = walk_active || walk_ended;
+  assign accept = request_valid && (!running || !at_or_after(request_boundary, boundary));
+  assign start = accept && !running;
+  assign added = distance(running ? boundary : tail, request_boundary);
 
   assign tail_load = accept;
   assign tail_value = request_boundary;
@@ -104,24 +111,30 @@ module walk_unit #(
     assign writeback_drop[port] = writeback_valid[port] && ((walk_active && at_or_after(tag, boundary)) || (accept && at_or_after(tag, request_boundary)));
   end
 
+  // slots left to read; an extension counts from the cycle that accepts it, so a
+  // row read in that cycle already takes the new flush point
+  assign remaining_now = remaining + (accept ? added : 9'd0);
+
   // group at the cursor, youngest lane down to the boundary
-  assign short_group = remaining < 9'd4;
+  assign short_group = remaining_now < 9'd4;
   assign lane_span = 3'(cursor_lane) + 3'd1;
 
   assign lane_mask = 4'b1111 >> (2'd3 - cursor_lane);
 
   for (genvar k = 0; k < 4; k++) begin : group_mask
-    assign mask[k] = lane_mask[k] && (!short_group || 3'(cursor_lane - 2'(k)) < remaining[2:0]);
+    assign mask[k] = lane_mask[k] && (!short_group || 3'(cursor_lane - 2'(k)) < remaining_now[2:0]);
   end
 
-  assign taken = (short_group && remaining[2:0] < lane_span) ? remaining[2:0] : lane_span;
+  assign taken = (short_group && remaining_now[2:0] < lane_span) ? remaining_now[2:0] : lane_span;
 
   // a group is read only when no slot of its row has a capture in flight
   assign guard = !(|walk_pending);
 
-  // any valid writeback holds the whole walk for the cycle
+  // any valid writeback holds the whole walk for the cycle; it arrives late, so
+  // it only selects between the next states with and without a read
   assign stall = |writeback_valid;
-  assign issue = remaining != 9'd0 && guard && primed && !stall;
+  assign issue_ready = remaining_now != 9'd0 && guard && primed;
+  assign issue = issue_ready && !stall;
 
   assign walk_row = cursor_row;
   assign undo = mask & {4{issue}};
@@ -133,9 +146,13 @@ module walk_unit #(
   end
 
   // walk state
-  assign remaining_next = (start ? added : remaining - (issue ? 9'(taken) : 9'd0)) + (extend ? added : 9'd0);
-  assign stage_valid_next = stall ? stage_valid : {stage_valid[1:0], issue};
-  assign active_next = remaining_next != 9'd0 || stage_valid_next != 3'd0;
+  assign remaining_issued = remaining_now - (issue_ready ? 9'(taken) : 9'd0);
+  assign active_held = remaining_now != 9'd0 || stage_valid != 3'd0;
+  assign active_issued = remaining_issued != 9'd0 || stage_valid[1:0] != 2'd0 || issue_ready;
+
+  assign remaining_next = stall ? remaining_now : remaining_issued;
+  assign stage_valid_next = stall ? stage_valid : {stage_valid[1:0], issue_ready};
+  assign active_next = stall ? active_held : active_issued;
 
   assign previous_row = (cursor_row == 6'd0) ? 6'(ROWS - 1) : cursor_row - 6'd1;
   assign tail_previous_row = (tail[7:2] == 6'd0) ? 6'(ROWS - 1) : tail[7:2] - 6'd1;
@@ -154,8 +171,8 @@ module walk_unit #(
       group_way <= '0;
     end else begin
       walk_active <= active_next;
-      walk_ended <= walk_active && !active_next;
-      primed <= active_next && (primed || !stall);
+      walk_ended <= (walk_active || start) && !active_next;
+      primed <= (active_next || walk_active || start) && (primed || !stall);
       remaining <= remaining_next;
       stage_valid <= stage_valid_next;
 
@@ -214,6 +231,9 @@ module walk_unit #(
     assign restore_data[64*(3 - k) +: 64] = restore_value[k];
   end
 
+  // the metadata read port serves the walk, also in the cycle after an end-edge extension
+  assign walk_port = walk_active || (walk_ended && accept);
+
   assign walk_busy = request_valid || walk_active;
   assign walk_counted = accept || walk_active;
   assign walk_block = active_next;
@@ -225,12 +245,19 @@ module walk_unit #(
     return {tag[8], tag[7:0] + 8'd1};
   endfunction
 
-  // tag in the window at or after the boundary
+  // tag in the window at or after the boundary; the index compare is split into
+  // two nibbles compared in parallel, because the late writeback tag passes it
+  // on the way to the register write enables
   function automatic logic at_or_after(input logic [8:0] tag, input logic [8:0] mark);
-    if (tag[8] == mark[8]) begin
-      return tag[7:0] >= mark[7:0];
-    end
-    return tag[7:0] < mark[7:0];
+    logic high_greater;
+    logic high_equal;
+    logic low_at_or_above;
+    logic index_at_or_above;
+    high_greater = tag[7:4] > mark[7:4];
+    high_equal = tag[7:4] == mark[7:4];
+    low_at_or_above = tag[3:0] >= mark[3:0];
+    index_at_or_above = high_greater || (high_equal && low_at_or_above);
+    return (tag[8] == mark[8]) == index_at_or_above;
   endfunction
 
   // slots from older up to younger, younger excluded

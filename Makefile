@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK ?= build/flow
+RESULTS = $(WORK)/results/asap7/history_unit/base
+SIGNOFF = signoff run signoff/history_unit.toml
+OPENROAD_PYTHON = openroad -python -exit -no_splash
+
+# the flow runs from the project's root, where the constraints find each other
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+
+.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing image clean
+
+# flow stages
+synth:
+	$(FLOW) synth
+
+floorplan:
+	$(FLOW) floorplan
+
+global_place:
+	$(FLOW) 3_3_place_gp
+
+place:
+	$(FLOW) place
+
+cts:
+	$(FLOW) cts
+
+route:
+	$(FLOW) route
+
+final:
+	$(FLOW) finish
+
+# hand-off views, each timing view written in a session of its own corner
+VIEWS = build/views
+views: final
+	$(FLOW) do-generate_abstract CORNERS=slow
+	$(FLOW) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+		$(RESULTS)/history_unit.lef $(RESULTS)/history_unit_slow.lib $(RESULTS)/history_unit_fast.lib $(VIEWS)
+
+# floorplan targets on the placed database
+check: place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb
+
+# the check must fail on a copy with one pin moved to the wrong edge
+check_bad_input: place
+	mkdir -p $(WORK)/tests
+	$(OPENROAD_PYTHON) tests/floorplan/move_pin.py $(RESULTS)/3_place.odb $(WORK)/tests/moved_pin.odb
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(WORK)/tests/moved_pin.odb > $(WORK)/tests/moved_pin.log 2>&1; then \
+		echo "check_floorplan passed a moved pin"; exit 1; fi
+	grep -q "FAIL  port operand_data\[0\] on the west edge" $(WORK)/tests/moved_pin.log
+
+# slow-corner timing of a stage's database in the functional mode
+TIMING_DATABASE ?= 3_place.odb
+timing:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl TIMING_DATABASE=$(TIMING_DATABASE) \
+		RUN_LOG_NAME_STEM=timing_$(basename $(TIMING_DATABASE))
+
+# layout picture of a stage's database
+IMAGE_DATABASE ?= 3_place.odb
+image:
+	IMAGE_DATABASE=$(RESULTS)/$(IMAGE_DATABASE) IMAGE_FILE=$(WORK)/$(basename $(IMAGE_DATABASE)).png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+
+# continuous integration
+# the bench runs beside the flow, and a failure of either stops CI
+ci:
+	mkdir -p $(WORK)
+	$(SIGNOFF) --only lock,design,bench > $(WORK)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) check check_bad_input; flow=$$?; \
+	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
+	test $$flow -eq 0 && test $$passed -eq 0
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+# sign-off from a clean checkout
+signoff: clean
+	$(MAKE) views
+	$(SIGNOFF)
+
+clean:
+	rm -rf $(WORK)

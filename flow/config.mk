@@ -1,0 +1,72 @@
+export DESIGN_NAME = history_unit
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+
+# register-file macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# threshold voltages
+# the first flavour named gives the flops, tie cells and clock buffers; the floorplan hook puts
+# every other cell in LVT too, and repair moves only critical cells to SLVT, which must stay
+# under a third of the cells
+export ASAP7_USE_VT = LVT SLVT
+
+# synthesis
+# the platform assigns DONT_USE_CELLS after this file, so override keeps DFFHQx4 out: it has no
+# scan twin, while DFFHQNx1 swaps for SDFHx1
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export CORE_UTILIZATION ?= 44
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.58
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# clock tree
+# repair waits for the hook, which reads the constraints again once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HISTORY_UNIT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# run
+# the stage metrics take minutes at this size; timing is read with make timing instead
+export SKIP_REPORT_METRICS ?= 1
+export NUM_CORES ?= 8

@@ -1,0 +1,46 @@
+set core_period 1176
+set ring_period 10000
+source flow/constraints/common.sdc
+
+# functional mode
+# the test controls are held inactive
+set_case_analysis 0 [get_ports scan_mode]
+if {![info exists scan_enable_free]} {
+  # the flow reads this file with scan_enable free, so that shift paths also get hold repair
+  set_case_analysis 0 [get_ports scan_enable]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# north edge
+set_input_delay {*}$core -max 530 [get_ports {dispatch_valid* dispatch_meta*}]
+set_input_delay {*}$core -min 0 [get_ports {dispatch_valid* dispatch_meta*}]
+set_output_delay {*}$core -max 530 [get_ports dispatch_ready]
+set_output_delay {*}$core -min 0 [get_ports dispatch_ready]
+set_input_delay {*}$core -max 765 [get_ports operand_select*]
+set_input_delay {*}$core -min 0 [get_ports operand_select*]
+set_input_delay {*}$core -max 530 [get_ports {flush_valid flush_tag*}]
+set_input_delay {*}$core -min 0 [get_ports {flush_valid flush_tag*}]
+set_output_delay {*}$core -max 590 [get_ports {retire_count* flush_request_* machine_check}]
+set_output_delay {*}$core -min 0 [get_ports {retire_count* flush_request_* machine_check}]
+
+# east edge
+set_input_delay {*}$core -max 590 [get_ports writeback_*]
+set_input_delay {*}$core -min 0 [get_ports writeback_*]
+set_output_delay {*}$core -max 765 [get_ports operand_data*]
+set_output_delay {*}$core -min 0 [get_ports operand_data*]
+
+# south edge, ring
+set_input_delay {*}$ring -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# resets
+# both resets are asserted asynchronously and reach only their synchronizers in this mode, so
+# they keep a bound of one core period and no hold check
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+

@@ -1,0 +1,2 @@
+# supplies of the cells that buffering and repair added
+global_connect

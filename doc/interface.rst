@@ -160,8 +160,10 @@ Meeting requests
    ==========================================================  ===========================================================================
    Case                                                        Outcome
    ==========================================================  ===========================================================================
-   two writebacks write one register in one cycle              the highest-numbered port's result is written, every port captures the
-                                                               value from before the cycle, and recovery is not precise (rule 3 broken)
+   two writebacks write one register in one cycle              the result of the highest-numbered port that names the register is
+                                                               written, dropped or not, provided that some port naming it is not
+                                                               dropped; every port that is not dropped captures the value from before
+                                                               the cycle, and recovery is not precise (rule 3 broken)
    a writeback and a restore at one edge                       never happens, a valid writeback stops that cycle's restore
    operand read of a register written at the same edge         returns the value after the write
    operand read of a register restored at the same edge        returns the restored value

@@ -126,8 +126,11 @@ A writeback sampled at the end of cycle c sets the done bit of its slot. With
 ``writeback_target`` at that edge, sets the wrote and capture-pending bits, and
 loads the port's capture register with the slot's bank and row and with the
 target's value from before the edge. When two ports write one register at one
-edge, the highest-numbered port's result is written and every port captures the
-value from before the edge. Writebacks sampled while the core domain is in
+edge, the result of the highest-numbered port that names it is written and every
+port captures the value from before the edge. A dropped writeback takes part in
+that choice but never opens the register's clock gate by itself, because the
+drop decision arrives too late for the data select and is kept to the gate
+enable. Writebacks sampled while the core domain is in
 reset are ignored. During a walk, a writeback for an undone slot is dropped and
 one for a surviving slot proceeds and stalls the walk.
 

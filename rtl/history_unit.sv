@@ -93,6 +93,7 @@ module history_unit #(
   logic         walk_counted;
   logic         redirect;
 
+  logic [3:0]   write_request;
   logic [3:0]   write_enable;
   logic [19:0]  write_target;
   logic [255:0] write_data;
@@ -290,9 +291,12 @@ module history_unit #(
     );
   end
 
-  // write ports; a restore uses its port only in a cycle without writebacks
+  // write ports; a restore uses its port only in a cycle without writebacks.
+  // The data select takes every writing port, dropped or not, and only the
+  // clock-gate enable waits for the drop, which is the latest signal here.
   for (genvar port = 0; port < 4; port++) begin : write_port
     assign restore_write[port] = restore_valid[port] && !(|writeback_valid);
+    assign write_request[port] = (writeback_valid[port] && writeback_write[port]) || restore_write[port];
     assign write_enable[port] = (writeback_accept[port] && writeback_write[port]) || restore_write[port];
     assign write_target[5*port +: 5] = writeback_valid[port] ? writeback_target[5*port +: 5] : restore_target[5*port +: 5];
     assign write_data[64*port +: 64] = writeback_valid[port] ? writeback_result[64*port +: 64] : restore_data[64*port +: 64];
@@ -308,6 +312,7 @@ module history_unit #(
     .clk            (clk),
     .rst            (rst),
     .scan_enable    (scan_enable),
+    .write_request  (write_request),
     .write_enable   (write_enable),
     .write_target   (write_target),
     .write_data     (write_data),

@@ -66,9 +66,12 @@ module overflow_queue (
     end
   end
 
-  // entries; the payload is clocked only when an entry is written
+  // entries; the payload of a free entry is clocked in every cycle that
+  // enqueues. The take decode is too late for a gate enable, and the payload of
+  // a free entry is never read, so loading zero into those left untaken is harmless.
   for (genvar i = 0; i < ENTRIES; i++) begin : entry
     logic        write;
+    logic        payload_load;
     logic        entry_clock;
     logic [3:0]  new_rank;
     logic [1:0]  payload_bank;
@@ -92,9 +95,15 @@ module overflow_queue (
       end
     end
 
+    assign payload_load = free[i] && enqueue_valid[0];
+
+    always_ff @(posedge clk) begin
+      assert (!write || payload_load);
+    end
+
     clock_gate payload_gate (
       .clk         (clk),
-      .enable      (write || rst),
+      .enable      (payload_load || rst),
       .test_enable (scan_enable),
       .gated_clk   (entry_clock)
     );

@@ -2,6 +2,7 @@ module register_file (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_enable,
+  input  logic [3:0]   write_request,
   input  logic [3:0]   write_enable,
   input  logic [19:0]  write_target,
   input  logic [255:0] write_data,
@@ -13,6 +14,8 @@ module register_file (
 );
 
   logic [3:0][31:0]      write_hit;
+  logic [3:0][3:0]       enable_group;
+  logic [3:0][7:0]       target_low;
   logic [31:0][3:0]      write_line;
   logic [31:0]           register_write;
   logic [31:0]           register_clock;
@@ -20,10 +23,10 @@ module register_file (
   logic [3:0][31:0]      select_line;
   logic [3:0][3:0][31:0] operand_line;
 
-  // write decode
+  // write data select; a port that is dropped still selects, its enable stays low
   for (genvar port = 0; port < 4; port++) begin : write_decode
     for (genvar index = 0; index < 32; index++) begin : target
-      assign write_hit[port][index] = write_enable[port] && write_target[5*port +: 5] == 5'(index);
+      assign write_hit[port][index] = write_request[port] && write_target[5*port +: 5] == 5'(index);
     end
   end
 
@@ -33,7 +36,26 @@ module register_file (
     assign write_line[index][2] = write_hit[2][index] && !write_hit[3][index];
     assign write_line[index][1] = write_hit[1][index] && !(write_hit[2][index] || write_hit[3][index]);
     assign write_line[index][0] = write_hit[0][index] && !(write_hit[1][index] || write_hit[2][index] || write_hit[3][index]);
-    assign register_write[index] = |write_line[index];
+  end
+
+  // clock-gate enables; the late enable meets only the group decode, which
+  // loads it with four gates, and each group line then meets the low decode
+  for (genvar port = 0; port < 4; port++) begin : enable_decode
+    for (genvar group = 0; group < 4; group++) begin : high
+      assign enable_group[port][group] = write_enable[port] && write_target[5*port + 3 +: 2] == 2'(group);
+    end
+
+    for (genvar index = 0; index < 8; index++) begin : low
+      assign target_low[port][index] = write_target[5*port +: 3] == 3'(index);
+    end
+  end
+
+  for (genvar index = 0; index < 32; index++) begin : enable_line
+    assign register_write[index] = (enable_group[0][index / 8] && target_low[0][index % 8]) || (enable_group[1][index / 8] && target_low[1][index % 8]) || (enable_group[2][index / 8] && target_low[2][index % 8]) || (enable_group[3][index / 8] && target_low[3][index % 8]);
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(|(write_enable & ~write_request)));
   end
 
   // register clock gates

@@ -40,6 +40,8 @@ module walk_unit #(
   logic            request_fault;
   logic [8:0]      request_boundary;
   logic [8:0]      boundary;
+  logic [47:0]     request_table;
+  logic [47:0]     boundary_table;
   logic [8:0]      remaining;
   logic [5:0]      cursor_row;
   logic [1:0]      cursor_lane;
@@ -55,6 +57,7 @@ module walk_unit #(
   logic [3:0][4:0] restore_register;
   logic [3:0][63:0] restore_value;
 
+  logic [8:0]      request_next;
   logic            running;
   logic            accept;
   logic            start;
@@ -79,16 +82,21 @@ module walk_unit #(
   logic [5:0]      previous_row;
   logic [5:0]      tail_previous_row;
 
-  // flush sample (E0)
+  // flush sample (E0); the boundary is also held as compare tables, so that
+  // the late writeback tag only indexes them
+  assign request_next = fault_raise ? fault_tag : increment(flush_tag);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
       request_fault <= 1'b0;
       request_boundary <= '0;
+      request_table <= compare_table(8'd0);
     end else begin
       request_valid <= flush_valid || fault_raise;
       request_fault <= fault_raise;
-      request_boundary <= fault_raise ? fault_tag : increment(flush_tag);
+      request_boundary <= request_next;
+      request_table <= compare_table(request_next[7:0]);
     end
   end
 
@@ -108,7 +116,7 @@ module walk_unit #(
   for (genvar port = 0; port < 4; port++) begin : drop
     logic [8:0] tag;
     assign tag = writeback_tag[9*port +: 9];
-    assign writeback_drop[port] = writeback_valid[port] && ((walk_active && at_or_after(tag, boundary)) || (accept && at_or_after(tag, request_boundary)));
+    assign writeback_drop[port] = writeback_valid[port] && ((walk_active && table_at_or_after(tag, boundary[8], boundary_table)) || (accept && table_at_or_after(tag, request_boundary[8], request_table)));
   end
 
   // slots left to read; an extension counts from the cycle that accepts it, so a
@@ -163,6 +171,7 @@ module walk_unit #(
       walk_ended <= 1'b0;
       primed <= 1'b0;
       boundary <= '0;
+      boundary_table <= compare_table(8'd0);
       remaining <= '0;
       cursor_row <= '0;
       cursor_lane <= '0;
@@ -178,6 +187,7 @@ module walk_unit #(
 
       if (accept) begin
         boundary <= request_boundary;
+        boundary_table <= request_table;
       end
 
       if (start) begin
@@ -245,19 +255,58 @@ module walk_unit #(
     return {tag[8], tag[7:0] + 8'd1};
   endfunction
 
-  // tag in the window at or after the boundary; the index compare is split into
-  // two nibbles compared in parallel, because the late writeback tag passes it
-  // on the way to the register write enables
+  // tag in the window at or after the boundary. The late writeback tag passes
+  // this compare on the way to the register clock-gate enables, so the index
+  // compare is a three-level prefix of greater and equal pairs, not a carry chain.
   function automatic logic at_or_after(input logic [8:0] tag, input logic [8:0] mark);
-    logic high_greater;
-    logic high_equal;
-    logic low_at_or_above;
-    logic index_at_or_above;
-    high_greater = tag[7:4] > mark[7:4];
-    high_equal = tag[7:4] == mark[7:4];
-    low_at_or_above = tag[3:0] >= mark[3:0];
-    index_at_or_above = high_greater || (high_equal && low_at_or_above);
-    return (tag[8] == mark[8]) == index_at_or_above;
+    logic [7:0] greater;
+    logic [7:0] equal;
+    logic [3:0] pair_greater;
+    logic [3:0] pair_equal;
+    logic [1:0] quad_greater;
+    logic [1:0] quad_equal;
+    logic       index_at_or_above;
+    greater = tag[7:0] & ~mark[7:0];
+    equal = ~(tag[7:0] ^ mark[7:0]);
+
+    // bit 0 counts equal as at or above
+    greater[0] = tag[0] | ~mark[0];
+
+    for (int k = 0; k < 4; k++) begin
+      pair_greater[k] = greater[2*k + 1] | (equal[2*k + 1] & greater[2*k]);
+      pair_equal[k] = equal[2*k + 1] & equal[2*k];
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      quad_greater[k] = pair_greater[2*k + 1] | (pair_equal[2*k + 1] & pair_greater[2*k]);
+      quad_equal[k] = pair_equal[2*k + 1] & pair_equal[2*k];
+    end
+
+    index_at_or_above = quad_greater[1] | (quad_equal[1] & quad_greater[0]);
+    return (tag[8] ^ mark[8]) ^ index_at_or_above;
+  endfunction
+
+  // per value k of a nibble: high nibble above the mark's, equal to it, and low
+  // nibble at or above the mark's
+  function automatic logic [47:0] compare_table(input logic [7:0] mark);
+    for (int k = 0; k < 16; k++) begin
+      compare_table[k] = 4'(k) > mark[7:4];
+      compare_table[16 + k] = 4'(k) == mark[7:4];
+      compare_table[32 + k] = 4'(k) >= mark[3:0];
+    end
+  endfunction
+
+  // at_or_after with the mark's index given by its compare table
+  function automatic logic table_at_or_after(input logic [8:0] tag, input logic mark_wrap, input logic [47:0] table_bits);
+    logic [15:0] high_above;
+    logic [15:0] high_equal;
+    logic [15:0] low_at_or_above;
+    logic        index_at_or_above;
+    high_above = table_bits[15:0];
+    high_equal = table_bits[31:16];
+    low_at_or_above = table_bits[47:32];
+    index_at_or_above = high_above[tag[7:4]] | (high_equal[tag[7:4]] & low_at_or_above[tag[3:0]]);
+    return (tag[8] ^ mark_wrap) ^ index_at_or_above;
   endfunction
 
   // slots from older up to younger, younger excluded

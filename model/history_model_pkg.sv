@@ -91,6 +91,7 @@ package history_model_pkg;
     bit slot_fault [DEPTH];
     bit slot_pending [DEPTH];
     bit pending_before [DEPTH];
+    bit pending_older [DEPTH];
     bit slot_undone [DEPTH];
     logic [8:0] slot_tag [DEPTH];
     logic [63:0] slot_meta [DEPTH];
@@ -115,6 +116,7 @@ package history_model_pkg;
     // walk
     bit walk_active;
     logic [8:0] walk_point;
+    logic [8:0] walk_limit;
     int walk_age;
     walk_group_t walk_rows [$];
     walk_group_t walk_stage [3];
@@ -122,6 +124,9 @@ package history_model_pkg;
     int walk_restores;
     int walk_first_restore;
     int walk_last_restore;
+
+    // the read guard may see a capture written to SRAM one cycle late
+    bit guard_late;
 
     // dispatch
     bit ready_q;
@@ -158,6 +163,7 @@ package history_model_pkg;
       counter_enable = 1;
       counter_clear = 0;
       edge_count = 0;
+      guard_late = 0;
       reset_logic();
     endfunction
 
@@ -180,6 +186,8 @@ package history_model_pkg;
         slot_wrote[s] = 0;
         slot_fault[s] = 0;
         slot_pending[s] = 0;
+        pending_before[s] = 0;
+        pending_older[s] = 0;
         slot_undone[s] = 0;
       end
       queue.delete();
@@ -191,6 +199,7 @@ package history_model_pkg;
       flush_request_meta = '0;
       walk_active = 0;
       walk_point = '0;
+      walk_limit = '0;
       walk_age = 0;
       walk_rows.delete();
       for (int i = 0; i < 3; i++)
@@ -238,22 +247,28 @@ package history_model_pkg;
       return count;
     endfunction
 
-    function int largest_pending();
-      int count [4];
-      int largest = 0;
+    // writing slots of a bank in the window without a writeback
+    function int bank_pending(int bank);
+      int count = 0;
       logic [8:0] tag = head;
       int window = window_count();
-      for (int b = 0; b < 4; b++)
-        count[b] = 0;
       for (int n = 0; n < window; n++) begin
-        if (slot_valid[tag[7:0]] && !slot_done[tag[7:0]])
-          count[tag[1:0]]++;
+        logic [7:0] slot = tag[7:0];
+        if (slot[1:0] == bank[1:0] && slot_valid[slot] && !slot_done[slot] && slot_meta[slot][4])
+          count++;
         tag = tag_add(tag, 1);
       end
-      for (int b = 0; b < 4; b++)
-        if (count[b] > largest)
-          largest = count[b];
-      return largest;
+      return count;
+    endfunction
+
+    // capture registers and queue entries of a bank
+    function int bank_captures(int bank);
+      int count = 0;
+      for (int i = 0; i < 4; i++)
+        count += capture_valid[i] && capture_slot[i][1:0] == bank[1:0];
+      foreach (queue[q])
+        count += queue[q].slot[1:0] == bank[1:0];
+      return count;
     endfunction
 
     function int capture_occupancy();
@@ -264,8 +279,12 @@ package history_model_pkg;
     endfunction
 
     function bit bound_allows();
-      int largest = largest_pending();
-      return capture_occupancy() + (largest + 1) / 2 + 2 <= QUEUE_DEPTH;
+      for (int b = 0; b < 4; b++) begin
+        int captures = bank_captures(b);
+        if ((captures > 2 ? captures : 2) + (bank_pending(b) + 1) / 2 > QUEUE_DEPTH)
+          return 0;
+      end
+      return 1;
     endfunction
 
     function bit slots_allow();
@@ -297,9 +316,12 @@ package history_model_pkg;
 
     // uses the bits from before the edge, so a value written to SRAM at this edge is not read at it
     function bit row_ready(int row);
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < 4; b++) begin
         if (slot_valid[4 * row + b] && pending_before[4 * row + b])
           return 0;
+        if (guard_late && slot_valid[4 * row + b] && pending_older[4 * row + b])
+          return 0;
+      end
       return 1;
     endfunction
 
@@ -324,6 +346,7 @@ package history_model_pkg;
       end
     endfunction
 
+    // the tail moves to the flush point at the edge that accepts the flush
     function void start_walk(logic [8:0] point, logic [8:0] end_tag);
       int count = tag_distance(point, end_tag);
       logic [8:0] tag = point;
@@ -331,6 +354,7 @@ package history_model_pkg;
         slot_undone[tag[7:0]] = 1;
         tag = tag_add(tag, 1);
       end
+      tail = point;
       if (walk_active) begin
         queue_rows(point, tag_add(walk_point, -1));
         walk_point = point;
@@ -339,6 +363,7 @@ package history_model_pkg;
       // a walk that undoes nothing still ends only at E1
       walk_active = 1;
       walk_point = point;
+      walk_limit = end_tag;
       walk_age = 0;
       walk_restores = 0;
       walk_first_restore = -1;
@@ -360,6 +385,7 @@ package history_model_pkg;
       logic [63:0] restore_value [$];
       bit restore_known [$];
       bit walk_ends;
+      bit walk_before;
       int retired;
       bit fault_raise;
       bit redirect;
@@ -383,7 +409,9 @@ package history_model_pkg;
         reset_logic();
         return;
       end
+      pending_older = pending_before;
       pending_before = slot_pending;
+      walk_before = walk_active;
 
       // dispatch stall counter uses the cycle's own ready
       if (in.dispatch_valid != 0 && !ready_now)
@@ -536,8 +564,6 @@ package history_model_pkg;
             walk_stage_valid[0] = 1;
           end
         end
-        if (walk_rows.size() == 0 && !walk_stage_valid[0] && !walk_stage_valid[1] && !walk_stage_valid[2])
-          walk_ends = 1;
       end
 
       // retire
@@ -586,16 +612,17 @@ package history_model_pkg;
         end
       end
 
-      // end of walk
+      // end of walk, after any extension sampled at the same edge
+      walk_ends = walk_before && walk_active && walk_rows.size() == 0
+                  && !walk_stage_valid[0] && !walk_stage_valid[1] && !walk_stage_valid[2];
       if (walk_ends) begin
         logic [8:0] tag = walk_point;
-        int count = tag_distance(walk_point, tail);
+        int count = tag_distance(walk_point, walk_limit);
         for (int n = 0; n < count; n++) begin
           slot_valid[tag[7:0]] = 0;
           slot_undone[tag[7:0]] = 0;
           tag = tag_add(tag, 1);
         end
-        tail = walk_point;
         walk_active = 0;
       end
       if (walk_active)
@@ -606,7 +633,7 @@ package history_model_pkg;
       for (int i = 0; i < 4; i++) begin
         input_valid[i] = in.dispatch_valid[i] && ready_now && !fault_raise && !redirect;
         input_meta[i] = in.dispatch_meta[i];
-        transferred += in.dispatch_valid[i] && ready_now;
+        transferred += in.dispatch_valid[i] && ready_now && !fault_raise && !redirect;
       end
       count_event(0, transferred);
       count_event(5, collisions);
@@ -628,8 +655,17 @@ package history_model_pkg;
     endfunction
 
     function string describe_ready();
-      return $sformatf("window %0d input %0d X %0d Pmax %0d walk %0b mode %0b", window_count(), input_count(),
-                       capture_occupancy(), largest_pending(), walk_active, mode_ready);
+      string text = $sformatf("window %0d input %0d walk %0b mode %0b", window_count(), input_count(), walk_active,
+                              mode_ready);
+      for (int b = 0; b < 4; b++)
+        text = {text, $sformatf(" bank %0d x %0d P %0d", b, bank_captures(b), bank_pending(b))};
+      return text;
+    endfunction
+
+    // the walk ends at the next edge unless a writeback or an extension comes
+    function bit walk_ending();
+      return walk_active && walk_rows.size() == 0 && !walk_stage_valid[0] && !walk_stage_valid[1]
+             && (walk_stage_valid[2] || walk_age == 0);
     endfunction
 
     function string describe_head();

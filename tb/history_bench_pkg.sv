@@ -52,6 +52,8 @@ package history_bench_pkg;
     string last_ready;
 
     history_model model;
+    history_model late_model;
+    bit strict_ready;
     ring_model ring;
     core_inputs_t stimulus;
     core_inputs_t previous;
@@ -101,6 +103,8 @@ package history_bench_pkg;
     bit ring_reset_pin;
     bit ring_reset_request;
     bit snapshot_started;
+    longint snapshot_cycle;
+    logic [31:0] dispatched_trace [longint];
     logic [7:0] holding_word [32];
 
     function void mismatch(string port, string expected, string seen);
@@ -518,42 +522,73 @@ package history_bench_pkg;
       return history[register_index][history[register_index].size() - 1].value;
     endfunction
 
-    function void check_outputs();
-      if (ports.dispatch_ready !== model.dispatch_ready()) begin
-        if (ports.dispatch_ready === 1'b1 && !model.mode_ready && model.ready_without_mode && !ring.in_reset()) begin
-          model.mode_arrived(ring.mode);
-          if (cycle - reset_release_cycle > 120)
+    // outputs against one candidate model
+    function void check_model(history_model m, ref string found [$], ref int allowed);
+      if (ports.dispatch_ready !== m.dispatch_ready()) begin
+        if (ports.dispatch_ready === 1'b1 && !m.mode_ready && m.ready_without_mode && !ring.in_reset()) begin
+          m.mode_arrived(ring.mode);
+          if (m == model && cycle - reset_release_cycle > 120)
             complain($sformatf("mode word arrived %0d cycles after the core reset ended", cycle - reset_release_cycle));
         end
         // the rules allow a transfer only when they hold, so a low dispatch_ready is followed and counted
-        else if (ports.dispatch_ready === 1'b0 && model.dispatch_ready()) begin
-          model.ready_q = 0;
-          cautious_cycles++;
+        else if (ports.dispatch_ready === 1'b0 && m.dispatch_ready() && !strict_ready) begin
+          m.ready_q = 0;
+          allowed++;
+          if (debug)
+            $display("debug cycle %0d dispatch_ready low where the rules allow a transfer", cycle);
         end
         else
-          mismatch("dispatch_ready", $sformatf("%0b", model.dispatch_ready()), $sformatf("%0b (before the edge %s, after %s)", ports.dispatch_ready, last_ready, model.describe_ready()));
+          found.push_back($sformatf("dispatch_ready expected %0b seen %0b (before the edge %s, after %s)", m.dispatch_ready(),
+                                    ports.dispatch_ready, last_ready, m.describe_ready()));
       end
-      if (ports.retire_count !== model.retire_count && !model.take_alternative(int'(ports.retire_count))) begin
-        mismatch("retire_count", $sformatf("%0d", model.retire_count), $sformatf("%0d (%s)", ports.retire_count, last_head));
-        model.follow_retire(int'(ports.retire_count));
+      if (ports.retire_count !== m.retire_count && !m.take_alternative(int'(ports.retire_count))) begin
+        found.push_back($sformatf("retire_count expected %0d seen %0d (%s)", m.retire_count, ports.retire_count, last_head));
+        m.follow_retire(int'(ports.retire_count));
       end
-      if (ports.flush_request_valid !== model.flush_request_valid)
-        mismatch("flush_request_valid", $sformatf("%0b", model.flush_request_valid), $sformatf("%0b", ports.flush_request_valid));
-      else if (model.flush_request_valid) begin
-        if (ports.flush_request_tag !== model.flush_request_tag)
-          mismatch("flush_request_tag", $sformatf("%03h", model.flush_request_tag), $sformatf("%03h", ports.flush_request_tag));
-        if (ports.flush_request_meta !== model.flush_request_meta)
-          mismatch("flush_request_meta", $sformatf("%016h", model.flush_request_meta), $sformatf("%016h", ports.flush_request_meta));
+      if (ports.flush_request_valid !== m.flush_request_valid)
+        found.push_back($sformatf("flush_request_valid expected %0b seen %0b", m.flush_request_valid, ports.flush_request_valid));
+      else if (m.flush_request_valid) begin
+        if (ports.flush_request_tag !== m.flush_request_tag)
+          found.push_back($sformatf("flush_request_tag expected %03h seen %03h", m.flush_request_tag, ports.flush_request_tag));
+        if (ports.flush_request_meta !== m.flush_request_meta)
+          found.push_back($sformatf("flush_request_meta expected %016h seen %016h", m.flush_request_meta, ports.flush_request_meta));
       end
       for (int p = 0; p < 4; p++) begin
         logic [63:0] seen = ports.operand_data[64 * p +: 64];
-        if (!model.operand_known(p))
+        if (!m.operand_known(p))
           continue;
-        if (seen !== model.operand(p))
-          mismatch($sformatf("operand_data[%0d] (r%0d%s)", p, model.select[p], previous.select_valid[p] ? ", valid" : ""),
-                   $sformatf("%016h", model.operand(p)), $sformatf("%016h", seen));
-        else if (check_precise && previous.select_valid[p] && !stimulus.reset_pin && !previous.reset_pin && model.select_loaded[p] && !model.walk_active
-                 && history[model.select[p]].size() > 0 && seen !== precise_value(model.select[p]))
+        if (seen !== m.operand(p))
+          found.push_back($sformatf("operand_data[%0d] (r%0d%s) expected %016h seen %016h", p, m.select[p],
+                                    previous.select_valid[p] ? ", valid" : "", m.operand(p), seen));
+      end
+    endfunction
+
+    // The walk read guard may see a capture one cycle late, so both candidates run until the outputs tell them apart.
+    function void check_outputs();
+      string found [$];
+      string late_found [$];
+      int allowed = 0;
+      int late_allowed = 0;
+      check_model(model, found, allowed);
+      if (late_model != null) begin
+        check_model(late_model, late_found, late_allowed);
+        if (late_found.size() == 0 && (found.size() > 0 || allowed > late_allowed)) begin
+          $display("cycle %0d the walk read guard sees captures one cycle late, which the rules allow", cycle);
+          model = late_model;
+          late_model = null;
+          found.delete();
+          allowed = late_allowed;
+        end
+        else if (found.size() == 0 && (late_found.size() > 0 || late_allowed > allowed))
+          late_model = null;
+      end
+      cautious_cycles += allowed;
+      foreach (found[k])
+        complain(found[k]);
+      for (int p = 0; p < 4; p++) begin
+        logic [63:0] seen = ports.operand_data[64 * p +: 64];
+        if (check_precise && previous.select_valid[p] && !stimulus.reset_pin && !previous.reset_pin && model.select_loaded[p]
+            && !model.walk_active && history[model.select[p]].size() > 0 && seen !== precise_value(model.select[p]))
           mismatch($sformatf("operand_data[%0d] precise r%0d", p, model.select[p]),
                    $sformatf("%016h", precise_value(model.select[p])), $sformatf("%016h", seen));
       end
@@ -576,6 +611,11 @@ package history_bench_pkg;
         $display("debug cycle %0d time %0t ready %0b model %0b state %s", cycle, $time, ports.dispatch_ready, model.dispatch_ready(), model.describe_ready());
       last_ready = model.describe_ready();
       model.clock(stimulus);
+      dispatched_trace[cycle] = model.counters[0];
+      if (late_model != null) begin
+        late_model.clock(stimulus);
+        late_model.errors.delete();
+      end
       if (walk_was_active && !model.walk_active)
         readback_group = 0;
       while (model.errors.size() > 0)
@@ -647,6 +687,7 @@ package history_bench_pkg;
         ring.clock(!ports.ring_rst_n, ports.ring_in_valid, ports.ring_in_data);
         if (ring.asked_snapshot && !snapshot_started) begin
           snapshot_started = 1;
+          snapshot_cycle = cycle;
           ring.buffer_known = 0;
         end
         #(RING_PERIOD * 0.25);
@@ -775,6 +816,8 @@ package history_bench_pkg;
         complain("mode transfer stayed busy");
       idle(4);
       model.apply_mode(value);
+      if (late_model != null)
+        late_model.apply_mode(value);
       ring_read_idle(8'h01, status);
       if (status !== {3'b000, value[4:0]})
         mismatch("mode register", $sformatf("%02h", {3'b000, value[4:0]}), $sformatf("%02h", status));
@@ -890,9 +933,10 @@ package history_bench_pkg;
       ports_by_bank = 1;
       writeback_percent = 100;
       select_percent = 100;
+      // 22 cycles from transfer to writeback keeps 21 writing slots per bank outstanding
       for (int n = 0; n < 2400; n++) begin
         for (int i = 0; i < 4; i++)
-          offer(i, make_meta(1, next_target(), 4'd0), 4, 0);
+          offer(i, make_meta(1, next_target(), 4'd0), 22, 0);
         plan_writebacks(4);
         random_selects();
         if (n == 300)
@@ -903,6 +947,9 @@ package history_bench_pkg;
       end
       $display("FIGURE workload_retired %0d", retired_end - retired_start);
       $display("FIGURE workload_cycles %0d", 2000);
+      if (retired_end - retired_start < 7800)
+        complain($sformatf("workload retired %0d slots in 2000 cycles, below the goal of 3.9 per cycle",
+                           retired_end - retired_start));
       drain(200);
       check_registers();
     endtask
@@ -915,6 +962,7 @@ package history_bench_pkg;
       int edges;
       int first_restore;
       int last_restore;
+      int ready_edge;
       logic [63:0] young_value;
       logic [63:0] old_value;
       initialise_registers();
@@ -962,6 +1010,8 @@ package history_bench_pkg;
       edges = 0;
       first_restore = -1;
       last_restore = -1;
+      ready_edge = -1;
+      strict_ready = 1;
       while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
         if (debug)
           $display("debug walk edge %0d r4 design %016h model %016h r1 design %016h model %016h", edges,
@@ -970,43 +1020,164 @@ package history_bench_pkg;
           first_restore = edges;
         if (last_restore < 0 && ports.operand_data[127:64] === old_value)
           last_restore = edges;
+        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
+          ready_edge = edges;
         select_register(0, 4);
         select_register(1, 1);
         step();
         edges++;
       end
+      strict_ready = 0;
+      if (ready_edge != last_restore)
+        complain($sformatf("dispatch_ready rose in the cycle after E%0d, the last restore was written at E%0d",
+                           ready_edge, last_restore));
       $display("FIGURE history_depth %0d", filled);
       $display("FIGURE first_restore_cycles %0d", first_restore);
       $display("FIGURE walk_cycles %0d", last_restore);
       if (first_restore < 0 || last_restore < 0)
         complain("restores of the walk were not seen at the operand ports");
+      else if (first_restore > 5 || last_restore > DEPTH / 4 + 4)
+        complain($sformatf("walk restores at E%0d to E%0d, beyond the goal of E5 to E%0d", first_restore, last_restore,
+                           DEPTH / 4 + 4));
       check_registers();
       drain(400);
+      check_registers();
+
+      // short walks from every offset in a row, some extended
+      target_mode = 1;
+      ports_by_bank = 0;
+      for (int k = 0; k < 60; k++) begin
+        int total = 3 + k % 11;
+        int younger = 1 + (5 * k) % (total - 1);
+        int extend_after = k % 6;
+        int holds [$];
+        logic [8:0] first;
+        holds = '{0, younger};
+        dispatch_block(total, holds, first);
+        repeat (k % 4) begin
+          plan_writebacks(4);
+          walk_step();
+        end
+        stimulus.flush_valid = 1'b1;
+        stimulus.flush_tag = tag_add(first, younger);
+        plan_writebacks(4);
+        walk_step();
+        if (extend_after > 0) begin
+          repeat (extend_after - 1)
+            walk_step();
+          if (model.walk_active) begin
+            stimulus.flush_valid = 1'b1;
+            stimulus.flush_tag = first;
+          end
+          walk_step();
+        end
+        finish_walk(60);
+        core_hold[first[7:0]] = 0;
+        core_hold[8'(tag_add(first, younger))] = 0;
+        drain(100);
+      end
       check_registers();
       check_counters();
     endtask
 
     // fill to the overflow bound, then one bank at a time and two banks together
+    // tail to a given slot
+    task move_tail(int index);
+      int waited = 0;
+      while (int'(core_tail[7:0]) != index && waited < 200) begin
+        int count = (index - int'(core_tail[7:0]) + DEPTH) % DEPTH;
+        for (int i = 0; i < 4 && i < count; i++)
+          offer(i, make_meta(0, 5'd0, 4'd0), 2, 0);
+        plan_writebacks(4);
+        step();
+        waited++;
+      end
+      drain(100);
+    endtask
+
     task test_collision();
       int stalled;
+      int order [$];
+      logic [8:0] first;
       initialise_registers();
       target_mode = 1;
+      writeback_percent = 100;
+
+      // the block starts at row 44, so it crosses the top of the ring
+      move_tail(176);
+
+      // banks 0 and 1 held to the bound
+      first = core_tail;
       stalled = 0;
-      while (stalled < 6) begin
-        for (int i = 0; i < 4; i++)
-          offer(i, make_meta(1, next_target(), 4'd0), 2, 0);
+      while (stalled < 8) begin
+        for (int i = 0; i < 4; i++) begin
+          logic [8:0] tag = tag_add(core_tail, i);
+          bit held = tag[1:0] < 2'd2;
+          offer(i, make_meta(held && tag != first, 5'(8 * tag[1:0] + tag[4:2]), 4'd0), 2, held);
+        end
+        plan_writebacks(4);
         stalled = ports.dispatch_ready === 1'b1 ? 0 : stalled + 1;
         step();
       end
-      writeback_percent = 100;
-      for (int bank = 0; bank < 2; bank++) begin
-        bank_filter = 1 << bank;
-        repeat (12) begin
-          plan_writebacks(4);
+      for (int bank = 0; bank < 2; bank++)
+        if (model.bank_pending(bank) < 28)
+          complain($sformatf("dispatch stopped with %0d writing slots pending in bank %0d, below the bound of 28",
+                             model.bank_pending(bank), bank));
+      $display("pending writing slots bank 0 %0d bank 1 %0d", model.bank_pending(0), model.bank_pending(1));
+
+      // bank 0 then bank 1, four writes per cycle
+      for (int bank = 0; bank < 2; bank++)
+        while (model.bank_pending(bank) > 0) begin
+          release_bank(tag_add(first, 1), core_tail, bank);
           step();
         end
+
+      // redirect with the queue loaded
+      $display("queue at the redirect %0d, high-water %0d", model.queue.size(), model.counters[6]);
+      if (model.counters[6] < 14)
+        complain($sformatf("the two-bank order reached a queue occupancy of %0d only", model.counters[6]));
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = first;
+      walk_step();
+      finish_walk(120);
+      core_hold[first[7:0]] = 0;
+      check_registers();
+
+      // one bank at a time, redirect at a varying depth
+      for (int episode = 0; episode < 32; episode++) begin
+        int bank = episode % 4;
+        int redirect_cycle = 4 + episode % 9;
+        drain(200);
+        first = core_tail;
+        stalled = 0;
+        while (stalled < 8) begin
+          for (int i = 0; i < 4; i++) begin
+            logic [8:0] tag = tag_add(core_tail, i);
+            offer(i, make_meta(tag != first, 5'(8 * tag[1:0] + tag[4:2]), 4'd0), 2,
+                  tag[1:0] == 2'(bank) || tag == first);
+          end
+          plan_writebacks(4);
+          stalled = ports.dispatch_ready === 1'b1 ? 0 : stalled + 1;
+          step();
+        end
+        held_slots(tag_add(first, 1), core_tail, bank, episode % 2 == 1, order);
+        for (int n = 0; n < redirect_cycle; n++) begin
+          release_slots(order, n < 7 ? 4 : $urandom_range(4, 1));
+          plan_writebacks(4);
+          if (n == redirect_cycle - 1) begin
+            stimulus.flush_valid = 1'b1;
+            stimulus.flush_tag = first;
+          end
+          walk_step();
+        end
+        finish_walk(150);
+        core_hold[first[7:0]] = 0;
       end
-      $display("queue high-water after the two-bank drain %0d", model.counters[6]);
+      $display("queue high-water with one bank at a time %0d", model.counters[6]);
+      check_registers();
+
+      // mixed banks with redirects
+      redirect_permille = 15;
       for (int n = 0; n < 600; n++) begin
         int choice = $urandom_range(5);
         if ($urandom_range(99) < 80)
@@ -1015,6 +1186,7 @@ package history_bench_pkg;
         bank_filter = choice == 0 ? 4'b0011 : choice == 1 ? 4'b1100 : choice == 2 ? 4'b0101 : 4'(1 << $urandom_range(3));
         plan_writebacks(4);
         random_selects();
+        void'(random_redirect());
         step();
       end
       bank_filter = 0;
@@ -1034,10 +1206,10 @@ package history_bench_pkg;
     endfunction
 
     // send up to four held writebacks of one bank between first and last
-    function void release_bank(logic [8:0] first, logic [8:0] last, int bank);
+    function void release_bank(logic [8:0] first, logic [8:0] last, int bank, int limit = 4);
       logic [8:0] tag = first;
       int port = 0;
-      while (tag != last && port < 4) begin
+      while (tag != last && port < limit) begin
         int slot = tag[7:0];
         if (tag[1:0] == bank[1:0] && core_hold[slot] && (core_live[slot] || core_undone[slot]) && !core_done[slot]
             && (!core_meta[slot][4] || !target_taken(core_meta[slot][9:5]))) begin
@@ -1046,6 +1218,38 @@ package history_bench_pkg;
           port++;
         end
         tag = tag_add(tag, 1);
+      end
+    endfunction
+
+    // held slots of one bank, in program order or with the younger half of every eight first
+    function automatic void held_slots(logic [8:0] first, logic [8:0] last, int bank, bit younger_first, ref int order [$]);
+      int held [$];
+      logic [8:0] tag = first;
+      order.delete();
+      while (tag != last) begin
+        if (tag[1:0] == bank[1:0] && core_hold[tag[7:0]])
+          held.push_back(int'(tag[7:0]));
+        tag = tag_add(tag, 1);
+      end
+      for (int w = 0; w < held.size(); w += 8)
+        for (int half = 0; half < 2; half++)
+          for (int k = 0; k < 4; k++) begin
+            int position = w + 4 * (younger_first ? 1 - half : half) + k;
+            if (position < held.size())
+              order.push_back(held[position]);
+          end
+    endfunction
+
+    function void release_slots(ref int order [$], input int limit);
+      int port = 0;
+      while (order.size() > 0 && port < limit) begin
+        int slot = order[0];
+        if (core_meta[slot][4] && target_taken(core_meta[slot][9:5]))
+          break;
+        void'(order.pop_front());
+        core_hold[slot] = 0;
+        send_writeback(port, slot);
+        port++;
       end
     endfunction
 
@@ -1075,55 +1279,157 @@ package history_bench_pkg;
       end
     endtask
 
+    function int free_register();
+      for (int r = 0; r < REGISTERS; r++)
+        if (writers[r].size() == 0 && register_known(r) && !target_taken(5'(r)))
+          return r;
+      return -1;
+    endfunction
+
+    // watch the registers restored next
+    task walk_step();
+      int port = 0;
+      if (debug && model.walk_active && model.walk_stage_valid[2])
+        $display("debug cycle %0d restores of row %0d mask %b", cycle, model.walk_stage[2].row, model.walk_stage[2].restore);
+      if (model.walk_active && model.walk_stage_valid[2])
+        for (int k = 0; k < 4; k++) begin
+          int slot = 4 * int'(model.walk_stage[2].row) + k;
+          if (model.walk_stage[2].restore[k] && register_known(int'(model.slot_meta[slot][9:5]))) begin
+            select_register(port, int'(model.slot_meta[slot][9:5]));
+            port++;
+          end
+        end
+      for (int p = port; p < 4; p++)
+        if (register_known(int'((4 * cycle + p) % REGISTERS)))
+          select_register(p, int'((4 * cycle + p) % REGISTERS));
+      step();
+    endtask
+
+    task finish_walk(int limit);
+      int waited = 0;
+      while (waited < limit && model.walk_active) begin
+        walk_step();
+        waited++;
+      end
+      if (model.walk_active)
+        complain($sformatf("walk still active after %0d cycles", limit));
+    endtask
+
     task test_nested();
       logic [8:0] first;
       logic [8:0] older_branch;
       logic [8:0] middle_branch;
       logic [8:0] younger_branch;
       logic [8:0] end_tag;
+      logic [8:0] lanes;
       int holds [$];
+      int waited;
       initialise_registers();
       target_mode = 1;
       writeback_percent = 100;
-      // branches end rows, so both flush points start a row
-      holds = '{39, 63, 87};
-      dispatch_block(128, holds, first);
+      holds = '{39, 84, 86};
+      dispatch_block(124, holds, first);
       older_branch = tag_add(first, 39);
-      middle_branch = tag_add(first, 63);
-      younger_branch = tag_add(first, 87);
+      middle_branch = tag_add(first, 84);
+      younger_branch = tag_add(first, 86);
       end_tag = core_tail;
       hold_bank(tag_add(first, 40), end_tag, 0, 1);
       repeat (30) begin
         plan_writebacks(4);
-        step();
+        walk_step();
       end
 
-      // loaded queue at the first redirect
+      // redirect naming a lane allocated at E0
+      lanes = core_tail;
+      while (1) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        int register_index = free_register();
+        offer(0, make_meta(1, 5'(register_index), 4'd0), 2, 1);
+        for (int i = 1; i < 4; i++)
+          offer(i, make_meta(1, next_target(), 4'd0), 2, 1);
+        if (taken)
+          release_bank(tag_add(younger_branch, 1), end_tag, 0);
+        walk_step();
+        if (taken)
+          break;
+      end
+      if (lanes[1:0] != 2'd0)
+        complain("nested run expects the lanes to start a row");
+
+      // loaded queue, lanes of E0 dropped
       release_bank(tag_add(younger_branch, 1), end_tag, 0);
-      step();
-      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      for (int i = 0; i < 4; i++)
+        offer(i, make_meta(1, next_target(), 4'd0), 2, 0);
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(lanes, 1);
+      walk_step();
+      if (model.queue.size() + model.capture_occupancy() < 4)
+        complain("the queue is not loaded at the first redirect");
+
+      // re-read of the old flush row
+      waited = 0;
+      while (waited < 20 && model.walk_rows.size() > 0) begin
+        walk_step();
+        waited++;
+      end
+      if (model.walk_rows.size() > 0)
+        complain("the row of the first flush point was not read before the extension");
+      send_writeback(3, lanes[7:0]);
+      core_hold[lanes[7:0]] = 0;
       stimulus.flush_valid = 1'b1;
       stimulus.flush_tag = younger_branch;
-      step();
-      step();
+      walk_step();
 
-      // older redirect extends the walk, with captures of newly undone slots in flight
-      release_bank(tag_add(older_branch, 1), younger_branch, 0);
-      stimulus.flush_valid = 1'b1;
-      stimulus.flush_tag = older_branch;
-      step();
-
-      // writebacks for undone slots are dropped and stall the walk
-      release_bank(tag_add(older_branch, 1), end_tag, 0);
-      step();
-      step();
-
-      // a redirect to an undone slot, younger than the point, is ignored
+      // extension into an unread flush row
+      walk_step();
       stimulus.flush_valid = 1'b1;
       stimulus.flush_tag = middle_branch;
-      step();
-      repeat (80)
-        step();
+      walk_step();
+      if (model.walk_rows.size() == 0 || model.walk_rows[model.walk_rows.size() - 1].row != 6'(middle_branch[7:2])
+          || model.walk_rows[model.walk_rows.size() - 1].visit != 4'b1110)
+        complain("the flush row of the second extension was already read");
+
+      // writebacks for undone slots are dropped and stall the walk
+      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      walk_step();
+      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      walk_step();
+
+      // youngest surviving slot ignored
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = middle_branch;
+      walk_step();
+
+      // extension at the last edge
+      waited = 0;
+      while (waited < 80 && !model.walk_ending()) begin
+        walk_step();
+        waited++;
+      end
+      if (!model.walk_ending())
+        complain("the walk did not reach its last edge");
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = older_branch;
+      walk_step();
+      if (!model.walk_active)
+        complain("the redirect at the last edge of the walk did not extend it");
+
+      // ignored redirect at the last edge
+      waited = 0;
+      while (waited < 80 && !model.walk_ending()) begin
+        walk_step();
+        waited++;
+      end
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = older_branch;
+      walk_step();
+      if (model.walk_active)
+        complain("the walk did not end at the edge of the ignored redirect");
+      waited = 0;
+      while (waited < 80 && model.walk_active) begin
+        walk_step();
+        waited++;
+      end
       if (model.walk_active)
         complain("walk still active after 80 cycles");
       check_registers();
@@ -1209,6 +1515,23 @@ package history_bench_pkg;
       stimulus.flush_tag = tag_add(first, 6);
       step();
       wait_for_fault(10);
+      drain(300);
+      check_registers();
+
+      // a fault in every slot
+      for (int n = 0; n < DEPTH; n++) begin
+        fault_seen = 0;
+        while (1) begin
+          bit taken = ports.dispatch_ready === 1'b1;
+          offer(0, make_meta(1, next_target(), 4'd0), 2, 0);
+          offer(1, make_meta(1, next_target(), 4'(1 + n % 15)), 2, 0);
+          plan_writebacks(4);
+          step();
+          if (taken)
+            break;
+        end
+        wait_for_fault(40);
+      end
       drain(300);
       check_registers();
 
@@ -1390,6 +1713,8 @@ package history_bench_pkg;
           repeat (4)
             @(posedge ports.ring_clk);
           model.begin_limit_change(3'd4);
+          if (late_model != null)
+            late_model.begin_limit_change(3'd4);
           ring_reset_pin = 1;
           ring_reset_request = 1;
           @(posedge ports.ring_clk);
@@ -1425,6 +1750,8 @@ package history_bench_pkg;
         step();
       end
       model.end_limit_change();
+      if (late_model != null)
+        late_model.end_limit_change();
       ring_read_idle(8'h01, value);
       background_mode = 0;
       if (value !== 8'h0c)
@@ -1433,6 +1760,19 @@ package history_bench_pkg;
         random_traffic();
         step();
       end
+
+      // scan mode, resets released
+      drive_scan_mode = 1'b1;
+      background_mode = 1;
+      ring_read_idle(8'h00, value);
+      if (value !== 8'h48)
+        mismatch("identity in scan mode", "48", $sformatf("%02h", value));
+      repeat (50) begin
+        random_traffic();
+        step();
+      end
+      background_mode = 0;
+      drive_scan_mode = 1'b0;
       drain(300);
       check_registers();
       check_counters();
@@ -1525,6 +1865,37 @@ package history_bench_pkg;
       drain(400);
       check_counters();
 
+      // A snapshot in traffic holds the counters of the cycles just after its request, which the two-flop
+      // synchronizer delays by at most three core cycles. Later values mean the word was taken after the acknowledge.
+      background_mode = 2;
+      snapshot_started = 0;
+      dispatched_trace.delete();
+      ring_write_idle(8'h02, 8'h01);
+      begin
+        int polls = 0;
+        do begin
+          read_status(value);
+          polls++;
+        end while (!(value[1] && !value[0]) && polls < 20);
+      end
+      begin
+        logic [31:0] counter;
+        for (int b = 0; b < 4; b++) begin
+          ring_read_idle(8'(8'h10 + b), value);
+          counter[8 * b +: 8] = value;
+        end
+        if (!snapshot_started || !dispatched_trace.exists(snapshot_cycle - 1) || !dispatched_trace.exists(snapshot_cycle + 6))
+          complain("snapshot in traffic was not traced");
+        else if (counter < dispatched_trace[snapshot_cycle - 1] || counter > dispatched_trace[snapshot_cycle + 6])
+          mismatch("counter 0 of a snapshot in traffic",
+                   $sformatf("%0d to %0d", dispatched_trace[snapshot_cycle - 1], dispatched_trace[snapshot_cycle + 6]),
+                   $sformatf("%0d", counter));
+      end
+      background_mode = 0;
+      dispatched_trace.delete();
+      drain(400);
+      check_counters();
+
       // counters stop with enable clear
       set_mode(8'h04);
       repeat (200) begin
@@ -1535,7 +1906,7 @@ package history_bench_pkg;
       check_counters();
       set_mode(8'h0c);
 
-      // snapshot requested while the core is in reset keeps the previous word
+      // snapshot requested while the core is in reset loads zeros
       stimulus.reset_pin = 1;
       idle(12);
       snapshot_started = 0;
@@ -1550,7 +1921,7 @@ package history_bench_pkg;
       if (value[2:0] !== 3'b110)
         mismatch("status after a snapshot during a core reset", "complete and overlap", $sformatf("%02h", value));
       for (int k = 0; k < 32; k++)
-        ring.buffer[k] = holding_word[k];
+        ring.buffer[k] = '0;
       ring.buffer_known = 1;
       for (int k = 0; k < 32; k++)
         ring_read_idle(8'(8'h10 + k), value);
@@ -1648,6 +2019,9 @@ package history_bench_pkg;
 
     task run();
       model = new();
+      late_model = new();
+      late_model.guard_late = 1;
+      strict_ready = 0;
       ring = new();
       errors = 0;
       cycle = 0;

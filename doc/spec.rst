@@ -13,7 +13,8 @@ February 1996, section "Precise interrupts").
 The block is one flat level, ``history_unit``, in ASAP7. The core clock ``clk``
 runs at 850 MHz (1,176 ps) and the register ring clock ``ring_clk`` at 100 MHz,
 asynchronous to ``clk``. The parameter ``HISTORY_DEPTH`` sets the number of
-slots. It is 256 in this design and may be set from 192 to 256 in steps of 4.
+slots. It may be set from 192 to 256 in steps of 4, and is 192 in this design
+(see the unit table below for the reason).
 The ports, the ring registers and the rules that the core must keep are given
 in the interface specification. This document describes
 how the block meets them.
@@ -32,29 +33,37 @@ redirect from the core, or a fault found at the head, starts a walk that reads
 the undone slots back from the SRAMs and restores their old values through the
 register-file write ports.
 
-.. table:: Units
+.. table:: Units, cells at the first synthesis
 
-   ====================  ============================================================  =================
-   Unit                  Contents                                                      Cells (estimate)
-   ====================  ============================================================  =================
-   ``register_file``     32 x 64 flops, four write, four capture read and four         22,500
+   ====================  ============================================================  ============  ============
+   Unit                  Contents                                                      Depth 256     Depth 192
+   ====================  ============================================================  ============  ============
+   ``register_file``     32 x 64 flops, four write, four capture read and four         19,963        19,968
                          operand read ports, one clock gate per register, bit-sliced
-   ``dispatch_stage``    input register, slot allocation, lane rotation onto banks,    2,000
-                         ``dispatch_ready``
-   ``slot_state``        per-slot state bits, writeback tag decode, per-bank pending   6,500
-                         counts
-   ``capture_crossbar``  four capture registers, eight SRAM write ports,               14,000
+   ``capture_crossbar``  four capture registers, eight SRAM write ports,               14,598        14,587
                          ``overflow_queue`` with two drains per bank
-   ``retire_unit``       in-order retirement, fault detection, flush request           1,500
-   ``walk_unit``         flush control, group reads, restore registers                 3,000
-   ``event_counters``    eight 32-bit counters                                         2,500
-   ``ring_node``         ring stage, node registers, mode and snapshot handshakes      1,500
-   ====================  ============================================================  =================
+   ``slot_state``        per-slot state bits, writeback tag decode, per-bank pending   8,380         6,794
+                         counts
+   ``walk_unit``         flush control, group reads, restore registers                 2,920         2,964
+   ``ring_node``         ring stage, node registers, mode and snapshot handshakes      2,359         2,359
+   ``dispatch_stage``    input register, slot allocation, lane rotation onto banks,    1,420         1,446
+                         ``dispatch_ready``
+   ``event_counters``    eight 32-bit counters                                         1,327         1,327
+   ``retire_unit``       in-order retirement, fault detection, flush request           659           662
+   top level             write-port sharing, reset synchronizers                       640           640
+   total                                                                               52,274        50,755
+   ====================  ============================================================  ============  ============
 
-With clock-tree and repair buffers the total is about 55,000 cells. These are
-estimates until the first synthesis replaces them. The crossbar figure is
-higher than the plan's 11,000 because the queue again drains two entries per
-bank (see the design review, S1).
+The counts come from a hierarchical synthesis with the flow's settings
+(``synth -noabc``, the flow's excluded cells, LVT at SS) before buffering, and
+leave out the twelve SRAMs. The flat synthesis of the flow gives about 22%
+more cells at the same depth, because it keeps the decoders and the wide
+AND-OR trees as separate two- and three-input gates. Only the slot state
+scales with the depth, so ``HISTORY_DEPTH`` is set to 192, the value that comes
+nearest the planned 50,000 cells. The register file is smaller than the plan's
+22,500 because its read trees map onto AO222 cells, and the crossbar is larger
+than the plan's 11,000 because the queue drains two entries per bank (see the
+design review, S1).
 
 Tags, slots and banks
 ---------------------
@@ -330,10 +339,11 @@ A walk visits G rows, where G is the number of rows between the rows of the
 youngest undone slot and of the flush point, both counted. Without contention
 the last restores are written at E(G + 4). When the undone slots start at a row
 boundary, G = ceil(N/4) for N undone slots, so a walk of the whole window ends
-by E(``HISTORY_DEPTH``/4 + 4), which is E68 for 256 slots. A window whose oldest
+by E(``HISTORY_DEPTH``/4 + 4), which is E52 for 192 slots and E68 for 256. A window whose oldest
 undone slot is not at a row boundary visits its first and last rows separately,
 and a fault with a full window and a misaligned head visits
-``HISTORY_DEPTH``/4 + 1 rows and ends by E69. Both meet the 69-cycle limit and
+``HISTORY_DEPTH``/4 + 1 rows and ends by E(``HISTORY_DEPTH``/4 + 5), E53 for 192
+slots and E69 for 256. Both meet the 69-cycle limit and
 the goal of at most five cycles beyond ``HISTORY_DEPTH``/4. The statement of
 work counts these cycles from the flush, which for a fault is the flush request
 at E0. E0 comes two edges after the fault slot becomes the head, so the first
@@ -451,7 +461,7 @@ on are taken. The ring domain follows the same count on ``ring_clk``.
 Clocks and scan
 ---------------
 
-``clk`` drives about 6,900 flops, 32 register clock gates and 24 SRAM clock
+``clk`` drives about 6,700 flops, 49 clock gates (32 of them for the registers) and 24 SRAM clock
 pins. Each register-file gate is an ICGx1 whose enable is the register's write
 enable and whose test enable is ``scan_enable``. Only ``scan_enable`` opens the
 gates. A mode bit that forced them on would write registers that no slot
@@ -467,9 +477,9 @@ the south.
    Group                                        Flops
    ===========================================  ======
    register file                                 2,048
-   one-hot operand selects                         128
+   one-hot operand selects (four copies)           512
    capture registers and queue                   1,460
-   slot state (256 x 7)                          1,792
+   slot state (192 x 7)                          1,344
    dispatch input register                         260
    walk read and restore registers                 560
    counters and holding register                   512
@@ -478,8 +488,8 @@ the south.
    ===========================================  ======
 
 Full scan uses eight chains that never mix clock domains. Chain 7 holds the
-ring-clock flops. Chains 0 to 6 share the core flops equally, about 980 each,
-so a full shift at 100 MHz takes about 9.8 us. The ASAP7 scan flops (SDFH) have
+ring-clock flops. Chains 0 to 6 share the core flops equally, about 950 each,
+so a full shift at 100 MHz takes about 9.5 us. The ASAP7 scan flops (SDFH) have
 an inverting output, so scan data inverts at every flop. The shift simulation
 predicts ``scan_out`` from the parity of each chain.
 

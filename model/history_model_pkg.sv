@@ -1,6 +1,6 @@
 package history_model_pkg;
 
-  localparam int DEPTH = 256;
+  localparam int DEPTH = 192;
   localparam int ROWS = DEPTH / 4;
   localparam int QUEUE_DEPTH = 16;
   localparam int REGISTERS = 32;

@@ -1,5 +1,5 @@
 module dispatch_stage #(
-  parameter int HISTORY_DEPTH = 256
+  parameter int HISTORY_DEPTH = 192
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -158,16 +158,24 @@ module overflow_queue (
 
   // oldest two entries of each bank
   for (genvar b = 0; b < 4; b++) begin : head_read
+    logic [ENTRIES-1:0] oldest_line;
+    logic [ENTRIES-1:0] second_line;
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : entry_rank
+      assign oldest_line[i] = bank_line[i][b] && rank[i] == 4'd0;
+      assign second_line[i] = bank_line[i][b] && rank[i] == 4'd1;
+    end
+
     always_comb begin
       oldest_row[6*b +: 6] = '0;
       oldest_data[64*b +: 64] = '0;
       second_row[6*b +: 6] = '0;
       second_data[64*b +: 64] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        oldest_row[6*b +: 6] |= row[i] & {6{bank_line[i][b] && rank[i] == 4'd0}};
-        oldest_data[64*b +: 64] |= data[i] & {64{bank_line[i][b] && rank[i] == 4'd0}};
-        second_row[6*b +: 6] |= row[i] & {6{bank_line[i][b] && rank[i] == 4'd1}};
-        second_data[64*b +: 64] |= data[i] & {64{bank_line[i][b] && rank[i] == 4'd1}};
+        oldest_row[6*b +: 6] |= row[i] & {6{oldest_line[i]}};
+        oldest_data[64*b +: 64] |= data[i] & {64{oldest_line[i]}};
+        second_row[6*b +: 6] |= row[i] & {6{second_line[i]}};
+        second_data[64*b +: 64] |= data[i] & {64{second_line[i]}};
       end
     end
   end

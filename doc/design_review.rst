@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 and again after its first fixes (cases S1 to S4). The specification's changes
 were then reviewed again by a reviewer who saw only the statement of work and
-the changed specification (cases T1 to T14). Each finding below was shown with
+the changed specification (cases T1 to T14), and once more after the
+writeback drop was moved to a registered flag (cases T15 to T20). Each finding below was shown with
 a concrete failing case. The fixes are part of the specification.
 
 .. table:: Findings
@@ -90,4 +91,22 @@ a concrete failing case. The fixes are part of the specification.
    T14   minor     For a fault, E0 is two edges after the slot reaches the      The five cycles count from the flush, which for a fault is   bench run test=fault, bench run test=walk
                    head, so the first restore comes seven cycles after that,    the flush request.
                    not five.
+   T15   serious   The tag compare that decided which writebacks to drop sat    Drops only from E1 to the end of a fault walk, from a        signoff timing, gating setup at SS, bench run test=fault,
+                   between the late writeback inputs and the register clock-    registered flag. A fault undoes the whole window, and core   bench run test=nested
+                   gate enables, and placement missed by 105 ps there (run      rule 7 keeps a redirect's undone slots free of writebacks.
+                   02).
+   T16   serious   A redirect in the cycle in which flush_request_valid is      Redirects sampled from E1 until a fault walk ends are        bench run test=fault (redirects at E1 and E2 of a fault)
+                   high cannot be held back by the core, and had no outcome.    ignored and not counted. Core rule 8 allows them.
+                   In a full window its tag compare was ambiguous.
+   T17   minor     Core rule 7 forbade the writebacks at E1 of a fault that     Rule 7 allows a writeback for a slot that a fault undoes     bench run test=fault (writebacks at E1 dropped)
+                   the drop exists for, so a bench that keeps the rule never    until the cycle in which flush_request_valid is high.
+                   drove them.
+   T18   minor     When the done and wrote bits clear was not stated, and a     The bits clear at allocation. A writeback at the edge of     bench run test=nested, bench run test=random +seed=1
+                   writeback at the E0 of a redirect must still mark its        the undo still sets them.
+                   undone slot for restore.
+   T19   minor     A dropped writeback at E1 of a fault stalled the walk, so a  Dropped writebacks do not delay the walk.                    bench run test=fault (first restore with writebacks at E1)
+                   loaded core pushed the first restore to E6.
+   T20   minor     The outcome of two writebacks to one register still          Outcome restated for the two cases.                          bench run test=rules
+                   described a mix of dropped and kept ports, which the flag
+                   no longer allows.
    ====  ========  ===========================================================  ===========================================================  ==========================================================

@@ -82,10 +82,13 @@ meeting requests below, or is not specified.
 5. The core writes a register before any valid operand read of it.
 6. ``writeback_write`` is set only for a slot whose metadata flag [4] is set,
    and ``writeback_target`` then equals the slot's metadata target [9:5].
-7. Each slot gets at most one writeback, only while it is in the window, and
-   none after the walk that undoes it has ended.
+7. Each slot gets at most one writeback, only while it is in the window, or
+   until the cycle in which ``flush_request_valid`` is high for a slot that a
+   fault undoes (that writeback is dropped). A slot that a redirect undoes gets
+   none after the redirect's cycle.
 8. ``flush_tag`` names a slot transferred before the cycle of the redirect, not
-   yet retired and not undone by a walk.
+   yet retired and not undone by a walk. A redirect in the cycle in which
+   ``flush_request_valid`` is high is allowed and is ignored.
 
 Cycle rules
 -----------
@@ -109,9 +112,9 @@ Dispatch
 Writeback
    The earliest writeback for a slot transferred in cycle c is sampled at edge
    c+2. A writeback sampled at edge c writes its register at edge c. Writebacks
-   are never refused. During a walk, any valid writeback, kept or dropped,
-   delays the next restore by at least one cycle, and longer while a capture is
-   pending in a group still to be read.
+   are never refused. During a walk, a kept writeback delays the next restore
+   by at least one cycle, and longer while a capture is pending in a group
+   still to be read. A dropped writeback does not delay the walk.
 
 Operand read
    ``operand_select_valid[i]`` sampled at edge c loads port i's select.
@@ -160,17 +163,17 @@ Meeting requests
    ==========================================================  ===========================================================================
    Case                                                        Outcome
    ==========================================================  ===========================================================================
-   two writebacks write one register in one cycle              the result of the highest-numbered port that names the register is
-                                                               written, dropped or not, provided that some port naming it is not
-                                                               dropped; every port that is not dropped captures the value from before
-                                                               the cycle, and recovery is not precise (rule 3 broken)
-   a writeback and a restore at one edge                       never happens, a valid writeback stops that cycle's restore
+   two writebacks write one register in one cycle              the highest-numbered port's result is written, every port captures the
+                                                               value from before the cycle, and recovery is not precise (rule 3
+                                                               broken); in a fault walk both are dropped
+   a writeback and a restore at one edge                       never happens, a kept writeback stops that cycle's restore
    operand read of a register written at the same edge         returns the value after the write
    operand read of a register restored at the same edge        returns the restored value
    two restores of one register in one group                   the oldest slot's value remains (port 3 wins)
    dispatch in the cycle of a redirect or fault                the lanes are dropped
    dispatch lanes in the input register at E0                  allocated at E0, those younger than ``flush_tag`` undone, the others kept
    redirect and fault raised at one edge                       the fault wins, the redirect is ignored and not counted
+   redirect sampled from E1 until a fault walk ends            ignored and not counted
    redirect during a walk that moves the flush point back      extends the walk to the new flush point
    extension after the old flush point's row was read          the row is read again after its first restores, for the slots older
                                                                than the old flush point and not older than the new one
@@ -182,7 +185,8 @@ Meeting requests
    redirect in the same cycle as its branch's writeback        the writeback is kept and the redirect taken, retirement is already stopped
    redirect one cycle after its branch's writeback             the branch and younger slots may retire first (rule 4 broken)
    writeback sampled at E0 for a slot that the walk undoes     written and captured, the walk waits for its capture and restores it
-   writeback for an undone slot from E1 until the walk ends    dropped, no write, no capture, no state change
+   writeback sampled from E1 until the end of a fault walk     dropped, no write, no capture, no state change
+   writeback for a slot that a redirect undid, from E1 on      not dropped, recovery not specified (rule 7 broken)
    writeback for a surviving slot during a walk                proceeds and delays the walk by at least one cycle, longer while a
                                                                capture is pending in a group still to be read
    writeback for a slot outside the window                     not specified (rule 7 broken)

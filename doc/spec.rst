@@ -135,13 +135,12 @@ A writeback sampled at the end of cycle c sets the done bit of its slot. With
 ``writeback_target`` at that edge, sets the wrote and capture-pending bits, and
 loads the port's capture register with the slot's bank and row and with the
 target's value from before the edge. When two ports write one register at one
-edge, the result of the highest-numbered port that names it is written and every
-port captures the value from before the edge. A dropped writeback takes part in
-that choice but never opens the register's clock gate by itself, because the
-drop decision arrives too late for the data select and is kept to the gate
-enable. Writebacks sampled while the core domain is in
-reset are ignored. During a walk, a writeback for an undone slot is dropped and
-one for a surviving slot proceeds and stalls the walk.
+edge, the highest-numbered port's result is written and every port captures
+the value from before the edge. The drop of a fault walk acts on the clock-gate
+enables and leaves the data select alone. Writebacks sampled while the core domain is in
+reset are ignored. From E1 until the end of a walk that a fault started every
+writeback is dropped, and during a walk that a redirect started a writeback
+proceeds and stalls the walk.
 
 Operand port i loads a one-hot select register (32 bits) at the end of every
 cycle in which ``operand_select_valid[i]`` is set. ``operand_data`` of port i
@@ -280,10 +279,23 @@ Flush and walk
 
 A redirect undoes every slot younger than ``flush_tag``. A fault undoes its own
 slot and every younger one. The oldest undone slot is the flush point. The edge
-that samples the redirect, or raises the flush request, is E0. From E1 until
-the walk ends, a writeback for an undone slot is dropped with no register
-write, no capture and no state change. For the slots that an extension adds,
-dropping starts at the edge after the one that samples the extension. The walk
+that samples the redirect, or raises the flush request, is E0.
+
+A fault undoes every slot in the window, and the core learns of it only from
+``flush_request_valid`` in the cycle after E0. From E1 until that walk ends
+every writeback is therefore dropped, with no register write, no capture and no
+state change. A redirect comes from the core, which sends no writeback for a
+slot that the redirect undoes after the redirect's cycle (core rule 7), so a
+redirect walk drops nothing. A writeback sampled at E0 is kept in both cases,
+and the walk waits for its capture and restores it. The done and wrote bits of
+a slot are cleared at its allocation, not when a walk undoes it, so a writeback
+sampled at the same edge as the undo still marks the slot for restore. A
+redirect sampled from E1 until a fault walk ends is ignored and not counted,
+because the core may still present one in the cycle in which
+``flush_request_valid`` is high and the fault has already undone every slot. Keeping the drop to a
+registered flag, rather than a comparison of each writeback tag with the flush
+point, leaves the late writeback inputs a short path to the register clock
+gates. The walk
 ends at the edge that writes the restores of its last row, whether or not that
 row has a slot to restore, or at E1 when it undoes nothing.
 
@@ -301,7 +313,7 @@ every extension.
    Edge   Event
    =====  =================================================================================
    E0     flush sampled or raised, lanes of this cycle dropped, retirement stops
-   E1     captures sampled at E0 reach SRAM, writebacks for undone slots dropped from here
+   E1     captures sampled at E0 reach SRAM, writebacks of a fault walk dropped from here
    E2     first group read (metadata SRAM and both capture SRAMs of each bank)
    E3     read data registered
    E4     restore registers loaded with the old value and the metadata target
@@ -314,8 +326,9 @@ the oldest slot's old value, which is the value from before the whole group,
 is the one that remains. Older groups are written in later cycles and override
 younger ones. Restores go to the metadata target and do not capture.
 
-Any valid writeback in a cycle, including one that is dropped, means that no
-restore is written at the end of that cycle. The read pipeline then holds, so
+Any writeback that is kept means that no restore is written at the end of its
+cycle. A dropped writeback writes nothing and does not delay the walk. The read
+pipeline holds in a cycle with a kept writeback, so
 the walk loses at least one cycle, and longer while a capture is pending in a
 group still to be read. The tail moves to the flush point at the edge that
 accepts the flush or its extension, and the head is unchanged. Dispatch stays
@@ -535,8 +548,8 @@ registers. Every port has a BUFx2 driver and a 10 fF load.
    every port in ``shift`` (10 ns)                5 ns          4.965 ns
    =============================================  ============  ==============================================
 
-The write enable of a register passes the check that drops writebacks for
-undone slots before it reaches the clock gate. The gate's clock arrives earlier
+The write enable of a register passes the registered fault-walk flag before it
+reaches the clock gate. The gate's clock arrives earlier
 than the register's by the gate and the tree after it, so that path has about
 475 ps, and signoff checks it as a gating setup check at SS.
 

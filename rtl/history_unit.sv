@@ -48,7 +48,8 @@ module history_unit #(
   logic [2:0]   dispatched_count;
   logic         dispatch_stall;
 
-  logic [3:0]   writeback_drop;
+  logic         writeback_drop;
+  logic         writeback_keep;
   logic [3:0]   writeback_accept;
   logic [3:0]   capture_valid;
   logic [31:0]  capture_slot;
@@ -83,7 +84,6 @@ module history_unit #(
   logic [3:0]   restore_valid;
   logic [19:0]  restore_target;
   logic [255:0] restore_data;
-  logic [3:0]   restore_write;
   logic         tail_load;
   logic [8:0]   tail_value;
   logic         walk_busy;
@@ -93,9 +93,6 @@ module history_unit #(
   logic         walk_counted;
   logic         redirect;
 
-  logic [3:0]   write_request;
-  logic [3:0]   write_enable;
-  logic [19:0]  write_target;
   logic [255:0] write_data;
 
   logic [2:0]   retire_limit;
@@ -154,8 +151,9 @@ module history_unit #(
     .dispatch_stall   (dispatch_stall)
   );
 
-  // writebacks are ignored in reset and dropped for undone slots
-  assign writeback_accept = writeback_valid & ~writeback_drop & {4{!rst}};
+  // writebacks are ignored in reset and dropped during a fault walk
+  assign writeback_keep = !writeback_drop && !rst;
+  assign writeback_accept = writeback_valid & {4{writeback_keep}};
 
   slot_state #(
     .HISTORY_DEPTH (HISTORY_DEPTH)
@@ -241,7 +239,6 @@ module history_unit #(
     .fault_tag           (head),
     .tail                (tail),
     .writeback_valid     (writeback_valid),
-    .writeback_tag       (writeback_tag),
     .writeback_drop      (writeback_drop),
     .walk_row            (walk_row),
     .undo                (undo),
@@ -291,36 +288,26 @@ module history_unit #(
     );
   end
 
-  // write ports; a restore uses its port only in a cycle without writebacks.
-  // The data select takes every writing port, dropped or not, and only the
-  // clock-gate enable waits for the drop, which is the latest signal here.
+  // write data per port
   for (genvar port = 0; port < 4; port++) begin : write_port
-    assign restore_write[port] = restore_valid[port] && !(|writeback_valid);
-    assign write_request[port] = (writeback_valid[port] && writeback_write[port]) || restore_write[port];
-    assign write_enable[port] = (writeback_accept[port] && writeback_write[port]) || restore_write[port];
-    assign write_target[5*port +: 5] = writeback_valid[port] ? writeback_target[5*port +: 5] : restore_target[5*port +: 5];
     assign write_data[64*port +: 64] = writeback_valid[port] ? writeback_result[64*port +: 64] : restore_data[64*port +: 64];
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      assert (!(restore_write[port] && writeback_valid[port]));
-    end
-  end
-
   register_file registers (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_enable    (scan_enable),
-    .write_request  (write_request),
-    .write_enable   (write_enable),
-    .write_target   (write_target),
-    .write_data     (write_data),
-    .capture_target (writeback_target),
-    .capture_data   (capture_data),
-    .select_valid   (operand_select_valid),
-    .select         (operand_select),
-    .operand_data   (operand_data)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_enable       (scan_enable),
+    .writeback_valid   (writeback_valid),
+    .writeback_write   (writeback_write),
+    .writeback_keep    (writeback_keep),
+    .writeback_target  (writeback_target),
+    .restore_valid     (restore_valid),
+    .restore_target    (restore_target),
+    .write_data        (write_data),
+    .capture_data      (capture_data),
+    .select_valid      (operand_select_valid),
+    .select            (operand_select),
+    .operand_data      (operand_data)
   );
 
   // ring

@@ -2,60 +2,87 @@ module register_file (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_enable,
-  input  logic [3:0]   write_request,
-  input  logic [3:0]   write_enable,
-  input  logic [19:0]  write_target,
+  input  logic [3:0]   writeback_valid,
+  input  logic [3:0]   writeback_write,
+  input  logic         writeback_keep,
+  input  logic [19:0]  writeback_target,
+  input  logic [3:0]   restore_valid,
+  input  logic [19:0]  restore_target,
   input  logic [255:0] write_data,
-  input  logic [19:0]  capture_target,
   output logic [255:0] capture_data,
   input  logic [3:0]   select_valid,
   input  logic [19:0]  select,
   output logic [255:0] operand_data
 );
 
-  logic [3:0][31:0]      write_hit;
-  logic [3:0][3:0]       enable_group;
+  logic [3:0]            writeback_request;
+  logic                  restore_allowed;
+  (* keep *)
+  logic [3:0][3:0]       target_high;
+  (* keep *)
   logic [3:0][7:0]       target_low;
+  logic [3:0][31:0]      target_line;
+  logic [3:0][31:0]      restore_target_line;
+  logic [3:0]            writeback_enable;
+  logic [31:0][3:0]      writeback_hit;
+  logic [31:0][3:0]      restore_hit;
+  logic [31:0][3:0]      writeback_first;
+  logic [31:0][3:0]      restore_first;
   logic [31:0][3:0]      write_line;
+  logic [31:0]           restore_early;
   logic [31:0]           register_write;
   logic [31:0]           register_clock;
-  logic [3:0][31:0]      capture_line;
   logic [3:0][31:0]      select_line;
-  logic [3:0][3:0][31:0] operand_line;
+  logic [7:0][3:0][31:0] operand_line;
 
-  // write data select; a port that is dropped still selects, its enable stays low
-  for (genvar port = 0; port < 4; port++) begin : write_decode
-    for (genvar index = 0; index < 32; index++) begin : target
-      assign write_hit[port][index] = write_request[port] && write_target[5*port +: 5] == 5'(index);
-    end
-  end
+  // a restore uses its port only in a cycle without writebacks
+  assign writeback_request = writeback_valid & writeback_write;
+  assign restore_allowed = !(|writeback_valid);
 
-  // port 3 wins on equal targets
-  for (genvar index = 0; index < 32; index++) begin : write_priority
-    assign write_line[index][3] = write_hit[3][index];
-    assign write_line[index][2] = write_hit[2][index] && !write_hit[3][index];
-    assign write_line[index][1] = write_hit[1][index] && !(write_hit[2][index] || write_hit[3][index]);
-    assign write_line[index][0] = write_hit[0][index] && !(write_hit[1][index] || write_hit[2][index] || write_hit[3][index]);
-  end
-
-  // clock-gate enables; the late enable meets only the group decode, which
-  // loads it with four gates, and each group line then meets the low decode
-  for (genvar port = 0; port < 4; port++) begin : enable_decode
+  // writeback target decode, one per port, shared by the write and the capture read.
+  // keep holds the predecode, so each target bit loads only its own predecoder.
+  for (genvar port = 0; port < 4; port++) begin : target_decode
     for (genvar group = 0; group < 4; group++) begin : high
-      assign enable_group[port][group] = write_enable[port] && write_target[5*port + 3 +: 2] == 2'(group);
+      assign target_high[port][group] = writeback_target[5*port + 3 +: 2] == 2'(group);
     end
 
     for (genvar index = 0; index < 8; index++) begin : low
-      assign target_low[port][index] = write_target[5*port +: 3] == 3'(index);
+      assign target_low[port][index] = writeback_target[5*port +: 3] == 3'(index);
+    end
+
+    for (genvar index = 0; index < 32; index++) begin : line
+      assign target_line[port][index] = target_high[port][index / 8] && target_low[port][index % 8];
     end
   end
 
-  for (genvar index = 0; index < 32; index++) begin : enable_line
-    assign register_write[index] = (enable_group[0][index / 8] && target_low[0][index % 8]) || (enable_group[1][index / 8] && target_low[1][index % 8]) || (enable_group[2][index / 8] && target_low[2][index % 8]) || (enable_group[3][index / 8] && target_low[3][index % 8]);
+  // restore target decode, early from the walk's restore register
+  for (genvar port = 0; port < 4; port++) begin : restore_decode
+    for (genvar index = 0; index < 32; index++) begin : line
+      assign restore_target_line[port][index] = restore_target[5*port +: 5] == 5'(index);
+    end
   end
 
-  always_ff @(posedge clk) begin
-    assert (!(|(write_enable & ~write_request)));
+  // write data select, port 3 first on equal targets
+  // a dropped writeback still selects, only its enable stays low. Writebacks
+  // and restores are ranked apart so that the late restore_allowed comes last.
+  for (genvar index = 0; index < 32; index++) begin : write_select
+    for (genvar port = 0; port < 4; port++) begin : hit
+      assign writeback_hit[index][port] = writeback_request[port] && target_line[port][index];
+      assign restore_hit[index][port] = restore_valid[port] && restore_target_line[port][index];
+    end
+
+    assign writeback_first[index] = highest(writeback_hit[index]);
+    assign restore_first[index] = highest(restore_hit[index]);
+    assign write_line[index] = writeback_first[index] | (restore_first[index] & {4{restore_allowed}});
+  end
+
+  // clock-gate enables
+  // the restore term is formed from registers and meets the late writebacks last
+  assign writeback_enable = writeback_request & {4{writeback_keep}};
+
+  for (genvar index = 0; index < 32; index++) begin : enable_line
+    assign restore_early[index] = |restore_hit[index];
+    assign register_write[index] = (writeback_enable[0] && target_line[0][index]) || (writeback_enable[1] && target_line[1][index]) || (writeback_enable[2] && target_line[2][index]) || (writeback_enable[3] && target_line[3][index]) || (restore_allowed && restore_early[index]);
   end
 
   // register clock gates
@@ -68,18 +95,18 @@ module register_file (
     );
   end
 
-  // read decode
-  for (genvar port = 0; port < 4; port++) begin : read_decode
+  // operand select decode
+  for (genvar port = 0; port < 4; port++) begin : select_decode
     for (genvar index = 0; index < 32; index++) begin : target
-      assign capture_line[port][index] = capture_target[5*port +: 5] == 5'(index);
       assign select_line[port][index] = select[5*port +: 5] == 5'(index);
     end
   end
 
   // operand select registers
-  // each quarter of the slices has its own copy to cut the word-line load on the operand read.
-  // keep stops synthesis from merging the copies.
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : operand_select
+  // each eighth of the slices has its own copy, so a select flop drives its
+  // slices' read gates without a buffer chain. keep stops synthesis from
+  // merging the copies.
+  for (genvar copy = 0; copy < 8; copy++) begin : operand_select
     logic [3:0][31:0] line;
 
     (* keep *)
@@ -93,7 +120,7 @@ module register_file (
       end
     end
 
-    assign operand_line[quarter] = line;
+    assign operand_line[copy] = line;
   end
 
   // bit slices in bit order
@@ -105,8 +132,8 @@ module register_file (
       .register_clock (register_clock),
       .write_line     (write_line),
       .write_data     ({write_data[192 + bit_index], write_data[128 + bit_index], write_data[64 + bit_index], write_data[bit_index]}),
-      .capture_line   (capture_line),
-      .operand_line   (operand_line[bit_index / 16]),
+      .capture_line   (target_line),
+      .operand_line   (operand_line[bit_index / 8]),
       .capture_data   (slice_capture),
       .operand_data   (slice_operand)
     );
@@ -116,5 +143,13 @@ module register_file (
       assign operand_data[64*port + bit_index] = slice_operand[port];
     end
   end
+
+  // highest-numbered request only
+  function automatic logic [3:0] highest(input logic [3:0] request);
+    highest[3] = request[3];
+    highest[2] = request[2] && !request[3];
+    highest[1] = request[1] && !(request[2] || request[3]);
+    highest[0] = request[0] && !(request[1] || request[2] || request[3]);
+  endfunction
 
 endmodule

@@ -10,8 +10,7 @@ module walk_unit #(
   input  logic [8:0]   fault_tag,
   input  logic [8:0]   tail,
   input  logic [3:0]   writeback_valid,
-  input  logic [35:0]  writeback_tag,
-  output logic [3:0]   writeback_drop,
+  output logic         writeback_drop,
   output logic [5:0]   walk_row,
   output logic [3:0]   undo,
   input  logic [3:0]   walk_pending,
@@ -40,8 +39,7 @@ module walk_unit #(
   logic            request_fault;
   logic [8:0]      request_boundary;
   logic [8:0]      boundary;
-  logic [47:0]     request_table;
-  logic [47:0]     boundary_table;
+  logic            fault_walk;
   logic [8:0]      remaining;
   logic [5:0]      cursor_row;
   logic [1:0]      cursor_lane;
@@ -82,8 +80,7 @@ module walk_unit #(
   logic [5:0]      previous_row;
   logic [5:0]      tail_previous_row;
 
-  // flush sample (E0); the boundary is also held as compare tables, so that
-  // the late writeback tag only indexes them
+  // flush sample (E0)
   assign request_next = fault_raise ? fault_tag : increment(flush_tag);
 
   always_ff @(posedge clk) begin
@@ -91,12 +88,10 @@ module walk_unit #(
       request_valid <= 1'b0;
       request_fault <= 1'b0;
       request_boundary <= '0;
-      request_table <= compare_table(8'd0);
     end else begin
-      request_valid <= flush_valid || fault_raise;
+      request_valid <= fault_raise || (flush_valid && !fault_walk);
       request_fault <= fault_raise;
       request_boundary <= request_next;
-      request_table <= compare_table(request_next[7:0]);
     end
   end
 
@@ -112,12 +107,11 @@ module walk_unit #(
   assign tail_value = request_boundary;
   assign redirect = accept && !request_fault;
 
-  // writebacks for undone slots are dropped from E1 on
-  for (genvar port = 0; port < 4; port++) begin : drop
-    logic [8:0] tag;
-    assign tag = writeback_tag[9*port +: 9];
-    assign writeback_drop[port] = writeback_valid[port] && ((walk_active && table_at_or_after(tag, boundary[8], boundary_table)) || (accept && table_at_or_after(tag, request_boundary[8], request_table)));
-  end
+  // a fault undoes the whole window, so every writeback sampled from E1 until
+  // its walk ends is for an undone slot and is dropped without a tag compare.
+  // A redirect's undone slots get no writeback after the redirect's cycle.
+  // A redirect sampled in those edges names an undone slot and is ignored.
+  assign writeback_drop = fault_walk;
 
   // slots left to read; an extension counts from the cycle that accepts it, so a
   // row read in that cycle already takes the new flush point
@@ -138,9 +132,9 @@ module walk_unit #(
   // a group is read only when no slot of its row has a capture in flight
   assign guard = !(|walk_pending);
 
-  // any valid writeback holds the whole walk for the cycle; it arrives late, so
-  // it only selects between the next states with and without a read
-  assign stall = |writeback_valid;
+  // a kept writeback holds the whole walk for the cycle; it arrives late, so it
+  // only selects between the next states with and without a read
+  assign stall = |writeback_valid && !fault_walk;
   assign issue_ready = remaining_now != 9'd0 && guard && primed;
   assign issue = issue_ready && !stall;
 
@@ -171,7 +165,7 @@ module walk_unit #(
       walk_ended <= 1'b0;
       primed <= 1'b0;
       boundary <= '0;
-      boundary_table <= compare_table(8'd0);
+      fault_walk <= 1'b0;
       remaining <= '0;
       cursor_row <= '0;
       cursor_lane <= '0;
@@ -184,10 +178,10 @@ module walk_unit #(
       primed <= (active_next || walk_active || start) && (primed || !stall);
       remaining <= remaining_next;
       stage_valid <= stage_valid_next;
+      fault_walk <= fault_raise || (fault_walk && active_next);
 
       if (accept) begin
         boundary <= request_boundary;
-        boundary_table <= request_table;
       end
 
       if (start) begin
@@ -255,58 +249,9 @@ module walk_unit #(
     return {tag[8], tag[7:0] + 8'd1};
   endfunction
 
-  // tag in the window at or after the boundary. The late writeback tag passes
-  // this compare on the way to the register clock-gate enables, so the index
-  // compare is a three-level prefix of greater and equal pairs, not a carry chain.
+  // tag in the window at or after the mark
   function automatic logic at_or_after(input logic [8:0] tag, input logic [8:0] mark);
-    logic [7:0] greater;
-    logic [7:0] equal;
-    logic [3:0] pair_greater;
-    logic [3:0] pair_equal;
-    logic [1:0] quad_greater;
-    logic [1:0] quad_equal;
-    logic       index_at_or_above;
-    greater = tag[7:0] & ~mark[7:0];
-    equal = ~(tag[7:0] ^ mark[7:0]);
-
-    // bit 0 counts equal as at or above
-    greater[0] = tag[0] | ~mark[0];
-
-    for (int k = 0; k < 4; k++) begin
-      pair_greater[k] = greater[2*k + 1] | (equal[2*k + 1] & greater[2*k]);
-      pair_equal[k] = equal[2*k + 1] & equal[2*k];
-    end
-
-    for (int k = 0; k < 2; k++) begin
-      quad_greater[k] = pair_greater[2*k + 1] | (pair_equal[2*k + 1] & pair_greater[2*k]);
-      quad_equal[k] = pair_equal[2*k + 1] & pair_equal[2*k];
-    end
-
-    index_at_or_above = quad_greater[1] | (quad_equal[1] & quad_greater[0]);
-    return (tag[8] ^ mark[8]) ^ index_at_or_above;
-  endfunction
-
-  // per value k of a nibble: high nibble above the mark's, equal to it, and low
-  // nibble at or above the mark's
-  function automatic logic [47:0] compare_table(input logic [7:0] mark);
-    for (int k = 0; k < 16; k++) begin
-      compare_table[k] = 4'(k) > mark[7:4];
-      compare_table[16 + k] = 4'(k) == mark[7:4];
-      compare_table[32 + k] = 4'(k) >= mark[3:0];
-    end
-  endfunction
-
-  // at_or_after with the mark's index given by its compare table
-  function automatic logic table_at_or_after(input logic [8:0] tag, input logic mark_wrap, input logic [47:0] table_bits);
-    logic [15:0] high_above;
-    logic [15:0] high_equal;
-    logic [15:0] low_at_or_above;
-    logic        index_at_or_above;
-    high_above = table_bits[15:0];
-    high_equal = table_bits[31:16];
-    low_at_or_above = table_bits[47:32];
-    index_at_or_above = high_above[tag[7:4]] | (high_equal[tag[7:4]] & low_at_or_above[tag[3:0]]);
-    return (tag[8] ^ mark_wrap) ^ index_at_or_above;
+    return (tag[8] ^ mark[8]) ^ (tag[7:0] >= mark[7:0]);
   endfunction
 
   // slots from older up to younger, younger excluded

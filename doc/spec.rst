@@ -474,7 +474,7 @@ on are taken. The ring domain follows the same count on ``ring_clk``.
 Clocks and scan
 ---------------
 
-``clk`` drives about 6,700 flops, 49 clock gates (32 of them for the registers) and 24 SRAM clock
+``clk`` drives about 7,100 flops, 49 clock gates (32 of them for the registers) and 24 SRAM clock
 pins. Each register-file gate is an ICGx1 whose enable is the register's write
 enable and whose test enable is ``scan_enable``. Only ``scan_enable`` opens the
 gates. A mode bit that forced them on would write registers that no slot
@@ -490,7 +490,7 @@ the south.
    Group                                        Flops
    ===========================================  ======
    register file                                 2,048
-   one-hot operand selects (four copies)           512
+   one-hot operand selects (eight copies)        1,024
    capture registers and queue                   1,460
    slot state (192 x 7)                          1,344
    dispatch input register                         260
@@ -501,8 +501,8 @@ the south.
    ===========================================  ======
 
 Full scan uses eight chains that never mix clock domains. Chain 7 holds the
-ring-clock flops. Chains 0 to 6 share the core flops equally, about 950 each,
-so a full shift at 100 MHz takes about 9.5 us. The ASAP7 scan flops (SDFH) have
+ring-clock flops. Chains 0 to 6 share the core flops equally, about 1,010 each,
+so a full shift at 100 MHz takes about 10 us. The ASAP7 scan flops (SDFH) have
 an inverting output, so scan data inverts at every flop. The shift simulation
 predicts ``scan_out`` from the parity of each chain.
 

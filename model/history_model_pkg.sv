@@ -115,6 +115,7 @@ package history_model_pkg;
 
     // walk
     bit walk_active;
+    bit walk_fault;
     logic [8:0] walk_point;
     logic [8:0] walk_limit;
     int walk_age;
@@ -198,6 +199,7 @@ package history_model_pkg;
       flush_request_tag = '0;
       flush_request_meta = '0;
       walk_active = 0;
+      walk_fault = 0;
       walk_point = '0;
       walk_limit = '0;
       walk_age = 0;
@@ -347,7 +349,7 @@ package history_model_pkg;
     endfunction
 
     // the tail moves to the flush point at the edge that accepts the flush
-    function void start_walk(logic [8:0] point, logic [8:0] end_tag);
+    function void start_walk(logic [8:0] point, logic [8:0] end_tag, bit fault);
       int count = tag_distance(point, end_tag);
       logic [8:0] tag = point;
       for (int n = 0; n < count; n++) begin
@@ -362,6 +364,7 @@ package history_model_pkg;
       end
       // a walk that undoes nothing still ends only at E1
       walk_active = 1;
+      walk_fault = fault;
       walk_point = point;
       walk_limit = end_tag;
       walk_age = 0;
@@ -379,6 +382,7 @@ package history_model_pkg;
       bit ready_before;
       bit stall;
       bit writeback_taken [4];
+      bit writeback_unspecified [4];
       logic [63:0] old_value [4];
       bit old_known [4];
       logic [4:0] restore_target [$];
@@ -417,22 +421,26 @@ package history_model_pkg;
       if (in.dispatch_valid != 0 && !ready_now)
         count_event(7, 1);
 
-      // writebacks
-      stall = in.writeback_valid != 0;
+      // writebacks, all dropped from E1 of a fault walk
+      stall = 0;
       for (int p = 0; p < 4; p++) begin
         logic [7:0] slot = in.writeback_tag[p][7:0];
         writeback_taken[p] = 0;
+        writeback_unspecified[p] = 0;
         old_value[p] = registers[in.writeback_target[p]];
         old_known[p] = known[in.writeback_target[p]];
         if (!in.writeback_valid[p])
           continue;
-        if (walk_active && slot_undone[slot])
+        if (walk_active && walk_fault)
           continue;
         if (!slot_valid[slot] || slot_tag[slot] != in.writeback_tag[p]) begin
           error($sformatf("writeback port %0d names tag %03h outside the window", p, in.writeback_tag[p]));
           continue;
         end
+        // a slot that a redirect undid gets no writeback (core rule 7), so its recovery is left open
+        writeback_unspecified[p] = walk_active && slot_undone[slot];
         writeback_taken[p] = 1;
+        stall = 1;
       end
 
       // walk restore written at this edge
@@ -521,7 +529,9 @@ package history_model_pkg;
           slot_pending[in.writeback_tag[p][7:0]] = 1;
           next_capture_valid[p] = 1;
           registers[in.writeback_target[p]] = in.writeback_result[p];
-          known[in.writeback_target[p]] = 1;
+          known[in.writeback_target[p]] = !writeback_unspecified[p];
+          if (writeback_unspecified[p])
+            next_capture_known[p] = 0;
         end
       end
       for (int k = 0; k < restore_target.size(); k++) begin
@@ -598,17 +608,17 @@ package history_model_pkg;
         flush_request_tag = fault_tag;
         flush_request_meta = slot_meta[fault_tag[7:0]];
         count_event(3, 1);
-        start_walk(fault_tag, tail);
+        start_walk(fault_tag, tail, 1);
       end
       else if (redirect) begin
         point = tag_add(in.flush_tag, 1);
         if (!walk_active) begin
           count_event(2, 1);
-          start_walk(point, tail);
+          start_walk(point, tail, 0);
         end
-        else if (tag_older(point, walk_point)) begin
+        else if (!walk_fault && tag_older(point, walk_point)) begin
           count_event(2, 1);
-          start_walk(point, tail);
+          start_walk(point, tail, 0);
         end
       end
 
@@ -624,6 +634,7 @@ package history_model_pkg;
           tag = tag_add(tag, 1);
         end
         walk_active = 0;
+        walk_fault = 0;
       end
       if (walk_active)
         count_event(4, 1);

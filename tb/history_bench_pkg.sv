@@ -66,6 +66,7 @@ package history_bench_pkg;
     bit core_hold [DEPTH];
     bit core_undone [DEPTH];
     bit core_walking;
+    bit core_fault_walk;
     int readback_group;
     bit walk_was_active;
     logic [8:0] core_tag [DEPTH];
@@ -323,8 +324,10 @@ package history_bench_pkg;
         logic [63:0] meta = core_meta[slot];
         if (!stimulus.writeback_valid[p] || stimulus.reset_pin)
           continue;
-        rule(core_tag[slot] == stimulus.writeback_tag[p] && (core_live[slot] || core_undone[slot] && core_walking),
-             "writeback for a slot outside the window");
+        // a slot undone by a fault may still get its writeback in the cycle of flush_request_valid, while the core
+        // view still holds it, and a slot undone by a redirect gets none after the redirect's cycle
+        rule(core_tag[slot] == stimulus.writeback_tag[p] && core_live[slot],
+             "writeback for a slot outside the window or already undone");
         rule(!core_done[slot], "second writeback for a slot");
         rule(core_due[slot] <= cycle, "writeback earlier than two cycles after transfer");
         if (stimulus.writeback_write[p]) begin
@@ -339,8 +342,9 @@ package history_bench_pkg;
       end
       if (stimulus.flush_valid && !stimulus.reset_pin) begin
         int slot = stimulus.flush_tag[7:0];
-        rule(core_tag[slot] == stimulus.flush_tag && (core_live[slot] || core_undone[slot] && core_walking),
-             "redirect to a slot outside the window");
+        // from E1 until a fault walk ends a redirect has a stated outcome (ignored), whatever it names
+        rule(core_tag[slot] == stimulus.flush_tag && (core_live[slot] || core_fault_walk),
+             "redirect to a slot outside the window or already undone");
         rule(!core_done[slot], "redirect later than its branch's writeback");
       end
       for (int p = 0; p < 4; p++)
@@ -435,6 +439,7 @@ package history_bench_pkg;
         core_undone[s] = 0;
       end
       core_walking = 0;
+      core_fault_walk = 0;
       for (int r = 0; r < REGISTERS; r++) begin
         history_entry_t entry;
         writers[r].delete();
@@ -453,6 +458,7 @@ package history_bench_pkg;
     function void core_observe();
       if (ports.dispatch_ready === 1'b1 && core_walking) begin
         core_walking = 0;
+        core_fault_walk = 0;
         for (int s = 0; s < DEPTH; s++)
           core_undone[s] = 0;
       end
@@ -461,8 +467,10 @@ package history_bench_pkg;
         if (debug)
           $display("debug cycle %0d flush request for %03h", cycle, ports.flush_request_tag);
         fault_seen++;
-        if (core_live[ports.flush_request_tag[7:0]] && core_tag[ports.flush_request_tag[7:0]] == ports.flush_request_tag)
+        if (core_live[ports.flush_request_tag[7:0]] && core_tag[ports.flush_request_tag[7:0]] == ports.flush_request_tag) begin
           core_cancel(ports.flush_request_tag);
+          core_fault_walk = 1;
+        end
         else
           complain($sformatf("flush request names tag %03h, not in the core's window", ports.flush_request_tag));
       end
@@ -965,6 +973,9 @@ package history_bench_pkg;
       int ready_edge;
       logic [63:0] young_value;
       logic [63:0] old_value;
+      logic [3:0] shared_patterns [6];
+      // slots of a row, bank 0 first, that write one register
+      shared_patterns = '{4'b0011, 4'b0110, 4'b1100, 4'b1001, 4'b0101, 4'b1010};
       initialise_registers();
       branch = core_tail;
       if (branch[1:0] != 2'd0)
@@ -1077,7 +1088,76 @@ package history_bench_pkg;
         drain(100);
       end
       check_registers();
+
+      // two or more restores of one register in one group, the oldest slot's value remains
+      for (int r = 0; r < REGISTERS; r++) begin
+        shared_target_walk(4'b1111, r % 2 == 1, r);
+        shared_target_walk(shared_patterns[r % 6], r % 2 == 0, r);
+      end
+      check_registers();
       check_counters();
+    endtask
+
+    task shared_target_walk(logic [3:0] pattern, bit fault, int shared);
+      logic [63:0] words [$];
+      bit held [$];
+      logic [8:0] first;
+      logic [8:0] point;
+      logic [63:0] prior;
+      int waited;
+      drain(100);
+      move_tail(((int'(core_tail[7:0]) + 2) | 3) % DEPTH - (fault ? 1 : 0));
+      prior = precise_value(shared);
+
+      // Branch or fault in the last slot of a row, then one row whose slots in the pattern write the shared
+      // register. An older held slot keeps the fault from the head until the row has completed.
+      if (fault) begin
+        words.push_back(make_meta(0, 5'd0, 4'd0));
+        held.push_back(1);
+      end
+      words.push_back(make_meta(0, 5'd0, fault ? 4'd7 : 4'd0));
+      held.push_back(1);
+      for (int k = 0; k < 4; k++) begin
+        words.push_back(make_meta(pattern[k] || k == 2, pattern[k] ? 5'(shared) : 5'((shared + 8 + k) % REGISTERS),
+                                  4'd0));
+        held.push_back(0);
+      end
+      dispatch_words(words, held, first);
+      point = fault ? tag_add(first, 1) : first;
+      waited = 0;
+      while (waited < 40 && (model.capture_occupancy() != 0 || model.queue.size() != 0
+                             || !core_done[8'(tag_add(point, 4))] || writers[shared].size() != 0)) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+      end
+      if (writers[shared].size() != 0)
+        complain($sformatf("the writes of r%0d did not complete before the walk", shared));
+      if (fault) begin
+        core_hold[first[7:0]] = 0;
+        waited = 0;
+        while (waited < 40 && !model.walk_active) begin
+          plan_writebacks(4);
+          step();
+          waited++;
+        end
+        if (!model.walk_active)
+          complain("no fault walk for the group with shared restores");
+      end
+      else begin
+        stimulus.flush_valid = 1'b1;
+        stimulus.flush_tag = first;
+        walk_step();
+      end
+      finish_walk(40);
+      select_register(0, shared);
+      step();
+      if (ports.operand_data[63:0] !== prior)
+        mismatch($sformatf("r%0d after a %s walk of a group with restores from slots %b", shared,
+                           fault ? "fault" : "redirect", pattern),
+                 $sformatf("%016h", prior), $sformatf("%016h", ports.operand_data[63:0]));
+      core_hold[first[7:0]] = 0;
+      core_hold[point[7:0]] = 0;
     endtask
 
     // fill to the overflow bound, then one bank at a time and two banks together
@@ -1211,7 +1291,7 @@ package history_bench_pkg;
       int port = 0;
       while (tag != last && port < limit) begin
         int slot = tag[7:0];
-        if (tag[1:0] == bank[1:0] && core_hold[slot] && (core_live[slot] || core_undone[slot]) && !core_done[slot]
+        if (tag[1:0] == bank[1:0] && core_hold[slot] && core_live[slot] && !core_done[slot]
             && (!core_meta[slot][4] || !target_taken(core_meta[slot][9:5]))) begin
           core_hold[slot] = 0;
           send_writeback(port, slot);
@@ -1389,10 +1469,10 @@ package history_bench_pkg;
           || model.walk_rows[model.walk_rows.size() - 1].visit != 4'b1110)
         complain("the flush row of the second extension was already read");
 
-      // writebacks for undone slots are dropped and stall the walk
-      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      // writebacks for surviving slots proceed and stall the walk
+      release_bank(tag_add(first, 40), middle_branch, 0);
       walk_step();
-      release_bank(tag_add(younger_branch, 1), end_tag, 0);
+      release_bank(tag_add(first, 40), middle_branch, 0);
       walk_step();
 
       // youngest surviving slot ignored
@@ -1476,6 +1556,103 @@ package history_bench_pkg;
       end
     endtask
 
+    // dispatch the given words in order, four a cycle, with the given writebacks held
+    task dispatch_words(logic [63:0] words [$], bit held [$], output logic [8:0] first);
+      int placed = 0;
+      int waited = 0;
+      first = core_tail;
+      while (placed < words.size() && waited < 600) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        for (int i = 0; i < 4 && placed + i < words.size(); i++)
+          offer(i, words[placed + i], 2, held[placed + i]);
+        plan_writebacks(4);
+        step();
+        if (taken)
+          placed += words.size() - placed < 4 ? words.size() - placed : 4;
+        waited++;
+      end
+    endtask
+
+    // Writebacks at E1 of a fault are dropped and leave the first restore at E5. A redirect at E1 or at E2 of
+    // the walk is ignored and not counted.
+    task fault_with_late_requests(int redirect_edge);
+      logic [63:0] words [$];
+      bit held [$];
+      logic [8:0] first;
+      int late [$];
+      int young_register;
+      logic [63:0] young_old;
+      int edges;
+      int first_restore;
+      int waited;
+      int port;
+      drain(200);
+
+      // two older slots hold the fault back until the younger ones have completed and captured
+      for (int n = 0; n < 12; n++) begin
+        bit writes = n != 2;
+        words.push_back(make_meta(writes, 5'(n + 1), n == 2 ? 4'd5 : 4'd0));
+        held.push_back(n < 3 || (n >= 4 && n <= 8));
+      end
+      young_register = 12;
+      young_old = precise_value(young_register);
+      dispatch_words(words, held, first);
+      repeat (20) begin
+        plan_writebacks(4);
+        select_register(0, young_register);
+        step();
+      end
+      if (model.capture_occupancy() != 0 || !core_done[8'(tag_add(first, 11))])
+        complain("the slots of the fault case did not complete before the fault");
+      core_hold[first[7:0]] = 0;
+      core_hold[8'(tag_add(first, 1))] = 0;
+
+      waited = 0;
+      while (ports.flush_request_valid !== 1'b1 && waited < 40) begin
+        plan_writebacks(4);
+        select_register(0, young_register);
+        step();
+        waited++;
+      end
+      if (ports.flush_request_valid !== 1'b1)
+        complain("no flush request in the fault case with late requests");
+
+      // cycle after E0, the core may still send writebacks for the undone slots
+      late = '{4, 5, 7, 8};
+      port = 0;
+      foreach (late[k]) begin
+        int slot = 8'(tag_add(first, late[k]));
+        core_hold[slot] = 0;
+        send_writeback(port, slot);
+        port++;
+      end
+      if (redirect_edge == 1) begin
+        stimulus.flush_valid = 1'b1;
+        stimulus.flush_tag = tag_add(first, 6);
+      end
+      edges = 0;
+      first_restore = -1;
+      while (edges < 40 && model.walk_active) begin
+        if (first_restore < 0 && ports.operand_data[63:0] === young_old)
+          first_restore = edges;
+        if (redirect_edge == 2 && edges == 1) begin
+          stimulus.flush_valid = 1'b1;
+          stimulus.flush_tag = tag_add(first, 6);
+        end
+        select_register(0, young_register);
+        step();
+        edges++;
+      end
+      if (first_restore < 0 && ports.operand_data[63:0] === young_old)
+        first_restore = edges;
+      $display("fault with writebacks at E1 and a redirect at E%0d, first restore at E%0d", redirect_edge, first_restore);
+      if (first_restore != 5)
+        complain($sformatf("first restore of the fault walk with writebacks at E1 seen at E%0d, expected E5",
+                           first_restore));
+      drain(200);
+      check_registers();
+    endtask
+
     task test_fault();
       logic [8:0] first;
       int no_holds [$];
@@ -1551,6 +1728,10 @@ package history_bench_pkg;
       wait_for_fault(200);
       drain(300);
       check_registers();
+
+      // requests in the first cycles of a fault walk
+      fault_with_late_requests(1);
+      fault_with_late_requests(2);
       check_counters();
     endtask
 
@@ -1608,6 +1789,49 @@ package history_bench_pkg;
           history[5].push_back(entry);
         end
         check_precise = 1;
+        drain(200);
+        check_registers();
+      end
+
+      // two writes to one register at E1 of a fault are both dropped
+      begin
+        logic [63:0] words [$];
+        bit held [$];
+        int waited;
+        drain(200);
+        // the oldest slot holds the fault back until the younger slot has completed
+        words = '{make_meta(0, 5'd0, 4'd0), make_meta(0, 5'd0, 4'd3), make_meta(1, 5'd6, 4'd0),
+                  make_meta(1, 5'd6, 4'd0), make_meta(1, 5'd7, 4'd0)};
+        held = '{1, 1, 1, 1, 0};
+        dispatch_words(words, held, first);
+        repeat (8) begin
+          plan_writebacks(4);
+          step();
+        end
+        prior = model.registers[6];
+        core_hold[first[7:0]] = 0;
+        waited = 0;
+        while (ports.flush_request_valid !== 1'b1 && waited < 40) begin
+          plan_writebacks(4);
+          step();
+          waited++;
+        end
+        if (ports.flush_request_valid !== 1'b1)
+          complain("no flush request for the two writes at E1");
+        check_rules = 0;
+        send_writeback(1, 8'(tag_add(first, 2)));
+        send_writeback(2, 8'(tag_add(first, 3)));
+        core_hold[8'(tag_add(first, 2))] = 0;
+        core_hold[8'(tag_add(first, 3))] = 0;
+        select_register(0, 6);
+        step();
+        check_rules = 1;
+        select_register(0, 6);
+        step();
+        if (ports.operand_data[63:0] !== prior)
+          mismatch("r6 after two writes at E1 of a fault", $sformatf("%016h", prior),
+                   $sformatf("%016h", ports.operand_data[63:0]));
+        finish_walk(40);
         drain(200);
         check_registers();
       end
@@ -2040,6 +2264,7 @@ package history_bench_pkg;
       ring_reset_pin = 0;
       walk_was_active = 0;
       core_walking = 0;
+      core_fault_walk = 0;
       for (int k = 0; k < 32; k++)
         holding_word[k] = '0;
       for (int s = 0; s < DEPTH; s++) begin

@@ -44,13 +44,13 @@ views: final
 
 # floorplan targets on the placed database
 check: place
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --scan $(RESULTS)/3_place.odb
 
 # the check must fail on a copy with one pin moved to the wrong edge
 check_bad_input: place
 	mkdir -p $(WORK)/tests
 	$(OPENROAD_PYTHON) tests/floorplan/move_pin.py $(RESULTS)/3_place.odb $(WORK)/tests/moved_pin.odb
-	if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(WORK)/tests/moved_pin.odb > $(WORK)/tests/moved_pin.log 2>&1; then \
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py --scan $(WORK)/tests/moved_pin.odb > $(WORK)/tests/moved_pin.log 2>&1; then \
 		echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep -q "FAIL  port operand_data\[0\] on the west edge" $(WORK)/tests/moved_pin.log
 
@@ -67,10 +67,10 @@ image:
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
 
 # continuous integration
-# the bench runs beside the flow, and a failure of either stops CI
+# the bench and its mutants run beside the flow, and a failure of either stops CI
 ci:
 	mkdir -p $(WORK)
-	$(SIGNOFF) --only lock,design,bench > $(WORK)/bench.log 2>&1 & bench=$$!; \
+	$(SIGNOFF) --only lock,design,bench,mutants > $(WORK)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) check check_bad_input; flow=$$?; \
 	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
 	test $$flow -eq 0 && test $$passed -eq 0

@@ -22,14 +22,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # threshold voltages
 # the first flavour named gives the flops, tie cells and clock buffers; the floorplan hook puts
-# every other cell in LVT too, and repair moves only critical cells to SLVT, which must stay
-# under a third of the cells
+# the operand read path in SLVT and every other cell in LVT, and repair moves only critical
+# cells to SLVT, which must stay under a third of the cells
 export ASAP7_USE_VT = LVT SLVT
 
 # synthesis
 # the platform assigns DONT_USE_CELLS after this file, so override keeps DFFHQx4 out: it has no
-# scan twin, while DFFHQNx1 swaps for SDFHx1
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# scan twin, while DFFHQNx1 swaps for SDFHx1; repair may then size SDFH, which synthesis can't
+# map a plain register to
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
@@ -45,6 +46,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan and the operand read path
+# flops become scan flops once the floorplan is set; after global placement the operand read
+# path goes back to SLVT and the chains are stitched by location, ahead of buffering and repair
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 1

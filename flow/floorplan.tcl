@@ -1,6 +1,7 @@
 # threshold voltages
 # synthesis maps onto both flavours and leaves SLVT on over a third of the cells, so every
-# cell starts in LVT here and timing repair moves the critical ones to SLVT by their slack
+# cell but the operand read path starts in LVT here, and timing repair moves the critical
+# ones to SLVT by their slack
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set twin [regsub {_SL$} [[$inst getMaster] getName] {_L}]
@@ -8,3 +9,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst swapMaster [$db findMaster $twin]
   }
 }
+
+source [file join [file dirname [info script]] operand_vt.tcl]

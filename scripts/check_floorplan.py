@@ -14,6 +14,10 @@ HALO_UM = 1.0
 SUPPLY_SHARE = 0.30
 SIGNAL_LAYERS = ("M2", "M7")
 CHAINS = 8
+# a synchronizer's stages stay together, so core-clock chains can differ by up to three flops
+CHAIN_SPREAD = 3
+BUFFERS = r"(BUF|INV|HB)"
+FLOPS = r"(DFF|SDF|DHL|DLL|ASYNC_DFF)"
 
 EDGES = [
     (r"writeback_.*|operand_data", "east"),
@@ -47,6 +51,95 @@ def bus_index(name):
 
 def box_um(box, dbu):
     return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+
+
+def driver_inst(net):
+    return next((term.getInst() for term in net.getITerms() if term.isOutputSignal()), None)
+
+
+def clock_port(net):
+    while True:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        inst = driver_inst(net)
+        if inst is None:
+            return None
+        master = inst.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A" if re.match(BUFFERS, master) else None
+        if pin is None:
+            return None
+        net = inst.findITerm(pin).getNet()
+
+
+# scan inputs and scan outputs that a net reaches through buffers and inverters
+def scan_loads(net):
+    inputs, outputs, pending, seen = [], [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        outputs += [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
+        for term in net.getITerms():
+            master = term.getInst().getMaster().getName()
+            if term.isInputSignal() and term.getMTerm().getName() == "SI":
+                inputs.append(term)
+            elif term.isInputSignal() and re.match(BUFFERS, master):
+                pending += [out.getNet() for out in term.getInst().getITerms() if out.isOutputSignal()]
+    return inputs, outputs
+
+
+def check_scan(block):
+    flops = [inst for inst in block.getInsts() if re.match(FLOPS, inst.getMaster().getName())]
+    scan_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDFH")}
+    check(len(scan_flops) == len(flops), f"{len(scan_flops)} of {len(flops)} flops are scan flops")
+
+    chained = set()
+    lengths = []
+    for index in range(CHAINS):
+        term = block.findBTerm(f"scan_in[{index}]")
+        net = term.getNet() if term else None
+        members, domains, error = [], set(), None
+        while net is not None:
+            inputs, outputs = scan_loads(net)
+            if not inputs and outputs == [f"scan_out[{index}]"]:
+                break
+            if len(inputs) != 1 or outputs:
+                error = f"branches or ends at {net.getName()} ({len(inputs)} scan inputs, outputs {outputs})"
+                break
+            inst = inputs[0].getInst()
+            if inst.getName() in chained:
+                error = f"meets {inst.getName()} a second time"
+                break
+            chained.add(inst.getName())
+            members.append(inst)
+            domains.add(clock_port(inst.findITerm("CLK").getNet()))
+            net = inst.findITerm("QN").getNet()
+        if net is None:
+            error = "ends on an open scan input or output"
+        wanted = {"ring_clk"} if index == CHAINS - 1 else {"clk"}
+        check(error is None, f"chain {index} from scan_in[{index}] to scan_out[{index}], {len(members)} flops"
+              + (f": {error}" if error else ""))
+        check(domains == wanted, f"chain {index} clocked by {', '.join(sorted(map(str, domains))) or 'nothing'} alone, wanted {', '.join(wanted)}")
+        lengths.append(len(members))
+    core_lengths = lengths[:CHAINS - 1]
+    check(max(core_lengths) - min(core_lengths) <= CHAIN_SPREAD,
+          f"core-clock chains of {min(core_lengths)} to {max(core_lengths)} flops, at most {CHAIN_SPREAD} apart")
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+    enable = block.findBTerm("scan_enable").getNet()
+    loose = [inst.getName() for inst in flops if inst.getName() in scan_flops
+             and not reaches(enable, inst.findITerm("SE").getNet())]
+    check(not loose, f"every scan enable driven from scan_enable ({len(loose)} not)")
+
+
+# whether a net is driven from the source net through buffers
+def reaches(source, net):
+    while net is not None and net.getId() != source.getId():
+        inst = driver_inst(net)
+        if inst is None or not re.match(BUFFERS, inst.getMaster().getName()):
+            return False
+        net = inst.findITerm("A").getNet()
+    return net is not None
 
 
 def main():
@@ -204,13 +297,7 @@ def main():
 
     # scan chains
     if arguments.scan:
-        chains = 0
-        for index in range(CHAINS):
-            term = block.findBTerm(f"scan_in[{index}]")
-            net = term.getNet() if term else None
-            loads = [t for t in net.getITerms() if t.getMTerm().getName() == "SI"] if net else []
-            chains += 1 if loads else 0
-        check(chains == CHAINS, f"{chains} scan chains stitched, wanted {CHAINS}")
+        check_scan(block)
     else:
         print("note  scan chains not counted: the database is not stitched yet (--scan)")
 

@@ -4,7 +4,9 @@ design = "design.json"
 [vars]
 variant = "base"
 [files]
-synth = "build/flow/base/results/1_2_yosys.v"
+synth = "build/flow/results/asap7/history_unit/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/history_unit/$variant/6_final.odb"
+gds = "build/flow/results/asap7/history_unit/$variant/6_final.gds"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
@@ -19,3 +21,48 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["node.mode_request", "node.snapshot_request", "node.mode_acknowledge", "node.snapshot_acknowledge", "node.mode_ready"]
+reason = "four-phase handshake levels between the ring node and the core side, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["node.mode_word"]
+to = ["node.counter_clear", "node.counter_enable", "node.retire_limit"]
+reason = "the mode word is held stable from before the request rises until the acknowledge falls; the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["node.snapshot_holding"]
+to = ["node.snapshot_buffer"]
+reason = "the holding register is written only before the acknowledge rises and is not reset; the ring side copies it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["core_reset.stage"]
+reason = "the core reset pin is asserted asynchronously and passes its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["ring_reset.stage"]
+reason = "the ring reset pin is asserted asynchronously and passes its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_reset.stage[2]"]
+reason = "the synchronized core reset tells the ring side that the core domain is in reset, through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["node.u_core_reset_sync.first"]
+reason = "in scan mode the core logic takes its reset straight from the pin, which the ring side then synchronizes"

@@ -437,8 +437,11 @@ Resets
 three-flop synchronizer on its own clock, on both edges, and no flop of the
 block has an asynchronous reset. The second stage is the early reset and the
 third the reset of the logic. Every flop of a domain resets synchronously from
-its third stage, except the register file, the SRAMs and the core-side snapshot
-holding register. The clock of a domain must run while its reset is held. In
+its third stage, except the register file, the SRAMs, the core-side snapshot
+holding register and the data registers that are read only under a valid bit
+(the dispatch metadata, the capture values, the queue values and the walk's
+read and restore values). A reset gate on those would lengthen the capture
+read and the write paths and change nothing that is seen. The clock of a domain must run while its reset is held. In
 ``scan_mode`` the logic's reset comes straight from the inverted pin, so the
 tester controls it.
 

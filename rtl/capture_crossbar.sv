@@ -43,12 +43,10 @@ module capture_crossbar (
   logic [3:0]       capture_retire_pending;
 
   // capture data registers
+  // no reset: a value is used only under its capture valid bit, and a reset
+  // gate here would sit on the end of the capture read path
   always_ff @(posedge clk) begin
-    if (rst) begin
-      held_data <= '0;
-    end else begin
-      held_data <= capture_data;
-    end
+    held_data <= capture_data;
   end
 
   // order of each capture among the captures of its bank

@@ -51,11 +51,14 @@ module dispatch_stage #(
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_valid <= '0;
-      lane_meta <= '0;
     end else begin
       lane_valid <= dispatch_valid & {4{dispatch_ready && !flush_valid && !fault_raise}};
-      lane_meta <= dispatch_meta;
     end
+  end
+
+  // metadata is used only under its lane valid bit
+  always_ff @(posedge clk) begin
+    lane_meta <= dispatch_meta;
   end
 
   // slot offset of each lane among the valid lanes below it

@@ -112,12 +112,15 @@ module overflow_queue (
       if (rst) begin
         payload_bank <= '0;
         payload_row <= '0;
-        payload_data <= '0;
       end else begin
         payload_bank <= (enqueue_bank[1:0] & {2{take[0][i]}}) | (enqueue_bank[3:2] & {2{take[1][i]}}) | (enqueue_bank[5:4] & {2{take[2][i]}});
         payload_row <= (enqueue_row[5:0] & {6{take[0][i]}}) | (enqueue_row[11:6] & {6{take[1][i]}}) | (enqueue_row[17:12] & {6{take[2][i]}});
-        payload_data <= (enqueue_data[63:0] & {64{take[0][i]}}) | (enqueue_data[127:64] & {64{take[1][i]}}) | (enqueue_data[191:128] & {64{take[2][i]}});
       end
+    end
+
+    // the value is read only under the entry's valid bit
+    always_ff @(posedge entry_clock) begin
+      payload_data <= (enqueue_data[63:0] & {64{take[0][i]}}) | (enqueue_data[127:64] & {64{take[1][i]}}) | (enqueue_data[191:128] & {64{take[2][i]}});
     end
 
     assign bank[i] = payload_bank;

@@ -213,20 +213,24 @@ module walk_unit #(
     if (rst) begin
       read_enable_held <= '0;
       read_register <= '0;
-      read_value <= '0;
       restore_enable <= '0;
       restore_register <= '0;
-      restore_value <= '0;
     end else begin
       read_enable_held <= group_write & {4{stage_valid[0]}};
       for (int k = 0; k < 4; k++) begin
         read_register[k] <= meta_read_data[64*k + 5 +: 5];
-        read_value[k] <= group_way[k] ? capture_read_data[128*k + 64 +: 64] : capture_read_data[128*k +: 64];
       end
       restore_enable <= read_enable_held;
       restore_register <= read_register;
-      restore_value <= read_value;
     end
+  end
+
+  // old values are used only under their restore enables
+  always_ff @(posedge stage_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      read_value[k] <= group_way[k] ? capture_read_data[128*k + 64 +: 64] : capture_read_data[128*k +: 64];
+    end
+    restore_value <= read_value;
   end
 
   for (genvar k = 0; k < 4; k++) begin : restore_port

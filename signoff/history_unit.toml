@@ -66,3 +66,8 @@ modes = ["shift"]
 from = ["rst_n"]
 to = ["node.u_core_reset_sync.first"]
 reason = "in scan mode the core logic takes its reset straight from the pin, which the ring side then synchronizes"
+
+# bump sites on M9, written by scripts/bump_sites.py from the placed database
+[power]
+sources.VDD = [["M9", 5.452, 12.5], ["M9", 5.452, 62.5], ["M9", 5.452, 112.5], ["M9", 5.452, 162.5], ["M9", 53.452, 12.5], ["M9", 53.452, 62.5], ["M9", 53.452, 112.5], ["M9", 53.452, 162.5], ["M9", 106.252, 12.5], ["M9", 106.252, 62.5], ["M9", 106.252, 112.5], ["M9", 106.252, 162.5]]
+sources.VSS = [["M9", 31.852, 37.5], ["M9", 31.852, 87.5], ["M9", 31.852, 137.5], ["M9", 31.852, 187.5], ["M9", 79.852, 37.5], ["M9", 79.852, 87.5], ["M9", 79.852, 137.5], ["M9", 79.852, 187.5]]

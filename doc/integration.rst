@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+The history unit is one hard macro per core, placed beside the execution
+pipes with its east edge facing them. This note lists what the chip and the
+neighbouring blocks must provide. Ports, budgets and core rules are in the
+interface specification.
+
+Placement and supply
+--------------------
+
+The block's origin must sit on the chip's bump grid so that a VDD bump column
+lies over the west SRAM strip, at x = 5 um from the block's west edge, and a
+VSS column at x = 30 um. Each rail's bumps are 50 um apart, and the two rails'
+columns are interleaved 25 um apart. About 70% of the block's current is drawn
+in the SRAM strip, and the static drop limit of 3% per rail was budgeted with
+those columns in place. The chip must also keep the block's M8 and M9 straps
+(1.6 um every 4.8 um, about 32% of each layer per rail) joined to its own
+distribution, and must not route signals over the block on M8 or M9.
+``scripts/bump_sites.py`` gives the feed points that the block's IR analysis
+uses.
+
+Signals are routed on M2 to M7 inside the block. The chip may route over the
+block only on M8 and M9 and only with supply.
+
+Clocks and resets
+-----------------
+
+.. table:: Clock and reset requirements
+
+   ==============  ==========================================================================
+   Signal          Requirement
+   ==============  ==========================================================================
+   ``clk``         1,176 ps, running whenever ``rst_n`` is low or is released
+   ``ring_clk``    10 ns, asynchronous to ``clk``, running whenever the core domain leaves
+                   reset, because ``dispatch_ready`` waits for the mode word from the ring node
+   ``rst_n``       asserted asynchronously, held for at least three ``clk`` cycles
+   ``ring_rst_n``  asserted asynchronously, held for at least one ``ring_clk`` cycle
+   ==============  ==========================================================================
+
+Port budgets count from the mean clock arrival at the block's port registers,
+so the chip's clock tree must deliver ``clk`` to the block's clock pin with the
+insertion delay that the block's timing views state.
+
+Core side
+---------
+
+The core keeps the rules of the interface specification. Two of them move
+work to the core's side of the writeback interface. The core kills the
+writebacks of slots that a redirect undoes from the cycle after the redirect,
+with its own age comparison inside the 590 ps that the writeback inputs leave
+outside the block. After a fault, the core stops every writeback from the
+cycle after the one in which ``flush_request_valid`` is high.
+
+Scan
+----
+
+The eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
+Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``. ``scan_mode``
+must be high through shift and capture, since it takes the logic's resets
+straight from the reset pins, and ``scan_enable`` opens every clock gate. The
+ASAP7 scan flops have an inverting output, so the data of a chain with an odd
+number of flops comes out inverted.
+
+Pin order
+---------
+
+The pins are placed by ``flow/pins.tcl`` from the port list. On the east edge
+each data bit has its eight pins together, ``writeback_result`` of ports 0 to
+3 and then ``operand_data`` of ports 0 to 3, with bit 0 at the south, and the
+writeback control pins at the middle. The north edge carries dispatch over
+the western half, then retire, flush and flush request, and the operand
+selects at the eastern end. The south edge carries scan, resets, clocks and
+the ring. The exact order is read from the block's LEF, which ``make views``
+writes.

@@ -1,0 +1,42 @@
+# prints the [power] sources for signoff: each rail's bump sites on M9
+# the chip's bump array has a 50 um pitch per rail, with the VDD and VSS
+# columns interleaved 25 um apart; the block origin puts a VDD column at
+# x = 5 um and a VSS column at x = 30 um, both over the SRAM strip
+import sys
+
+import odb
+
+PITCH = 50.0
+COLUMN = {"VDD": 5.0, "VSS": 30.0}
+ROW = {"VDD": 12.5, "VSS": 37.5}
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+width = die.xMax() / dbu
+height = die.yMax() / dbu
+
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    straps = []
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == "M9":
+                straps.append((box.xMin() / dbu, box.xMax() / dbu, box.yMin() / dbu, box.yMax() / dbu))
+    if not straps:
+        sys.exit(f"no M9 straps on {name}")
+
+    sites = []
+    x = COLUMN[name]
+    while x < width:
+        y = ROW[name]
+        while y < height:
+            # the bump lands on the nearest strap of its own net
+            left, right, bottom, top = min(straps, key=lambda strap: abs((strap[0] + strap[1]) / 2 - x))
+            centre = round((left + right) / 2, 3)
+            sites.append(f'["M9", {centre}, {min(max(y, bottom), top)}]')
+            y += PITCH
+        x += PITCH
+    print(f"sources.{name} = [{', '.join(sites)}]")

@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # threshold voltages
 # the first flavour named gives the flops, tie cells and clock buffers; the floorplan hook puts
-# the operand read path in SLVT and every other cell in LVT, and repair moves only critical
-# cells to SLVT, which must stay under a third of the cells
+# the register file's read and write paths in SLVT and every other cell in LVT, and repair
+# moves only critical cells to SLVT, which must stay under a third of the cells
 export ASAP7_USE_VT = LVT SLVT
 
 # synthesis
@@ -47,9 +47,10 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# scan and the operand read path
-# flops become scan flops once the floorplan is set; after global placement the operand read
-# path goes back to SLVT and the chains are stitched by location, ahead of buffering and repair
+# scan and the register file paths
+# flops become scan flops once the floorplan is set; after global placement the register
+# file's read and write paths go back to SLVT and the chains are stitched by location,
+# ahead of buffering and repair
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
@@ -57,6 +58,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.58
+# the hook repairs setup once the cells are legal, ahead of the tree
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # clock tree

@@ -1,7 +1,7 @@
 # threshold voltages
 # synthesis maps onto both flavours and leaves SLVT on over a third of the cells, so every
-# cell but the operand read path starts in LVT here, and timing repair moves the critical
-# ones to SLVT by their slack
+# cell but the register file's read and write paths starts in LVT here, and timing repair
+# moves the critical ones to SLVT by their slack
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   set twin [regsub {_SL$} [[$inst getMaster] getName] {_L}]
@@ -10,4 +10,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-source [file join [file dirname [info script]] operand_vt.tcl]
+source [file join [file dirname [info script]] vt_cones.tcl]

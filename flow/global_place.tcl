@@ -1,2 +1,2 @@
-source [file join [file dirname [info script]] operand_vt.tcl]
+source [file join [file dirname [info script]] vt_cones.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]

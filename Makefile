@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing image clean
+.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing image picture clean
 
 # flow stages
 synth:
@@ -65,6 +65,12 @@ IMAGE_DATABASE ?= 3_place.odb
 image:
 	IMAGE_DATABASE=$(RESULTS)/$(IMAGE_DATABASE) IMAGE_FILE=$(WORK)/$(basename $(IMAGE_DATABASE)).png \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+
+# the README's picture, halved to keep the repository small
+PICTURE_DATABASE ?= 3_place.odb
+picture:
+	$(MAKE) image IMAGE_DATABASE=$(PICTURE_DATABASE)
+	python3 scripts/shrink_png.py $(WORK)/$(basename $(PICTURE_DATABASE)).png doc/layout.png
 
 # continuous integration
 # the bench and its mutants run beside the flow, and a failure of either stops CI

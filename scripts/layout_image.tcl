@@ -1,5 +1,9 @@
 read_db $::env(IMAGE_DATABASE)
-save_image -width 600 \
+set width 600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

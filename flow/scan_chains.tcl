@@ -30,32 +30,35 @@ proc clock_port {net} {
   }
 }
 
-# scan flops by clock domain
+# scan flops by clock domain and clock net
 # the stages of a synchronizer form one unit, kept in stage order, so that each stage but the
 # last feeds only the next stage in shift too; a chain never ends on such a stage
-set units [dict create clk {} ring_clk {}]
+set domains {clk ring_clk}
+set nets [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
-  set domain [clock_port [[$inst findITerm CLK] getNet]]
-  if {![dict exists $units $domain]} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [clock_port $clock_net]
+  if {$domain ni $domains} {
     error "scan flop $name is clocked from $domain"
   }
+  set key [list $domain [$clock_net getName]]
   if {[regexp {^(.+)\.first\$} $name -> prefix]} {
-    dict set groups $domain $prefix 0 $inst
+    dict set groups $key $prefix 0 $inst
   } elseif {[regexp {^(.+_sync)\.data_out\$} $name -> prefix]} {
-    dict set groups $domain $prefix 1 $inst
+    dict set groups $key $prefix 1 $inst
   } elseif {[regexp {^(.+)\.stage\\\[([0-9])\\\]\$} $name -> prefix stage]} {
-    dict set groups $domain $prefix $stage $inst
+    dict set groups $key $prefix $stage $inst
   } else {
-    dict lappend units $domain [list $inst]
+    dict lappend nets $key [list $inst]
   }
 }
 set synchronizers 0
-dict for {domain members} $groups {
+dict for {key members} $groups {
   dict for {prefix stages} $members {
     if {[dict size $stages] < 2} {
       error "synchronizer $prefix has [dict size $stages] stage"
@@ -64,7 +67,7 @@ dict for {domain members} $groups {
     foreach stage [lsort -integer [dict keys $stages]] {
       lappend unit [dict get $stages $stage]
     }
-    dict lappend units $domain $unit
+    dict lappend nets $key $unit
     incr synchronizers
   }
 }
@@ -73,8 +76,9 @@ if {$synchronizers == 0} {
 }
 puts "scan: $synchronizers synchronizers kept in stage order"
 
-# chain order
-# a serpentine over bands of the core, from the south edge, at the first member of each unit
+# order within a clock net
+# a serpentine over bands of the core, from the south edge, at the first member of each unit,
+# except that a register-file register runs through its bits in slice order
 set band [expr {10 * $dbu}]
 proc serpentine {units band bottom} {
   set keyed {}
@@ -86,8 +90,63 @@ proc serpentine {units band bottom} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+proc net_order {units band bottom} {
+  set keyed {}
+  foreach unit $units {
+    if {![regexp {\.slice\\\[([0-9]+)\\\]\.} [[lindex $unit 0] getName] -> slice]} {
+      return [serpentine $units $band $bottom]
+    }
+    lappend keyed [list $slice $unit]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# order of the clock nets
+# flops behind one clock net stay together in a chain. The tree balances gated branches only
+# coarsely, and a chain that changes branch at every flop needs a hold buffer on most scan
+# inputs. From the south edge, each next net is the one whose nearer end lies closest, run
+# backwards when its last flop is the nearer.
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+proc domain_order {nets domain band core} {
+  set runs {}
+  dict for {key units} $nets {
+    if {[lindex $key 0] eq $domain} {
+      lappend runs [net_order $units $band [$core yMin]]
+    }
+  }
+  set x [$core xMin]
+  set y [$core yMin]
+  set order {}
+  while {[llength $runs]} {
+    set best -1
+    set index -1
+    foreach run $runs {
+      incr index
+      set head [distance [lindex $run 0 0] $x $y]
+      set tail [distance [lindex $run end end] $x $y]
+      if {$best < 0 || min($head, $tail) < $best} {
+        set best [expr {min($head, $tail)}]
+        set chosen $index
+        set backwards [expr {$tail < $head}]
+      }
+    }
+    set run [lindex $runs $chosen]
+    set runs [lreplace $runs $chosen $chosen]
+    if {$backwards} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    lassign [[lindex $run end end] getLocation] x y
+  }
+  return $order
+}
+
 # chains 0 to 6 share the core-clock flops, cut at equal counts between units
-set core_units [serpentine [dict get $units clk] $band [$core yMin]]
+set core_units [domain_order $nets clk $band $core]
 set total 0
 foreach unit $core_units {
   incr total [llength $unit]
@@ -104,9 +163,10 @@ foreach unit $core_units {
   }
   incr count [llength $unit]
 }
+puts "scan: [dict size $nets] clock nets, each kept together"
 
 # chain 7 holds the ring-clock flops
-foreach unit [serpentine [dict get $units ring_clk] $band [$core yMin]] {
+foreach unit [domain_order $nets ring_clk $band $core] {
   foreach inst $unit {
     dict lappend chains 7 $inst
   }

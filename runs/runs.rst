@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at SS in the ``func`` mode
+(ideal clocks up to placement, propagated after the tree), hold is at SS, and
+area is the standard-cell area without taps and fill. A dash means the run
+did not reach the stage that gives the figure.
+
+.. table:: Runs
+
+   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
+   Run  RTL      Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Util
+   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
+   01   54fbec2  place      -218.9      -346.2     +26.6     \-        \-     8,622        45.9%
+   01   54fbec2  cts        -195.1      \-         +24.2     \-        \-     \-           48.9%
+   02   7af5571  place      -105.5      -34.2      \-        \-        \-     \-           \-
+   03   90800c2  place      -77.7       -12.2      +31.6     \-        \-     9,047        47.7%
+   04   a9fdea3  place      +5.7        0.0        +11.2     \-        \-     8,791        47.7%
+   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
+
+Run 03 was also taken through the tree (``build/flow2``). Its hold repair
+inserted 6,938 buffers, nearly all on scan inputs, and legalisation then
+failed on one of them (DPL-0036), so it reached no routed stage.

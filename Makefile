@@ -73,13 +73,15 @@ picture:
 	python3 scripts/shrink_png.py $(WORK)/$(basename $(PICTURE_DATABASE)).png doc/layout.png
 
 # continuous integration
-# the bench and its mutants run beside the flow, and a failure of either stops CI
+# the bench, its coverage and mutants run beside the flow, and a failure of either stops CI
 ci:
 	mkdir -p $(WORK)
-	$(SIGNOFF) --only lock,design,bench,mutants > $(WORK)/bench.log 2>&1 & bench=$$!; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(WORK)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) check check_bad_input; flow=$$?; \
 	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
 	test $$flow -eq 0 && test $$passed -eq 0
+	scripts/check_four_state.sh
+	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
 # sign-off from a clean checkout

@@ -566,11 +566,12 @@ will use.
 Floorplan
 ---------
 
-Cell area is estimated at about 6,900 scan flops at 0.36 um2 and 48,400 other
-cells at about 0.1 um2, or 7,300 um2. The twelve SRAMs add 2,810 um2. At 44%
-starting utilization the core needs about 23,000 um2, which at 1.6 times as
-tall as wide is about 120 x 192 um. The first full synthesis replaces this
-estimate, and the outline is fixed from it at RTL freeze.
+The plan estimated about 7,300 um2 of cells and 2,810 um2 of SRAMs, or a core
+of about 120 x 192 um at 44% starting utilization and 1.6 times as tall as
+wide. The flow's synthesis of commit a9fdea3 gives 11,298 um2 with the SRAMs,
+and at 44% the core is 123.4 x 197.1 um inside a die of 127.4 x 201.5 um
+(run 04). The outline is fixed from the synthesis at RTL freeze, and the
+floorplan then takes it as a number.
 
 .. table:: Pins per edge
 

@@ -32,7 +32,7 @@ so the design is not signed off.
 | Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | bench `test=walk`, 39dc9dc |
 | SLVT share | <= 32% of cells | 27.0% | run 04 |
 | Starting utilization | 44% | core sized at 44% of the synthesized area, 47.7% placed | run 04 |
-| Cells | about 50,000 | 50,755 in a hierarchical synthesis, 60,167 placed in the flat flow | `doc/spec.rst`, run 04 |
+| Cells | about 50,000 | 49,622 logic cells of 59,439 in the flow's synthesis (signoff size check, buffers and ties aside) | a9fdea3 |
 | Line and branch coverage | >= 90% | 100%, 100% | 39dc9dc |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 39dc9dc |
 | Scan | 8 chains, no mixed clocks | 7 x 1,009 core flops, 280 ring flops, shift simulation passes | run 03 |

@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing image picture clean
+.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing targets targets_bad_input image picture clean
 
 # flow stages
 synth:
@@ -59,6 +59,26 @@ TIMING_DATABASE ?= 3_place.odb
 timing:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl TIMING_DATABASE=$(TIMING_DATABASE) \
 		RUN_LOG_NAME_STEM=timing_$(basename $(TIMING_DATABASE))
+
+# targets of the specification that signoff doesn't measure, on a stage's database
+# the session runs from the project's root and keeps its log under build/targets, away from the flow's folders
+TARGETS_WORK = build/targets
+TARGETS_DATABASE ?= $(RESULTS)/6_final.odb
+TARGETS_SPEF ?= $(wildcard $(basename $(TARGETS_DATABASE)).spef)
+TARGETS_SESSION = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(TARGETS_WORK) NUM_CORES=$(NUM_CORES) run
+targets:
+	$(TARGETS_SESSION) RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=targets \
+		TARGETS_DATABASE=$(TARGETS_DATABASE) TARGETS_SPEF=$(TARGETS_SPEF)
+
+# the check must fail on a copy with the worst operand read cell swapped for a slow one
+targets_bad_input:
+	$(TARGETS_SESSION) RUN_SCRIPT=$(CURDIR)/tests/targets/slow_operand_cell.tcl RUN_LOG_NAME_STEM=slow_operand_cell \
+		TARGETS_DATABASE=$(TARGETS_DATABASE) SLOW_CELL_DATABASE=$(TARGETS_WORK)/slow_operand_cell.odb
+	if $(MAKE) targets TARGETS_DATABASE=$(TARGETS_WORK)/slow_operand_cell.odb TARGETS_SPEF= \
+		> $(TARGETS_WORK)/slow_operand_cell_targets.log 2>&1; then \
+		echo "check_targets passed a slow operand read cell"; exit 1; fi
+	grep -q "^FAIL    operand read margin" $(TARGETS_WORK)/slow_operand_cell_targets.log
 
 # layout picture of a stage's database
 IMAGE_DATABASE ?= 3_place.odb

@@ -71,6 +71,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# the stock repair after global routing adds buffers that legalisation could not place
+# among the tree's hold buffers beside the register file (DPL-0036), so timing is repaired
+# at the tree and after routing only
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -73,7 +73,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # the stock repair after global routing adds buffers that legalisation could not place
 # among the tree's hold buffers beside the register file (DPL-0036), so timing is repaired
-# at the tree and after routing only
+# at the end of placement and after the tree only
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report

@@ -1,5 +1,5 @@
 Run 05: scan chains ordered by clock net, and the SRAM clock tap tried
-=====================================================================
+======================================================================
 
 RTL of commit a9fdea3 with the synthesis and floorplan of run 04, ``make
 place`` and ``make cts`` at 6 threads. Timing after the tree at SS in

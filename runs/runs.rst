@@ -16,8 +16,12 @@ did not reach the stage that gives the figure.
    02   7af5571  place      -105.5      -34.2      \-        \-        \-     \-           \-
    03   90800c2  place      -77.7       -12.2      +31.6     \-        \-     9,047        47.7%
    04   a9fdea3  place      +5.7        0.0        +11.2     \-        \-     8,791        47.7%
+   04   a9fdea3  cts        -13.5       -4.2       +10.0     \-        \-     9,812        52.4%
+   05   a9fdea3  cts        -19.2       -2.3       +28.8     \-        \-     \-           \-
    ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
 
-Run 03 was also taken through the tree (``build/flow2``). Its hold repair
+Run 04's tree figures are the repair's own at SS (hold is the repair's
+final margin), and its area and utilization are from
+``scripts/check_targets.tcl``. Run 03 was also taken through the tree (``build/flow2``). Its hold repair
 inserted 6,938 buffers, nearly all on scan inputs, and legalisation then
 failed on one of them (DPL-0036), so it reached no routed stage.

@@ -105,9 +105,16 @@ ci:
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb
 
 # sign-off from a clean checkout
+# the project's own checks run after the command, and any failure fails the target
 signoff: clean
 	$(MAKE) views
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	scripts/check_four_state.sh || status=1; \
+	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) targets_bad_input || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

@@ -30,7 +30,7 @@ port has a BUFx2 driver and a 10 fF load.
    ``operand_data``          out  256    east    765 ps out       read data, valid in the cycle after a valid select
    ``writeback_valid``       in   4      east    590 ps in        completion of the slot in ``writeback_tag``
    ``writeback_write``       in   4      east    590 ps in        the completion writes a register
-   ``writeback_tag``         in   36     east    590 ps in        slot tag, wrap bit [8] and index [7:0]
+   ``writeback_tag``         in   36     east    590 ps in        slot tag, index [7:0]; the wrap bit [8] is not read
    ``writeback_target``      in   20     east    590 ps in        register written, equal to the metadata target
    ``writeback_result``      in   256    east    590 ps in        result
    ``retire_count``          out  3      north   590 ps out       registered, slots freed at the previous edge, 0 to 4

@@ -16,6 +16,17 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["machine_check"]
+reason = "the base revision ties the machine check low; the final revision drives it from the parity checks"
+
+[[allow]]
+what = "unread_input"
+names = ["writeback_tag[8]", "writeback_tag[17]", "writeback_tag[26]", "writeback_tag[35]"]
+reason = "a writeback names a slot in the window, which its index alone identifies, so the wrap bit of each writeback tag is not read"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -59,13 +70,6 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_reset.stage[2]"]
 reason = "the synchronized core reset tells the ring side that the core domain is in reset, through a two-flop synchronizer on ring_clk"
-
-[[crossing]]
-scheme = "reset"
-modes = ["shift"]
-from = ["rst_n"]
-to = ["node.u_core_reset_sync.first"]
-reason = "in scan mode the core logic takes its reset straight from the pin, which the ring side then synchronizes"
 
 # bump sites on M9, written by scripts/bump_sites.py from the placed database
 [power]

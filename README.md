@@ -68,4 +68,20 @@ Verilator and Icarus Verilog.
 
 ## Open items
 
-Open items are listed at the end of each run record and in `signoff/pending`.
+The design is not signed off. No routed database has passed a whole
+`signoff run` yet, and the RTL is not frozen.
+
+- The operand read margin is +45.2 ps at placement but +24.4 ps after the
+  clock tree (run 04, `scripts/check_targets.tcl`), against the 40 ps that
+  the final revision's read checks need. It stands in `signoff/pending`.
+- After the tree the registers on port paths spread up to 66.6 ps from the
+  mean clock arrival (run 04), more than signoff's clocks check allows on
+  ASAP7. The gated branches of the 32 register clock gates are balanced only
+  coarsely by the tree builder.
+- The tree's hold repair still inserts about 6,300 buffers (run 05), mostly on
+  functional input paths. The early SRAM clock tap of the plan was tried and
+  not adopted (run 05).
+- On the run 04 tree database signoff's structure, crossings, equiv, rtl and
+  gatesim checks pass. Timing, layout, IR drop, DRC and LVS have not been run
+  on a routed database.
+- The final revision (register parity) has not been started.

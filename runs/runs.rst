@@ -8,19 +8,23 @@ did not reach the stage that gives the figure.
 
 .. table:: Runs
 
-   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
-   Run  RTL      Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)   Util
-   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
-   01   54fbec2  place      -218.9      -346.2     +26.6     \-        \-     8,622        45.9%
-   01   54fbec2  cts        -195.1      \-         +24.2     \-        \-     \-           48.9%
-   02   7af5571  place      -105.5      -34.2      \-        \-        \-     \-           \-
-   03   90800c2  place      -77.7       -12.2      +31.6     \-        \-     9,047        47.7%
-   04   a9fdea3  place      +5.7        0.0        +11.2     \-        \-     8,791        47.7%
-   04   a9fdea3  cts        -13.5       -4.2       +10.0     \-        \-     9,812        52.4%
-   05   a9fdea3  cts        -19.2       -2.3       +28.8     \-        \-     \-           \-
-   ===  =======  =========  ==========  =========  ========  ========  =====  ===========  =====
+   ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
+   Run  RTL      Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC     Area (um2)   Util
+   ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
+   01   54fbec2  place      -218.9      -346.2     +26.6     \-        \-      8,622        45.9%
+   01   54fbec2  cts        -195.1      \-         +24.2     \-        \-      \-           48.9%
+   02   7af5571  place      -105.5      -34.2      \-        \-        \-      \-           \-
+   03   90800c2  place      -77.7       -12.2      +31.6     \-        \-      9,047        47.7%
+   04   a9fdea3  place      +5.7        0.0        +11.2     \-        \-      8,791        47.7%
+   04   a9fdea3  cts        -13.5       -4.2       +10.0     \-        \-      9,812        52.4%
+   05   a9fdea3  cts        -19.2       -2.3       +28.8     \-        \-      \-           \-
+   06   a9fdea3  route      \-          \-         \-        0         13,784  \-           \-
+   07   a9fdea3  place      +5.0        0.0        +11.6     \-        \-      \-           \-
+   07   a9fdea3  cts        -11.2       \-         +10.0     \-        \-      9,588        51.4%
+   ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
-Run 04's tree figures are the repair's own at SS (hold is the repair's
+Run 06's DRC column is the router's own count at its last iteration, and its
+overflow is that of global routing. Run 04's tree figures are the repair's own at SS (hold is the repair's
 final margin), and its area and utilization are from
 ``scripts/check_targets.tcl``. Run 03 was also taken through the tree (``build/flow2``). Its hold repair
 inserted 6,938 buffers, nearly all on scan inputs, and legalisation then

@@ -19,14 +19,14 @@ register file along the east edge, control between them).
 
 Figures come from the runs in `runs/` and from `signoff run --only
 lock,design,bench,coverage,mutants` at the commit named. Timing figures are
-from placement with ideal clocks; no routed database has been signed off yet,
-so the design is not signed off.
+from placement (ideal clocks) and from the clock tree (propagated, placement
+parasitics); no routed database exists yet, so the design is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | +5.7 ps at placement | run 04 |
-| Operand read margin at SS | >= 40 ps | +45.2 ps at placement | run 04 |
-| Hold at SS and FF | slack >= 0 | +11.2 ps at SS, placement, ideal clocks; FF not run | run 04 |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | +5.0 ps at placement, -11.2 ps after the tree | run 07 |
+| Operand read margin at SS | >= 40 ps | +45.3 ps at placement, +16.8 ps after the tree | run 07 |
+| Hold at SS and FF | slack >= 0 | met after the tree's repair at SS (6,306 hold buffers), +9.3 ps at FF | runs 05, 07 |
 | Retirements per cycle, sustained | >= 3.9 | 4.0 (8,000 in 2,000 cycles) | bench `test=workload`, 39dc9dc |
 | First restore after a flush | <= 5 cycles | 5 | bench `test=walk`, 39dc9dc |
 | Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | bench `test=walk`, 39dc9dc |
@@ -71,16 +71,20 @@ Verilator and Icarus Verilog.
 The design is not signed off. No routed database has passed a whole
 `signoff run` yet, and the RTL is not frozen.
 
-- The operand read margin is +45.2 ps at placement but +24.4 ps after the
-  clock tree (run 04, `scripts/check_targets.tcl`), against the 40 ps that
+- The operand read margin is +45 ps at placement but +16.8 ps after the
+  clock tree (run 07, `scripts/check_targets.tcl`), against the 40 ps that
   the final revision's read checks need. It stands in `signoff/pending`.
-- After the tree the registers on port paths spread up to 66.6 ps from the
-  mean clock arrival (run 04), more than signoff's clocks check allows on
-  ASAP7. The gated branches of the 32 register clock gates are balanced only
-  coarsely by the tree builder.
-- The tree's hold repair still inserts about 6,300 buffers (run 05), mostly on
-  functional input paths. The early SRAM clock tap of the plan was tried and
-  not adopted (run 05).
+- After the tree the registers on port paths spread up to 71 ps from the
+  mean clock arrival (run 07), more than signoff's clocks check allows on
+  ASAP7, and setup misses by 11.2 ps on 18 endpoints. The gated branches of
+  the 32 register clock gates are balanced only coarsely by the tree builder.
+- The tree's hold repair still inserts about 6,300 buffers (runs 05 and 07),
+  mostly on functional input paths. The early SRAM clock tap of the plan was
+  tried and not adopted (run 05).
+- The first routing attempt (run 06) ended global routing without overflow,
+  but detailed routing was still at 13,784 violations after three iterations
+  when the work stopped, so there is no routed database, GDS or hand-off view
+  yet.
 - On the run 04 tree database signoff's structure, crossings, equiv, rtl and
   gatesim checks pass. Timing, layout, IR drop, DRC and LVS have not been run
   on a routed database.

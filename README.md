@@ -49,11 +49,11 @@ Verilator and Icarus Verilog.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan check and its bad-input test, the four-state reset check and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make route`, `make final` | The later stages, each from the saved database of the one before. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written in a session of its own corner), netlist, SPEF and SDC. |
-| `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check. |
+| `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check, and the project's own checks of what the command does not measure (four-state reset, scan shift, and `make targets` for the SLVT share, utilization, operand margin, clock insertion and port-register skew). |
 
 `build/` is a working folder and is never committed.
 

@@ -49,7 +49,7 @@ Detailed routing
    =========  ==========  =======
    0          46,212      21
    1          14,959      29
-   2          13,784      25, at 90%
+   2          13,778      about 32
    =========  ==========  =======
 
 The router converged slowly, at 25 GB of memory, and had not finished when

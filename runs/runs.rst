@@ -18,7 +18,7 @@ did not reach the stage that gives the figure.
    04   a9fdea3  place      +5.7        0.0        +11.2     \-        \-      8,791        47.7%
    04   a9fdea3  cts        -13.5       -4.2       +10.0     \-        \-      9,812        52.4%
    05   a9fdea3  cts        -19.2       -2.3       +28.8     \-        \-      \-           \-
-   06   a9fdea3  route      \-          \-         \-        0         13,784  \-           \-
+   06   a9fdea3  route      \-          \-         \-        0         13,778  \-           \-
    07   a9fdea3  place      +5.0        0.0        +11.6     \-        \-      \-           \-
    07   a9fdea3  cts        -11.2       \-         +10.0     \-        \-      9,588        51.4%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====

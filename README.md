@@ -82,7 +82,7 @@ The design is not signed off. No routed database has passed a whole
   mostly on functional input paths. The early SRAM clock tap of the plan was
   tried and not adopted (run 05).
 - The first routing attempt (run 06) ended global routing without overflow,
-  but detailed routing was still at 13,784 violations after three iterations
+  but detailed routing was still at 13,778 violations after three iterations
   when the work stopped, so there is no routed database, GDS or hand-off view
   yet.
 - On the run 04 tree database signoff's structure, crossings, equiv, rtl and

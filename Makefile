@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts route final views signoff ci check check_bad_input timing targets targets_bad_input image picture clean
+.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture clean
 
 # flow stages
 synth:
@@ -26,6 +26,9 @@ place:
 
 cts:
 	$(FLOW) cts
+
+grt:
+	$(FLOW) grt
 
 route:
 	$(FLOW) route

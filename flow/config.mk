@@ -37,9 +37,10 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-export CORE_UTILIZATION ?= 44
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 2
+# the outline is fixed at RTL freeze: 44% starting utilization with an aspect of 1.6 and a
+# margin of 2 um gave this die and core from the frozen RTL (run 07's floorplan)
+export DIE_AREA = 0 0 127.448 201.517
+export CORE_AREA = 2.052 2.16 125.442 199.26
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -64,13 +65,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # clock tree
 # repair waits for the hook, which reads the constraints again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HISTORY_UNIT_SDC = $(SDC_FILE)
+export HISTORY_UNIT_FLOW = $(FLOW_DIR)
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # the stock repair after global routing adds buffers that legalisation could not place
 # among the tree's hold buffers beside the register file (DPL-0036), so timing is repaired
 # at the end of placement and after the tree only

@@ -51,22 +51,31 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 }
 puts "database $::env(TARGETS_DATABASE)"
 
+# parasitics first, so that the constraints pick their reference register (the one nearest
+# the mean clock arrival) on the timed tree, and again after the constraints, whose loads
+# are timed wrongly until the parasitics are read again
+source $::env(PLATFORM_DIR)/setRC.tcl
+# the clock tree is routed on M5 and M6 (flow/global_route.tcl), so its wires are estimated as M5
+set_wire_rc -clock -layer M5
+proc read_parasitics {} {
+  if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
+    if {![file exists $::env(TARGETS_SPEF)] || [catch {read_spef $::env(TARGETS_SPEF)} message]} {
+      give_up "parasitics $::env(TARGETS_SPEF) not read"
+    }
+    return "parasitics $::env(TARGETS_SPEF)"
+  }
+  estimate_parasitics -placement
+  return "parasitics estimated from placement"
+}
+read_parasitics
+
 # constraints as the flow reads them once the tree is built
 set ::clock_tree_built 1
 if {[catch {read_sdc flow/constraints/func.sdc} message]} {
   give_up "constraints flow/constraints/func.sdc not read: $message"
 }
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
-  if {![file exists $::env(TARGETS_SPEF)] || [catch {read_spef $::env(TARGETS_SPEF)} message]} {
-    give_up "parasitics $::env(TARGETS_SPEF) not read"
-  }
-  puts "parasitics $::env(TARGETS_SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "parasitics estimated from placement"
-}
+puts [read_parasitics]
 
 # cells by kind
 # fill and decap are CORE SPACER in the kit's LEF, taps CORE WELLTAP

@@ -7,8 +7,13 @@ read_db $::env(RESULTS_DIR)/$::env(TIMING_DATABASE)
 if {[regexp {^[4-6]_} $::env(TIMING_DATABASE)]} {
   set ::clock_tree_built 1
 }
-read_sdc flow/constraints/func.sdc
+# parasitics before the constraints, which pick their reference register on the timed tree,
+# and again after them
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the clock tree is routed on M5 and M6 (flow/global_route.tcl), so its wires are estimated as M5
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_sdc flow/constraints/func.sdc
 estimate_parasitics -placement
 
 # path groups by interface

@@ -1,6 +1,8 @@
 include = "signoff/history_unit.limits.toml"
 name = "history_unit-$variant"
 design = "design.json"
+# about 64,000 placed cells and twelve macros: every tool gets three times its default time-out
+patience = 3
 [vars]
 variant = "base"
 [files]

@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture clean
+.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture excerpts clean
 
 # flow stages
 synth:
@@ -117,7 +117,13 @@ signoff: clean
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets_bad_input || status=1; \
+	$(MAKE) excerpts picture PICTURE_DATABASE=6_final.odb || status=1; \
 	exit $$status
+
+# short excerpts of the last sign-off run and of routing, committed under doc/signoff
+SIGNOFF_OUT = build/signoff/history_unit-base
+excerpts:
+	python3 scripts/report_excerpts.py $(SIGNOFF_OUT) $(WORK)/logs/asap7/history_unit/base doc/signoff
 
 clean:
 	rm -rf $(WORK)

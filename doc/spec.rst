@@ -481,11 +481,22 @@ Clocks and scan
 pins. Each register-file gate is an ICGx1 whose enable is the register's write
 enable and whose test enable is ``scan_enable``. Only ``scan_enable`` opens the
 gates. A mode bit that forced them on would write registers that no slot
-records. The SRAM clock pins are fed from a tap about 40 ps ahead of the
-register leaves, because the SRAM's 55 ps derated hold at FF would otherwise
-need over a thousand hold buffers. The input paths of the SRAMs keep over
-500 ps of setup slack with that skew. ``ring_clk`` has its own small tree in
-the south.
+records. ``ring_clk`` has its own small tree in the south.
+
+The tree is built by the flow's own set-up and taps around the tree builder.
+Its wires are estimated as M5, and the clock nets are routed on M5 and M6. The
+SRAM clock pins are taken off ``clk`` before the tree is built and fed
+afterwards from taps about 40 ps ahead of the mean register arrival (35 to
+42 ps in run 08), since the SRAM's 55 ps derated hold at FF would otherwise
+take thousands of hold buffers (6,306 in run 07, 2,194 in run 08). The SRAMs'
+read enables are decoded from the writeback inputs through the walk logic,
+so their setup at SS has little slack with that skew, and the repair after
+the tree closes it. The 32 register-file gates are the earliest sinks of the
+tree, since each gate's 64 registers span the register file and make a
+subtree of about 170 ps at SS. Two BUFx2 delay stages ahead of each gate move
+the gate and its registers about 41 ps later. That gives the gates' enables,
+decoded from the writeback target inputs, their setup time, and the operand
+reads give up as much of their margin (run 08).
 
 .. table:: Flop estimate
 
@@ -568,10 +579,12 @@ Floorplan
 
 The plan estimated about 7,300 um2 of cells and 2,810 um2 of SRAMs, or a core
 of about 120 x 192 um at 44% starting utilization and 1.6 times as tall as
-wide. The flow's synthesis of commit a9fdea3 gives 11,298 um2 with the SRAMs,
-and at 44% the core is 123.4 x 197.1 um inside a die of 127.4 x 201.5 um
-(run 04). The outline is fixed from the synthesis at RTL freeze, and the
-floorplan then takes it as a number.
+wide. The RTL is frozen at commit a9fdea3. The flow's synthesis of it (run 07)
+has 59,439 standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count
+(2,750 um2 of it SRAMs), and at 44% with an aspect of 1.6 and a 2 um margin
+the floorplan gave a die of 127.448 x 201.517 um with the core from
+(2.052, 2.16) to (125.442, 199.26) um, 123.39 x 197.10 um. The floorplan
+takes that outline as a number (``DIE_AREA`` and ``CORE_AREA``).
 
 .. table:: Pins per edge
 

@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture excerpts clean
+.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture excerpts eco clean
 
 # flow stages
 synth:
@@ -33,7 +33,14 @@ grt:
 route:
 	$(FLOW) route
 
-final:
+# ECO on the routed database: repair over extracted parasitics, incremental routing
+# (flow/eco.tcl); it reads 5_route_pre_eco.odb, a copy of the routed original, and writes
+# 5_route.odb, which the final stage then takes
+eco: route
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $(RESULTS)/5_route.sdc
+
+final: eco
 	$(FLOW) finish
 
 # hand-off views, each timing view written in a session of its own corner

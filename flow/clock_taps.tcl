@@ -110,7 +110,7 @@ proc sram_clock_taps {} {
     set members [lsearch -all -inline -not [list $first $second $third $fourth] {}]
     set name "sram_clock_root_[llength $roots]"
     set root [odb::dbInst_create $block $root_master $name]
-    set root_net [odb::dbNet_create $block $name]
+    set root_net [odb::dbNet_create $block "${name}_net"]
     $root_net setSigType CLOCK
     [$root findITerm Y] connect $root_net
     set sum_x 0
@@ -185,7 +185,7 @@ proc sram_clock_taps {} {
     for {set k 0} {$k < $count} {incr k} {
       set input [[$root findITerm A] getNet]
       set buffer [odb::dbInst_create $block $delay_master "sram_clock_delay_$stage"]
-      set net [odb::dbNet_create $block "sram_clock_delay_$stage"]
+      set net [odb::dbNet_create $block "sram_clock_delay_${stage}_net"]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $net
@@ -274,8 +274,8 @@ proc delay_register_gates {cell {stages 1}} {
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name "register_gate_delay_$index" -net_name "register_gate_delay_$index"
-    set net [$block findNet "register_gate_delay_$index"]
+      -buffer_name "register_gate_delay_$index" -net_name "register_gate_delay_${index}_net"
+    set net [$block findNet "register_gate_delay_${index}_net"]
     if {$net ne "NULL"} {
       $net setSigType CLOCK
     }

@@ -47,7 +47,17 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # scan ports
 # scan_enable is 0 in this mode, so no flop takes a scan input; the inputs are held at 0, which
 # leaves them out of the port budgets, and each scan output is timed on its chain's clock
-set_case_analysis 0 [get_ports scan_in*]
+if {[info exists scan_enable_free]} {
+  # the flow times the scan inputs too, so that repair gives them the hold time that shift
+  # mode needs (123 of them missed by up to 53 ps at FF, run 09)
+  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}$core -max 0 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_input_delay {*}$ring -max 0 [get_ports {scan_in[7]}]
+  set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+} else {
+  set_case_analysis 0 [get_ports scan_in*]
+}
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core 0 $core_scan_out
 set_output_delay {*}$ring 0 [get_ports {scan_out[7]}]

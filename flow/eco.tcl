@@ -1,0 +1,108 @@
+# ECO on the routed database, between routing and the final stage
+# The flow repairs timing at placement and after the tree, over estimated parasitics only.
+# Routed, a few long nets detoured on thin layers (a 0.68 ns wire with a 1.48 ns slew, run 09)
+# and hold shifted by up to 25 ps, so this stage repairs slew, setup and hold once more
+# over parasitics extracted from the routed wires, then routes the changes incrementally.
+# It reads and writes 5_route.odb, keeping the routed original as 5_route_pre_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+if {![file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
+  file copy $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+  file copy $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
+}
+load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the netlist writer can't hold a net that has an instance's name
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed away from instance names"
+
+# parasitics from the routed wires, then the constraints as the tree step reads them, and the
+# parasitics again for the constraints' loads
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+set_wire_rc -clock -layer M5
+extract_routed
+set ::clock_tree_built 1
+source $::env(HISTORY_UNIT_SDC)
+extract_routed
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+
+# each cell and net as it stands, so that the nets whose pins change can be rerouted
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+
+# repair: slew and capacitance, then setup with the operand outputs held 40 ps short of their
+# budget (as at placement and after the tree), then hold
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -max 805 [get_ports operand_data*]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set_output_delay {*}$core -max 765 [get_ports operand_data*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# nets whose pins were added, removed, resized or moved lose their wires and are routed again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_routed
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -max_count 5
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

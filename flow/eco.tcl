@@ -25,9 +25,14 @@ puts "eco: $renamed nets renamed away from instance names"
 
 # parasitics from the routed wires, then the constraints as the tree step reads them, and the
 # parasitics again for the constraints' loads
+# the extraction annotates one corner only, so its SPEF is read back for each corner
+define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
 set_wire_rc -clock -layer M5
 extract_routed

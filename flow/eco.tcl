@@ -67,8 +67,16 @@ foreach net [$block getNets] {
 
 # repair: slew and capacitance, then setup with the operand outputs held 40 ps short of their
 # budget (as at placement and after the tree), then hold
+# repair sees the routes through the global router's estimates, which follow the routed
+# detours and stay valid for the nets that repair changes (extracted parasitics are dropped
+# from a net once its pins change)
 remove_fillers
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
+estimate_parasitics -global_routing
+puts "eco: global routing estimates"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_design -verbose
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]

@@ -77,6 +77,10 @@ estimate_parasitics -global_routing
 puts "eco: global routing estimates"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
+# TT was 131 ps against the 60 ps that the clock check allows (run 09); the tree's other wires
+# stay under 135 um
+repair_clock_nets -max_wire_length 150
 repair_design -verbose
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]

@@ -79,8 +79,44 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
 # TT was 131 ps against the 60 ps that the clock check allows (run 09); the tree's other wires
-# stay under 135 um
-repair_clock_nets -max_wire_length 150
+# stay under 135 um. A clock net routed over 150 um gets a buffer at the middle of its sinks
+# that lie over 40 um from its driver, which then drives them. (repair_clock_nets stops with
+# a floating-point exception in this session.)
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 150 * $dbu} {
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $dbu} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend far [get_pins [string map {[ \\[ ] \\]} $pin]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $far 0]] -load_pins $far -location $location \
+    -buffer_name "eco_clock_split_$split" -net_name "eco_clock_split_${split}_net"
+  puts "eco: [$net getName]: [llength $far] sinks over 40 um from the driver moved to a buffer at $location"
+  incr split
+}
 repair_design -verbose
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]

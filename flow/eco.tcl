@@ -71,6 +71,8 @@ foreach net [$block getNets] {
 # detours and stay valid for the nets that repair changes (extracted parasitics are dropped
 # from a net once its pins change)
 remove_fillers
+# the legaliser is set up here, where every cell is still legal; buffer insertion calls it
+detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -80,8 +82,8 @@ report_worst_slack -min -digits 1
 # one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
 # TT was 131 ps against the 60 ps that the clock check allows (run 09); the tree's other wires
 # stay under 135 um. A clock net routed over 150 um gets a buffer at the middle of its sinks
-# that lie over 40 um from its driver, which then drives them. (repair_clock_nets stops with
-# a floating-point exception in this session.)
+# that lie over 40 um from its driver, which then drives them (repair_clock_nets and
+# insert_buffer stop with a floating-point exception in this session, before legalisation).
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
@@ -102,8 +104,7 @@ foreach net [$block getNets] {
     }
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $dbu} {
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      lappend far [get_pins [string map {[ \\[ ] \\]} $pin]]
+      lappend far $iterm
       incr sum_x $x
       incr sum_y $y
     }
@@ -111,10 +112,18 @@ foreach net [$block getNets] {
   if {[llength $far] == 0} {
     continue
   }
-  set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $far 0]] -load_pins $far -location $location \
-    -buffer_name "eco_clock_split_$split" -net_name "eco_clock_split_${split}_net"
-  puts "eco: [$net getName]: [llength $far] sinks over 40 um from the driver moved to a buffer at $location"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "eco_clock_split_$split"]
+  set output [odb::dbNet_create $block "eco_clock_split_${split}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$net getName]: [llength $far] sinks over 40 um from the driver moved to eco_clock_split_$split"
   incr split
 }
 repair_design -verbose

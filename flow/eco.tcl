@@ -73,21 +73,25 @@ foreach net [$block getNets] {
 remove_fillers
 # the legaliser is set up here, where every cell is still legal; buffer insertion calls it
 detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-global_route -start_incremental
-estimate_parasitics -global_routing
-puts "eco: global routing estimates"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 # one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
 # TT was 131 ps against the 60 ps that the clock check allows (run 09); the tree's other wires
-# stay under 135 um. A clock net routed over 150 um gets a buffer at the middle of its sinks
+# stay under 135 um. A leaf clock net routed over 150 um gets a buffer at the middle of its sinks
 # that lie over 40 um from its driver, which then drives them (repair_clock_nets and
 # insert_buffer stop with a floating-point exception in this session, before legalisation).
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 150 * $dbu} {
+    continue
+  }
+  # leaf nets only, whose loads are all registers
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
     continue
   }
   set far {}
@@ -126,6 +130,13 @@ foreach net [$block getNets] {
   puts "eco: [$net getName]: [llength $far] sinks over 40 um from the driver moved to eco_clock_split_$split"
   incr split
 }
+detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
+global_route -start_incremental
+estimate_parasitics -global_routing
+puts "eco: global routing estimates"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_design -verbose
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]

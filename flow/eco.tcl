@@ -132,18 +132,28 @@ foreach net [$block getNets] {
 }
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-global_route -start_incremental
 estimate_parasitics -global_routing
 puts "eco: global routing estimates"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# as the stock flow does after global routing: repair with the router idle, then legalise
+# under incremental routing (repair_timing under incremental routing stopped with GRT-0013)
+proc legalise_routed {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_design -verbose
+legalise_routed
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set_output_delay {*}$core -max 765 [get_ports operand_data*]
+legalise_routed
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+legalise_routed
 check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved lose their wires and are routed again
@@ -163,7 +173,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)

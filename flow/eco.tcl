@@ -138,7 +138,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # as the stock flow does after global routing: repair with the router idle, then legalise
-# under incremental routing (repair_timing under incremental routing stopped with GRT-0013)
+# under incremental routing; buffer removal merges nets that the router may not hold
+# (repair_timing stopped with GRT-0013 on such a merge)
 proc legalise_routed {} {
   global_route -start_incremental
   detailed_placement
@@ -149,10 +150,10 @@ repair_design -verbose
 legalise_routed
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 set_output_delay {*}$core -max 765 [get_ports operand_data*]
 legalise_routed
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 legalise_routed
 check_placement -verbose
 

@@ -157,7 +157,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal 
 legalise_routed
 check_placement -verbose
 
-# nets whose pins were added, removed, resized or moved lose their wires and are routed again
+# the detailed router takes the global router's guides for every net and routes them all
+# again on top of any wire that is left (1.3 million violations when only the 7,014 changed
+# nets lost their wires, run 10), so every signal wire is removed and the design is routed
+# anew along the new guides
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -165,14 +169,14 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr changed
   }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed; every signal net is routed again"
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1

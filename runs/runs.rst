@@ -23,13 +23,18 @@ did not reach the stage that gives the figure.
    07   a9fdea3  cts        -11.2       \-         +10.0     \-        \-      9,588        51.4%
    08   a9fdea3  cts        -2.9        \-         +10.0     \-        \-      9,276        50.2%
    08   a9fdea3  route      \-          \-         \-        0         8,286   \-           \-
+   09   a9fdea3  cts        -2.9        \-         +10.0     \-        \-      9,276        50.2%
+   09   a9fdea3  signoff    -509.6      -57.05     -25.3     0         0       9,276        50.2%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
 overflow is that of global routing. Run 08's ``cts`` row is variant D of its
 record (the flow of commit 5a6e313 on run 07's placement); its ``route`` row is
 run 07's tree routed with the new layer derating, with the router's count
-after its second pass, where that run was stopped. Run 04's tree figures are the repair's own at SS (hold is the repair's
+after its second pass, where that run was stopped. Run 09 is the first whole
+``make signoff`` from a clean checkout; its ``signoff`` row gives signoff's
+own figures (setup WNS and TNS at SS, the worst hold over SS, TT and FF in
+``func``, the router's violations), not the flow's. Run 04's tree figures are the repair's own at SS (hold is the repair's
 final margin), and its area and utilization are from
 ``scripts/check_targets.tcl``. Run 03 was also taken through the tree (``build/flow2``). Its hold repair
 inserted 6,938 buffers, nearly all on scan inputs, and legalisation then

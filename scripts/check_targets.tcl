@@ -150,23 +150,35 @@ if {$worst_path eq ""} {
 }
 
 # clock insertion delay
-# latency is the late rising arrival at each register's clock pin, from the clock port
+# latency is the late rising arrival at each register's clock pin, from the clock port; the
+# SRAM clock pins, fed early on purpose (design review R11), are reported on their own
 set clock_latency {}
 foreach clock {clk ring_clk} {
   set latencies {}
+  set macro_latencies {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      dict set clock_latency $clock [get_full_name $pin] $arrival
-      lappend latencies $arrival
+    if {![string is double -strict $arrival]} {
+      continue
     }
+    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macro_latencies $arrival
+      continue
+    }
+    dict set clock_latency $clock [get_full_name $pin] $arrival
+    lappend latencies $arrival
+  }
+  if {[llength $macro_latencies] > 0} {
+    lassign [spread $macro_latencies] minimum mean maximum
+    figure [format "insertion delay of %s at SRAM clock pins %.1f min, %.1f mean, %.1f max ps over %d pins" \
+      $clock $minimum $mean $maximum [llength $macro_latencies]]
   }
   if {[llength $latencies] == 0} {
     result 0 "insertion delay of $clock not measured: no register clock pin has an arrival"
     continue
   }
   lassign [spread $latencies] minimum mean maximum
-  figure [format "insertion delay of %s %.1f min, %.1f mean, %.1f max ps over %d register clock pins" \
+  figure [format "insertion delay of %s %.1f min, %.1f mean, %.1f max ps over %d register clock pins, SRAMs aside" \
     $clock $minimum $mean $maximum [llength $latencies]]
 }
 

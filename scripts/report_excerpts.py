@@ -27,18 +27,35 @@ def read(path):
     return path.read_text(errors="replace")
 
 
-def first_path(text, source):
-    """The first full path of a report_checks output, up to its slack line."""
-    start = text.find("Startpoint:")
-    if start < 0:
+def worst_path(text, source):
+    """The path with the least slack in a report_checks output, up to its slack line."""
+    starts = [m.start() for m in re.finditer(r"^Startpoint:", text, re.M)]
+    if not starts:
         if "No paths found" in text:
             return "No paths found.\n"
         fail(f"{source} holds no path")
-    end = text.find("slack", start)
-    if end < 0:
-        fail(f"{source} has a path without a slack line")
-    end = text.find("\n", end)
-    return text[start:end + 1]
+    worst = None
+    for index, start in enumerate(starts):
+        end = starts[index + 1] if index + 1 < len(starts) else len(text)
+        path = text[start:end]
+        match = re.search(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((?:MET|VIOLATED)\)", path, re.M)
+        if not match:
+            fail(f"{source} has a path without a slack line")
+        slack = float(match.group(1))
+        if worst is None or slack < worst[0]:
+            worst = (slack, path[:match.end()] + "\n")
+    return worst[1]
+
+
+def shown(path):
+    """A path from the project's build folder on, wherever that folder lies."""
+    text = str(path)
+    return text[text.index("build/"):] if "build/" in text else text
+
+
+def local(text):
+    """Tool texts with the paths of the work folder shown from build/ on."""
+    return re.sub(r"/[^\s'\"]*?build/", "build/", text)
 
 
 def summary(report, source):
@@ -91,7 +108,7 @@ def main():
     out, logs, dest = (pathlib.Path(arg) for arg in sys.argv[1:])
     report_path = out / "report.json"
     report = json.loads(read(report_path))
-    excerpts = {"summary.txt": summary(report, report_path)}
+    excerpts = {"summary.txt": summary(report, shown(report_path))}
 
     timing = out / "timing"
     if not timing.is_dir():
@@ -104,13 +121,13 @@ def main():
             parts = []
             for side in ("setup", "hold"):
                 rpt = timing / mode / corner / f"{side}.rpt"
-                parts.append(f"worst {side} path, {mode} at {corner}\n\n" + first_path(read(rpt), rpt))
-            excerpts[f"timing_{mode}_{corner}.txt"] = HEADER.format(source=timing / mode / corner) + "\n".join(parts)
+                parts.append(f"worst {side} path, {mode} at {corner} (least slack of the paths that the report lists)\n\n" + worst_path(read(rpt), rpt))
+            excerpts[f"timing_{mode}_{corner}.txt"] = HEADER.format(source=shown(timing / mode / corner)) + "\n".join(parts)
 
     for name, checks in (("layout.txt", ["routing", "antenna", "drc", "lvs"]),
                          ("power_ir.txt", ["power", "ir", "grid"]),
                          ("timing_checks.txt", ["slack", "clocks", "electrical", "constrained"])):
-        excerpts[name] = check_excerpt(report, checks, report_path)
+        excerpts[name] = check_excerpt(report, checks, shown(report_path))
 
     grt = logs / "5_1_grt.log"
     text = read(grt)
@@ -125,11 +142,11 @@ def main():
     if not counts:
         fail(f"{route} has no violation count")
     excerpts["routing.txt"] = (
-        HEADER.format(source=f"{grt} and {route}") + congestion.rstrip() + "\n" + wirelength.group(0) + "\n\n"
+        HEADER.format(source=f"{shown(grt)} and {shown(route)}") + congestion.rstrip() + "\n" + wirelength.group(0) + "\n\n"
         + "detailed routing violations by iteration: " + ", ".join(counts) + "\n")
     dest.mkdir(parents=True, exist_ok=True)
     for name, text in excerpts.items():
-        (dest / name).write_text(text)
+        (dest / name).write_text(local(text))
     print("report_excerpts: wrote " + ", ".join(excerpts) + f" in {dest}")
 
 

@@ -10,34 +10,56 @@ writes the saved values back, four per cycle. The block is one flat level,
 `history_unit`, in ASAP7 at 850 MHz, with twelve 64 x 64 SRAM macros for the
 metadata and the saved values.
 
-![Placed history unit](doc/layout.png)
+![Routed history unit](doc/layout.png)
 
-The picture is the placed database of run 04 (SRAM columns on the west,
+The picture is the routed database of run 09 (SRAM columns on the west,
 register file along the east edge, control between them).
+
+## RTL freeze
+
+The RTL is frozen at commit a9fdea3. The flow's synthesis of it has 59,439
+standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count (2,750 um2 of it
+SRAMs); signoff's size check counts 49,622 logic cells, buffers and ties
+aside. At 44% starting utilization with an aspect of 1.6 and a 2 um margin
+the floorplan gave a die of 127.448 x 201.517 um and a core from
+(2.052, 2.16) to (125.442, 199.26) um (123.39 x 197.10 um). The flow now takes
+that outline as a number (`DIE_AREA`, `CORE_AREA` in `flow/config.mk`), and
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` and from `signoff run --only
-lock,design,bench,coverage,mutants` at the commit named. Timing figures are
-from placement (ideal clocks) and from the clock tree (propagated, placement
-parasitics); no routed database exists yet, so the design is not signed off.
+Run 09 is one `make signoff` from a clean checkout (commit 5a6e313): the flow
+to GDS and the hand-off views, `signoff run signoff/history_unit.toml` with
+every check in both modes (`func`, `shift`) at SS, TT and FF, and the
+project's own checks. Its verdict is `SIGNOFF FAIL`; every miss is listed
+below and in `signoff/pending`. Short excerpts of that run are in
+`doc/signoff/`, and `runs/` holds the records. The design is one flat level,
+so there is no timing across levels to add: signoff times the whole block
+flat, with the SRAMs by their Liberty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | +5.0 ps at placement, -11.2 ps after the tree | run 07 |
-| Operand read margin at SS | >= 40 ps | +45.3 ps at placement, +16.8 ps after the tree | run 07 |
-| Hold at SS and FF | slack >= 0 | met after the tree's repair at SS (6,306 hold buffers), +9.3 ps at FF | runs 05, 07 |
-| Retirements per cycle, sustained | >= 3.9 | 4.0 (8,000 in 2,000 cycles) | bench `test=workload`, 39dc9dc |
-| First restore after a flush | <= 5 cycles | 5 | bench `test=walk`, 39dc9dc |
-| Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | bench `test=walk`, 39dc9dc |
-| SLVT share | <= 32% of cells | 27.0% | run 04 |
-| Starting utilization | 44% | core sized at 44% of the synthesized area, 47.7% placed | run 04 |
-| Cells | about 50,000 | 49,622 logic cells of 59,439 in the flow's synthesis (signoff size check, buffers and ties aside) | a9fdea3 |
-| Line and branch coverage | >= 90% | 100%, 100% | 39dc9dc |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 39dc9dc |
-| Scan | 8 chains, no mixed clocks | 7 x 1,009 core flops, 280 ring flops, shift simulation passes | run 03 |
-| Static IR drop | <= 3% per rail | not run | |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow; not routed yet | |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -509.6 ps, 1,467 of 15,665 endpoints | run 09, signoff slack |
+| Setup at TT and FF (`func`) | slack >= 0 | -372.3 ps, -290.2 ps | run 09, signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | -10.7, -21.3, -25.3 ps | run 09, signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup -4.37 ns (reset into the ring-side synchronizer), hold -55.4 ps | run 09, signoff slack |
+| Operand read margin at SS | >= 40 ps | -89.4 ps | run 09, `scripts/check_targets.tcl` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 58.7 ps at SS | run 09, signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 130.9 ps at one register | run 09, signoff clocks |
+| Signal slew | Liberty's (320 ps) | 348 pins over at SS, worst 1.48 ns | run 09, signoff electrical |
+| Retirements per cycle, sustained | >= 3.9 | 4.0 (8,000 in 2,000 cycles) | run 09, signoff goals |
+| First restore after a flush | <= 5 cycles | 5 | run 09, signoff goals |
+| Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | run 09, signoff goals |
+| SLVT share | <= 32% of cells | 26.7% | run 09, `scripts/check_targets.tcl` |
+| Starting utilization | 44% | outline fixed at 44%; 50.2% placed with taps and macros | run 09, signoff placement |
+| Cells | about 50,000 | 49,622 logic cells (59,439 synthesized) | run 09, signoff size |
+| Line and branch coverage | >= 90% | 100%, 100% | run 09, signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 09, signoff mutants |
+| Scan | 8 chains, no mixed clocks | 7 x 1,009 core flops, 280 ring flops; the shift simulation passes on the placed database and did not compile on run 09's netlist | run 03, run 09 |
+| Hold buffers | as few as the SRAM hold allows | 2,194 (6,306 in run 07) | run 08, run 09 |
+| Routing on M2 to M7 | no violation | 0; 840.8 mm of wire | run 09, signoff routing |
+| DRC, LVS | clean | both pass (DRC on 55 of 273 windows; LVS traces metal, ASAP7 has no device deck) | run 09, signoff drc, lvs |
+| Static IR drop | <= 3% per rail | not measured: the check stopped on the netlist | run 09 |
 | Final revision (parity) | <= 48% starting utilization | not built | |
 
 ## Build and test
@@ -45,15 +67,16 @@ parasitics); no routed database exists yet, so the design is not signed off.
 The project needs the installed tools of this machine: the `signoff` command
 (the sign-off of every check below), OpenROAD-flow-scripts in `$FLOW_HOME`
 with its ASAP7 platform, Yosys with its built-in `read_slang`, OpenROAD,
-Verilator and Icarus Verilog.
+KLayout, Verilator and Icarus Verilog.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
-| `make cts`, `make route`, `make final` | The later stages, each from the saved database of the one before. |
+| `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global and detailed routing, each from the saved database of the one before. |
+| `make eco`, `make final` | The ECO stage on the routed database (`flow/eco.tcl`), then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written in a session of its own corner), netlist, SPEF and SDC. |
-| `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check, and the project's own checks of what the command does not measure (four-state reset, scan shift, and `make targets` for the SLVT share, utilization, operand margin, clock insertion and port-register skew). |
+| `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check, the project's own checks of what the command does not measure (four-state reset, scan shift, and `make targets` for the SLVT share, utilization, operand margin, clock insertion and port-register skew, with its bad-input test), the excerpts in `doc/signoff/` and the layout picture. |
 
 `build/` is a working folder and is never committed.
 
@@ -62,30 +85,32 @@ Verilator and Icarus Verilog.
 - `doc/spec.rst`, the specification, with the floorplan, clocking and budgets.
 - `doc/interface.rst`, the ports, ring registers, core rules and the outcome
   of every request that can meet another.
+- `doc/integration.rst`, what the chip must provide.
 - `doc/design_review.rst`, the review findings and the test or run that
   covers each.
+- `doc/signoff/`, excerpts of the last sign-off run, written by
+  `scripts/report_excerpts.py`.
 - `runs/`, the table of runs and a record of each run that decided something.
 
 ## Open items
 
-The design is not signed off. No routed database has passed a whole
-`signoff run` yet, and the RTL is not frozen.
+The design is not signed off.
 
-- The operand read margin is +45 ps at placement but +16.8 ps after the
-  clock tree (run 07, `scripts/check_targets.tcl`), against the 40 ps that
-  the final revision's read checks need. It stands in `signoff/pending`.
-- After the tree the registers on port paths spread up to 71 ps from the
-  mean clock arrival (run 07), more than signoff's clocks check allows on
-  ASAP7, and setup misses by 11.2 ps on 18 endpoints. The gated branches of
-  the 32 register clock gates are balanced only coarsely by the tree builder.
-- The tree's hold repair still inserts about 6,300 buffers (runs 05 and 07),
-  mostly on functional input paths. The early SRAM clock tap of the plan was
-  tried and not adopted (run 05).
-- The first routing attempt (run 06) ended global routing without overflow,
-  but detailed routing was still at 13,778 violations after three iterations
-  when the work stopped, so there is no routed database, GDS or hand-off view
-  yet.
-- On the run 04 tree database signoff's structure, crossings, equiv, rtl and
-  gatesim checks pass. Timing, layout, IR drop, DRC and LVS have not been run
-  on a routed database.
+- Run 09 was routed without a timing repair over routed parasitics. Long
+  detoured nets (one of 501 um for 11 sinks within 92 um) give the setup and
+  slew misses, and hold moved by up to 25 ps. The ECO stage (`make eco`)
+  repairs over global-routing estimates; see run 10 for what it reached.
+- The SRAM tap nets of run 08's tree were named like their buffers, which no
+  Verilog reader accepts, so equiv, rtl, structure, crossings, gatesim, power
+  and ir stopped, and the scan shift simulation could not compile run 09's
+  netlist. The tree now names them apart, and the ECO stage renames any such
+  net.
+- The shift-mode constraints timed `rst_n` as a core input with the shift
+  budget (-4.37 ns against its crossing bound), and the scan inputs had no
+  hold repair (-53 ps at FF). Both are fixed in the constraints; the fix has
+  not been through a whole sign-off.
+- The register-file clock gates lie 17 to 38 um from the drivers of their
+  enables (run 08), not beside them as the plan has it; two delay stages ahead
+  of each gate give the enables their setup instead.
+- `runs/signoff.csv` does not exist yet, so signoff's record check fails.
 - The final revision (register parity) has not been started.

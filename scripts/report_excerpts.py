@@ -141,9 +141,16 @@ def main():
     counts = re.findall(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.", route_text)
     if not counts:
         fail(f"{route} has no violation count")
-    excerpts["routing.txt"] = (
-        HEADER.format(source=f"{shown(grt)} and {shown(route)}") + congestion.rstrip() + "\n" + wirelength.group(0) + "\n\n"
-        + "detailed routing violations by iteration: " + ", ".join(counts) + "\n")
+    text = (HEADER.format(source=f"{shown(grt)} and {shown(route)}") + congestion.rstrip() + "\n" + wirelength.group(0) + "\n\n"
+            + "detailed routing violations by iteration: " + ", ".join(counts) + "\n")
+    eco = logs / "5_4_eco.log"
+    if eco.is_file():
+        eco_counts = re.findall(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.", read(eco))
+        if not eco_counts:
+            fail(f"{eco} has no violation count")
+        text += ("\nECO stage (" + shown(eco) + "), detailed routing violations by iteration: "
+                 + ", ".join(eco_counts) + "\n")
+    excerpts["routing.txt"] = text
     dest.mkdir(parents=True, exist_ok=True)
     for name, text in excerpts.items():
         (dest / name).write_text(local(text))

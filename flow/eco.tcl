@@ -131,6 +131,12 @@ foreach net [$block getNets] {
   incr split
 }
 detailed_placement
+# the routing set-up of the routing stage: pin access first, layer derating and the clock
+# layers (flow/global_route.tcl). Run 10 routed its ECO without them, over guides that
+# counted every track as free, and the kit's deck then found 22,600 markers on M2, M3 and V1
+# that the first route didn't have; this set-up has not been through a run yet
+pin_access
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
 estimate_parasitics -global_routing
 puts "eco: global routing estimates"

@@ -190,12 +190,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# the database is written before the extraction below, which drops the router's patches
+# (run 10 wrote it after, and signoff's routing and drc checks then found thousands of
+# corner-spacing and enclosure markers, and seven wires missing from the GDS)
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 extract_routed
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators -max_count 5
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

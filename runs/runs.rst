@@ -25,6 +25,7 @@ did not reach the stage that gives the figure.
    08   a9fdea3  route      \-          \-         \-        0         8,286   \-           \-
    09   a9fdea3  cts        -2.9        \-         +10.0     \-        \-      9,276        50.2%
    09   a9fdea3  signoff    -509.6      -57.05     -25.3     0         0       9,276        50.2%
+   10   a9fdea3  signoff    -46.2       -3.82      -51.6     0         38,505  9,385        50.6%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -34,7 +35,10 @@ run 07's tree routed with the new layer derating, with the router's count
 after its second pass, where that run was stopped. Run 09 is the first whole
 ``make signoff`` from a clean checkout; its ``signoff`` row gives signoff's
 own figures (setup WNS and TNS at SS, the worst hold over SS, TT and FF in
-``func``, the router's violations), not the flow's. Run 04's tree figures are the repair's own at SS (hold is the repair's
+``func``, the router's violations), not the flow's. Run 10 is the ECO stage
+on run 09's routed database; its hold figure is the worst over both modes
+(shift, scan inputs; ``func`` alone -8.0 ps at FF), and its DRC column is
+signoff's routing markers. Run 04's tree figures are the repair's own at SS (hold is the repair's
 final margin), and its area and utilization are from
 ``scripts/check_targets.tcl``. Run 03 was also taken through the tree (``build/flow2``). Its hold repair
 inserted 6,938 buffers, nearly all on scan inputs, and legalisation then

@@ -12,7 +12,7 @@ metadata and the saved values.
 
 ![Routed history unit](doc/layout.png)
 
-The picture is the routed database of run 09 (SRAM columns on the west,
+The picture is the routed database of run 10 (SRAM columns on the west,
 register file along the east edge, control between them).
 
 ## RTL freeze
@@ -31,36 +31,41 @@ an RTL change needs a reason from a report, a review or a failing test.
 Run 09 is one `make signoff` from a clean checkout (commit 5a6e313): the flow
 to GDS and the hand-off views, `signoff run signoff/history_unit.toml` with
 every check in both modes (`func`, `shift`) at SS, TT and FF, and the
-project's own checks. Its verdict is `SIGNOFF FAIL`; every miss is listed
-below and in `signoff/pending`. Short excerpts of that run are in
-`doc/signoff/`, and `runs/` holds the records. The design is one flat level,
-so there is no timing across levels to add: signoff times the whole block
-flat, with the SRAMs by their Liberty.
+project's own checks. Run 10 then took run 09's routed database through the
+ECO stage (`make eco`, which the flow has run since; commit 64518f4) and
+signed off again at commit 19eeb96. Both verdicts are `SIGNOFF FAIL`; every
+miss of run 10 stands in `signoff/pending` with its figure, and short
+excerpts of run 10 are in `doc/signoff/`. The design is one flat level, so
+there is no timing across levels to add: signoff times the whole block flat,
+with the SRAMs by their Liberty.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -509.6 ps, 1,467 of 15,665 endpoints | run 09, signoff slack |
-| Setup at TT and FF (`func`) | slack >= 0 | -372.3 ps, -290.2 ps | run 09, signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | -10.7, -21.3, -25.3 ps | run 09, signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup -4.37 ns (reset into the ring-side synchronizer), hold -55.4 ps | run 09, signoff slack |
-| Operand read margin at SS | >= 40 ps | -89.4 ps | run 09, `scripts/check_targets.tcl` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 58.7 ps at SS | run 09, signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 130.9 ps at one register | run 09, signoff clocks |
-| Signal slew | Liberty's (320 ps) | 348 pins over at SS, worst 1.48 ns | run 09, signoff electrical |
-| Retirements per cycle, sustained | >= 3.9 | 4.0 (8,000 in 2,000 cycles) | run 09, signoff goals |
-| First restore after a flush | <= 5 cycles | 5 | run 09, signoff goals |
-| Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | run 09, signoff goals |
-| SLVT share | <= 32% of cells | 26.7% | run 09, `scripts/check_targets.tcl` |
-| Starting utilization | 44% | outline fixed at 44%; 50.2% placed with taps and macros | run 09, signoff placement |
-| Cells | about 50,000 | 49,622 logic cells (59,439 synthesized) | run 09, signoff size |
-| Line and branch coverage | >= 90% | 100%, 100% | run 09, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 09, signoff mutants |
-| Scan | 8 chains, no mixed clocks | 7 x 1,009 core flops, 280 ring flops; the shift simulation passes on the placed database and did not compile on run 09's netlist | run 03, run 09 |
-| Hold buffers | as few as the SRAM hold allows | 2,194 (6,306 in run 07) | run 08, run 09 |
-| Routing on M2 to M7 | no violation | 0; 840.8 mm of wire | run 09, signoff routing |
-| DRC, LVS | clean | both pass (DRC on 55 of 273 windows; LVS traces metal, ASAP7 has no device deck) | run 09, signoff drc, lvs |
-| Static IR drop | <= 3% per rail | not measured: the check stopped on the netlist | run 09 |
-| Final revision (parity) | <= 48% starting utilization | not built | |
+| Target | Limit | Run 09 | Run 10 (ECO) | Source |
+|---|---|---|---|---|
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -509.6 ps, 1,467 endpoints | -46.2 ps, 203 endpoints | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | -372.3, -290.2 ps | -5.6 ps, +6.0 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | -10.7, -21.3, -25.3 ps | +13.2, -0.7, -8.0 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup -4.37 ns, hold -55.4 ps | setup +380 ps, hold -51.6 ps (scan inputs) | signoff slack |
+| Operand read margin at SS | >= 40 ps | -89.4 ps | +19.2 ps | `scripts/check_targets.tcl` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 58.7 ps | 56.2 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 130.9 ps at one register | 128.8 ps at the same register | signoff clocks |
+| Signal slew | Liberty's (320 ps) | 348 pins over at SS, worst 1.48 ns | 90 pins over, worst 579 ps | signoff electrical |
+| Static IR drop | <= 3% per rail | not measured (netlist unreadable) | VDD 3.05%, VSS 4.64% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 840.8 mm | 38,505 markers (ECO wrote its database after extraction) | signoff routing |
+| DRC, LVS | clean | both pass | 22,621 DRC markers; 7 wires missing from the GDS | signoff drc, lvs |
+| Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | stopped on net names | all pass | signoff |
+| Power on the workload at TT | reported | not measured | 112.5 mW (92.5 mW SRAMs) | signoff power |
+| Retirements per cycle, sustained | >= 3.9 | 4.0 (8,000 in 2,000 cycles) | 4.0 | signoff goals |
+| First restore after a flush | <= 5 cycles | 5 | 5 | signoff goals |
+| Full walk beyond depth/4 | <= 5 cycles | 4 (52 cycles, depth 192) | 4 | signoff goals |
+| SLVT share | <= 32% of cells | 26.7% | 27.4% | `scripts/check_targets.tcl` |
+| Starting utilization | 44% | outline fixed at 44%; 50.2% placed | 50.6% | signoff placement |
+| Cells | about 50,000 | 49,622 logic cells (59,439 synthesized) | same netlist | signoff size |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Scan | 8 chains, no mixed clocks | 7 x 1,009 core flops, 280 ring flops; netlist did not compile | shift simulation passes through all 8 chains | `scripts/check_scan_shift.sh` |
+| Four-state reset | no unknown control output | pass | pass | `scripts/check_four_state.sh` |
+| Hold buffers | as few as the SRAM hold allows | 2,194 (6,306 in run 07) | 2,720 | `scripts/check_targets.tcl` |
+| Final revision (parity) | <= 48% starting utilization | not built | not built | |
 
 ## Build and test
 
@@ -96,21 +101,23 @@ KLayout, Verilator and Icarus Verilog.
 
 The design is not signed off.
 
-- Run 09 was routed without a timing repair over routed parasitics. Long
-  detoured nets (one of 501 um for 11 sinks within 92 um) give the setup and
-  slew misses, and hold moved by up to 25 ps. The ECO stage (`make eco`)
-  repairs over global-routing estimates; see run 10 for what it reached.
-- The SRAM tap nets of run 08's tree were named like their buffers, which no
-  Verilog reader accepts, so equiv, rtl, structure, crossings, gatesim, power
-  and ir stopped, and the scan shift simulation could not compile run 09's
-  netlist. The tree now names them apart, and the ECO stage renames any such
-  net.
-- The shift-mode constraints timed `rst_n` as a core input with the shift
-  budget (-4.37 ns against its crossing bound), and the scan inputs had no
-  hold repair (-53 ps at FF). Both are fixed in the constraints; the fix has
-  not been through a whole sign-off.
+- Run 10's route is dirty: the ECO stage wrote its database after
+  `extract_parasitics`, which drops the router's patches (signoff's own note),
+  and routed without the routing stage's pin access, derating and clock
+  layers. Both are fixed in `flow/eco.tcl`; neither fix has been through a
+  run. Run 09's route, without the ECO, was clean.
+- Setup misses by 46 ps at SS (operand select registers, walk stage gate
+  enable) and hold by up to 8 ps at FF after one ECO pass; the scan inputs
+  miss hold by 52 ps in shift mode. A second repair pass over the new route
+  is the next step.
+- The operand read margin is +19.2 ps against 40 ps.
+- One leaf of the walk registers' gated tree spans 87 um and misses the clock
+  slew limit (128.8 ps at TT); the ECO's split of such leaves did not find it.
+- IR drop misses at the north-western metadata SRAMs (VDD 3.05%, VSS 4.64%)
+  with the planned bump columns.
 - The register-file clock gates lie 17 to 38 um from the drivers of their
   enables (run 08), not beside them as the plan has it; two delay stages ahead
   of each gate give the enables their setup instead.
-- `runs/signoff.csv` does not exist yet, so signoff's record check fails.
+- `runs/signoff.csv` holds run 10's figures, so the record check compares
+  the next run with a failing one.
 - The final revision (register parity) has not been started.

@@ -106,3 +106,7 @@ Diagnosis and what is open
 - The IR drop misses by 0.05 points on VDD and 1.6 points on VSS at the
   metadata SRAMs in the north-west corner, with the bump columns of the
   plan. The grid or the bump placement over that corner needs another look.
+
+With ``signoff/pending`` as committed, ``signoff run --only
+slack,electrical,clocks,ir,routing,drc,lvs`` on this build reads ``OPEN`` for
+each of those seven checks: every miss above has its row.

@@ -74,34 +74,45 @@ remove_fillers
 # the legaliser is set up here, where every cell is still legal; buffer insertion calls it
 detailed_placement
 # one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
-# TT was 131 ps against the 60 ps that the clock check allows (run 09); the tree's other wires
-# stay under 135 um. A leaf clock net routed over 150 um gets a buffer at the middle of its sinks
-# that lie over 40 um from its driver, which then drives them (repair_clock_nets and
-# insert_buffer stop with a floating-point exception in this session, before legalisation).
+# TT was 131 ps against the 60 ps that the clock check allows (run 09). A leaf clock net (one
+# that drives no clock buffer or clock gate) with a sink over 60 um from its driver gets a
+# buffer at the middle of its sinks that lie over 40 um from the driver, which then drives
+# them (repair_clock_nets and insert_buffer stop with a floating-point exception in this
+# session, before legalisation). Run 10 found no such net: it measured the routed wire with
+# dbWire getLength, which returns a pointer here, and it took the leaf's one clock inverter
+# for a non-register load.
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] < 150 * $dbu} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  # leaf nets only, whose loads are all registers
+  set driver_x ""
   set leaf 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    } elseif {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
       set leaf 0
     }
   }
-  if {!$leaf} {
+  if {!$leaf || $driver_x eq ""} {
+    continue
+  }
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {$reach <= 60 * $dbu} {
     continue
   }
   set far {}
   set sum_x 0
   set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -127,7 +138,8 @@ foreach net [$block getNets] {
   }
   $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
-  puts "eco: [$net getName]: [llength $far] sinks over 40 um from the driver moved to eco_clock_split_$split"
+  puts [format "eco: %s: sinks up to %.1f um from the driver; %d over 40 um moved to eco_clock_split_%d" \
+    [$net getName] [expr {double($reach) / $dbu}] [llength $far] $split]
   incr split
 }
 detailed_placement
@@ -152,14 +164,18 @@ proc legalise_routed {} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-repair_design -verbose
+# slew and capacitance with 20% margin: run 10 repaired 91 slew misses over global-routing
+# estimates, and the new route still left 90 pins over the limit (worst 579 ps at FF)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 legalise_routed
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 set_output_delay {*}$core -max 765 [get_ports operand_data*]
 legalise_routed
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+# hold with 25 ps of margin: in run 10 the new route moved hold by up to 19 ps from the
+# global-routing estimates (+10.0 ps there, -8.7 ps once extracted)
+repair_timing -hold -hold_margin 25 -skip_buffer_removal -verbose
 legalise_routed
 check_placement -verbose
 

@@ -17,8 +17,9 @@ in the SRAM strip, and the static drop limit of 3% per rail was budgeted with
 those columns in place. The chip must also keep the block's M8 and M9 straps
 (1.6 um every 4.8 um, about 32% of each layer per rail) joined to its own
 distribution, and must not route signals over the block on M8 or M9.
-``scripts/bump_sites.py`` gives the feed points that the block's IR analysis
-uses.
+The IR analysis assumes a bump pad of at least 12 um square, joined to every
+M9 strap of its rail that runs under it. ``scripts/bump_sites.py`` gives the
+feed points that the analysis uses.
 
 Signals are routed on M2 to M7 inside the block. The chip may route over the
 block only on M8 and M9 and only with supply.

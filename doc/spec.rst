@@ -625,7 +625,10 @@ reach its M4 supply stripes, and M7, M8 and M9 straps, with M8 and M9 carrying
 the main distribution. Signals are routed on M1 to M7. The supply enters
 through the chip's bump array. Each rail's bump columns are 50 um apart, and
 the VDD and VSS columns are interleaved 25 um apart. The IR analysis feeds each
-rail at its bump sites on M9.
+rail at its bump sites on M9. Each bump lands on a 12 um pad, which covers two
+or three M9 straps of its rail, and the analysis feeds every strap under the pad
+at three points 4 um apart. A single point on one 1.6 um strap would add the
+spreading resistance of thin M9 around that point, which a pad does not have.
 
 The static drop limit is 3% per rail, 21 mV at 0.7 V, counting each SRAM at
 3 mW. The twelve SRAMs draw 36 mW, about 70% of the block's current, in the
@@ -633,7 +636,12 @@ western strip. With the nearest bump column 49 um away the drop was estimated
 at 22 mV before the local M4 to M7 stack. The block's origin on the bump grid
 therefore puts a VDD column and a VSS column, 25 um apart, over the 30 um SRAM
 strip, and M8 and M9 straps cover at least 30% of their layer per rail. The
-integration notes state both. With a column of each rail over the strip the
-drop there is expected well under the limit, but that figure is an estimate
-until signoff ir with the bump sources replaces it. In a hierarchy the 3% is shared between the levels, since their drops
-add.
+integration notes state both. In a hierarchy the 3% is shared between the
+levels, since their drops add.
+
+signoff ir counts each SRAM at its Liberty power in the workload (4.7 mW) plus
+the 3 mW that the limits add to every SRAM, 7.7 mW in all, so the drop is judged
+at more than twice the current that the specification counts. On run 10's
+routed database it read 3.05% (VDD) and 4.64% (VSS) with one feed point a bump,
+and 2.34% and 2.83% with the pads above, both worst at the north-western
+metadata SRAMs.

@@ -2,11 +2,15 @@
 # the chip's bump array has a 50 um pitch per rail, with the VDD and VSS
 # columns interleaved 25 um apart; the block origin puts a VDD column at
 # x = 5 um and a VSS column at x = 30 um, both over the SRAM strip
+# each bump's 12 um pad feeds every strap of its own rail that runs under it,
+# at three points 4 um apart; a single point on one 1.6 um strap would put the
+# spreading resistance of thin M9 into the drop, which the pad doesn't have
 import sys
 
 import odb
 
 PITCH = 50.0
+PAD = 12.0
 COLUMN = {"VDD": 5.0, "VSS": 30.0}
 ROW = {"VDD": 12.5, "VSS": 37.5}
 
@@ -33,10 +37,13 @@ for name in ("VDD", "VSS"):
     while x < width:
         y = ROW[name]
         while y < height:
-            # the bump lands on the nearest strap of its own net
-            left, right, bottom, top = min(straps, key=lambda strap: abs((strap[0] + strap[1]) / 2 - x))
-            centre = round((left + right) / 2, 3)
-            sites.append(f'["M9", {centre}, {min(max(y, bottom), top)}]')
+            under = [strap for strap in straps if abs((strap[0] + strap[1]) / 2 - x) < PAD / 2]
+            if not under:
+                sys.exit(f"no {name} strap under the bump at ({x}, {y})")
+            for left, right, bottom, top in sorted(under):
+                centre = round((left + right) / 2, 3)
+                for offset in (-4.0, 0.0, 4.0):
+                    sites.append(f'["M9", {centre}, {min(max(y + offset, bottom), top)}]')
             y += PITCH
         x += PITCH
     print(f"sources.{name} = [{', '.join(sites)}]")

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it,
 and again after its first fixes (cases S1 to S4). The specification's changes
 were then reviewed again by a reviewer who saw only the statement of work and
 the changed specification (cases T1 to T14), and once more after the
-writeback drop was moved to a registered flag (cases T15 to T20). Each finding below was shown with
+writeback drop was moved to a registered flag (cases T15 to T20). The model of
+the bump pads in the IR analysis was reviewed in the same way (cases U1 to U6). Each finding below was shown with
 a concrete failing case. The fixes are part of the specification.
 
 .. table:: Findings
@@ -109,4 +110,22 @@ a concrete failing case. The fixes are part of the specification.
    T20   minor     The outcome of two writebacks to one register still          Outcome restated for the two cases.                          bench run test=rules
                    described a mix of dropped and kept ports, which the flag
                    no longer allows.
+   U1    serious   The M8 and M9 straps (1.6 um at 0.8 um spacing) break the    Open. The kit's DRC deck passed the grid in run 09, and no   signoff drc (runs 09 and 11); the LEF rule has no check of
+                   technology LEF's 1.0 um spacing for wires over 1.0 um wide   signal is routed on M8 or M9. Straps of 1.6 um every 5.2 um  its own yet
+                   that run side by side over 1.8 um.                           meet the LEF with 30.8% a rail, but change the grid that
+                                                                                the final revision must keep, so they wait for a full run.
+   U2    serious   Only the bump columns' x was stated. A chip that puts the    The bump rows are stated in the integration notes (VDD at    integration notes, scripts/bump_sites.py
+                   VDD rows at y = 37.5 um moves every bump 25 um, with the     12.5 um, VSS at 37.5 um, plus multiples of 50 um).
+                   VSS margin 1.2 mV.
+   U3    moderate  The pads are ideal sources, and the chip had no figure for   The block's current, the average bump current and its drop   integration notes
+                   the drop in its bumps, pads and grid, which adds.            are in the integration notes, with the bump and pad drop
+                                                                                to be budgeted by the chip.
+   U4    moderate  3% of 0.7 V passes at 19.8 mV, but 19.8 mV is 3.1% of the    The limit is stated at TT (0.7 V), the power analysis's      signoff ir (TT)
+                   0.63 V of SS.                                                corner.
+   U5    minor     The feed-point script chose straps by x only, so a split     Straps must overlap the pad in y, and positions count from   scripts/bump_sites.py gave the same points on run 10's
+                   strap would get points far from its pad, and it assumed a    the die's lower-left corner.                                 routed database before and after the change
+                   die at the origin.
+   U6    minor     The VSS pad spans x = 24 to 36 um, so only one of its        Figures corrected: strip x = 2 to 29 um, a third of each     integration notes, specification
+                   straps lies over the SRAMs; the VDD pads reach 1 um past     layer per rail, the west overhang stated.
+                   the west edge; strap cover is 33%, not 32%.
    ====  ========  ===========================================================  ===========================================================  ==========================================================

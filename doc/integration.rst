@@ -10,16 +10,24 @@ Placement and supply
 --------------------
 
 The block's origin must sit on the chip's bump grid so that a VDD bump column
-lies over the west SRAM strip, at x = 5 um from the block's west edge, and a
-VSS column at x = 30 um. Each rail's bumps are 50 um apart, and the two rails'
-columns are interleaved 25 um apart. About 70% of the block's current is drawn
-in the SRAM strip, and the static drop limit of 3% per rail was budgeted with
-those columns in place. The chip must also keep the block's M8 and M9 straps
-(1.6 um every 4.8 um, about 32% of each layer per rail) joined to its own
-distribution, and must not route signals over the block on M8 or M9.
+lies over the west SRAM strip (x = 2 to 29 um), at x = 5 um from the block's
+west edge, and a VSS column at x = 30 um. Each rail's bumps are 50 um apart,
+and the two rails' columns are interleaved 25 um apart. The VDD bumps lie at
+y = 12.5 um plus multiples of 50 um from the block's south edge, and the VSS
+bumps at y = 37.5 um plus multiples of 50 um. About 70% of the block's current
+is drawn in the SRAM strip, and the static drop limit of 3% per rail was
+budgeted with those bumps in place. The chip must also keep the block's M8 and
+M9 straps (1.6 um every 4.8 um, a third of each layer per rail) joined to its
+own distribution, and must not route signals over the block on M8 or M9.
+
 The IR analysis assumes a bump pad of at least 12 um square, joined to every
-M9 strap of its rail that runs under it. ``scripts/bump_sites.py`` gives the
-feed points that the analysis uses.
+M9 strap of its rail that runs under it. The pads of the west VDD column reach
+1 um past the block's west edge. ``scripts/bump_sites.py`` gives the feed
+points that the analysis uses. The bump, the pad and the chip's own grid are
+outside the analysis, so their drop must be budgeted on top of the block's. The
+block draws about 160 mA at TT (112.5 mW in run 10), about 13 mA a VDD bump on
+average, and its worst drop was 2.34% (VDD) and 2.83% (VSS) of 0.7 V on run
+10's routed database.
 
 Signals are routed on M2 to M7 inside the block. The chip may route over the
 block only on M8 and M9 and only with supply.

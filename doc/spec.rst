@@ -630,12 +630,13 @@ or three M9 straps of its rail, and the analysis feeds every strap under the pad
 at three points 4 um apart. A single point on one 1.6 um strap would add the
 spreading resistance of thin M9 around that point, which a pad does not have.
 
-The static drop limit is 3% per rail, 21 mV at 0.7 V, counting each SRAM at
-3 mW. The twelve SRAMs draw 36 mW, about 70% of the block's current, in the
+The static drop limit is 3% per rail, 21 mV at the 0.7 V of TT, the corner of
+the power analysis, counting each SRAM at 3 mW. The twelve SRAMs draw 36 mW, about 70% of the block's current, in the
 western strip. With the nearest bump column 49 um away the drop was estimated
 at 22 mV before the local M4 to M7 stack. The block's origin on the bump grid
-therefore puts a VDD column and a VSS column, 25 um apart, over the 30 um SRAM
-strip, and M8 and M9 straps cover at least 30% of their layer per rail. The
+therefore puts a VDD column (x = 5 um) and a VSS column (x = 30 um), 25 um
+apart, over the SRAM strip (x = 2 to 29 um); the VSS pads reach 5 um into the
+strip's eastern SRAM column, and M8 and M9 straps cover at least 30% of their layer per rail. The
 integration notes state both. In a hierarchy the 3% is shared between the
 levels, since their drops add.
 

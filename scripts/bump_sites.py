@@ -19,6 +19,8 @@ odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
+left_edge = die.xMin() / dbu
+bottom_edge = die.yMin() / dbu
 width = die.xMax() / dbu
 height = die.yMax() / dbu
 
@@ -33,11 +35,12 @@ for name in ("VDD", "VSS"):
         sys.exit(f"no M9 straps on {name}")
 
     sites = []
-    x = COLUMN[name]
+    x = left_edge + COLUMN[name]
     while x < width:
-        y = ROW[name]
+        y = bottom_edge + ROW[name]
         while y < height:
-            under = [strap for strap in straps if abs((strap[0] + strap[1]) / 2 - x) < PAD / 2]
+            under = [strap for strap in straps
+                     if abs((strap[0] + strap[1]) / 2 - x) < PAD / 2 and strap[2] < y + PAD / 2 and strap[3] > y - PAD / 2]
             if not under:
                 sys.exit(f"no {name} strap under the bump at ({x}, {y})")
             for left, right, bottom, top in sorted(under):

@@ -26,6 +26,10 @@ did not reach the stage that gives the figure.
    09   a9fdea3  cts        -2.9        \-         +10.0     \-        \-      9,276        50.2%
    09   a9fdea3  signoff    -509.6      -57.05     -25.3     0         0       9,276        50.2%
    10   a9fdea3  signoff    -46.2       -3.82      -51.6     0         38,505  9,385        50.6%
+   11   a9fdea3  cts        +0.1        \-         \-        \-        \-      \-           \-
+   11   a9fdea3  grt        -228.0      -22.25     \-        \-        \-      \-           \-
+   12   a9fdea3  grt        -414.9      -58.48     \-        \-        \-      \-           \-
+   13   a9fdea3  cts        -10.4       \-         \-        \-        \-      \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -43,3 +47,12 @@ final margin), and its area and utilization are from
 ``scripts/check_targets.tcl``. Run 03 was also taken through the tree (``build/flow2``). Its hold repair
 inserted 6,938 buffers, nearly all on scan inputs, and legalisation then
 failed on one of them (DPL-0036), so it reached no routed stage.
+
+Run 11 is a whole ``make signoff`` from a clean checkout of commit d469d2d
+(the ECO stage with the leaf split, slew margin and hold margin of that
+commit). The machine stopped during its ECO stage's detailed route, so it
+gave no routed or signed-off figures; its ``cts`` row is the tree step's
+repair and its ``grt`` row reads the design after global routing with the
+constraints read after the tree, over global-routing parasitics. Runs 12 and 13 restart from run 11's global placement
+with one change each (``12_placement_experiments.rst``); their rows are read
+as run 11's, and neither change was kept.

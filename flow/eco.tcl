@@ -38,6 +38,9 @@ set_wire_rc -clock -layer M5
 extract_routed
 set ::clock_tree_built 1
 source $::env(HISTORY_UNIT_SDC)
+# placement estimates first, for the nets that repair changes; the extracted parasitics then
+# replace them on every routed net
+estimate_parasitics -placement
 extract_routed
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -67,10 +70,18 @@ foreach net [$block getNets] {
 
 # repair: slew and capacitance, then setup with the operand outputs held 40 ps short of their
 # budget (as at placement and after the tree), then hold
-# repair sees the routes through the global router's estimates, which follow the routed
-# detours and stay valid for the nets that repair changes (extracted parasitics are dropped
-# from a net once its pins change)
+# repair reads the extracted parasitics of the routed wires; a net whose pins change loses
+# them and is estimated from its placement until it is routed again. Only the nets that
+# repair changes lose their wires: run 11's stage repaired over global-routing estimates and
+# routed every signal net again (43,231 violations after the router's first pass, against the
+# routing stage's 31,943), which took as long again as the routing stage
 remove_fillers
+# the routing set-up of the routing stage: pin access first, layer derating and the clock
+# layers (flow/global_route.tcl). The global router is opened for incremental routing ahead of
+# the first edit, so that it follows every net that the edits change
+pin_access
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 # the legaliser is set up here, where every cell is still legal; buffer insertion calls it
 detailed_placement
 # one leaf of the walk registers' gated tree spans 87 um with 168 um of wire, and its slew at
@@ -143,46 +154,27 @@ foreach net [$block getNets] {
   incr split
 }
 detailed_placement
-# the routing set-up of the routing stage: pin access first, layer derating and the clock
-# layers (flow/global_route.tcl). Run 10 routed its ECO without them, over guides that
-# counted every track as free, and the kit's deck then found 22,600 markers on M2, M3 and V1
-# that the first route didn't have; this set-up has not been through a run yet
-pin_access
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-estimate_parasitics -global_routing
-puts "eco: global routing estimates"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-# as the stock flow does after global routing: repair with the router idle, then legalise
-# under incremental routing; buffer removal merges nets that the router may not hold
-# (repair_timing stopped with GRT-0013 on such a merge)
-proc legalise_routed {} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 # slew and capacitance with 20% margin: run 10 repaired 91 slew misses over global-routing
 # estimates, and the new route still left 90 pins over the limit (worst 579 ps at FF)
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-legalise_routed
+detailed_placement
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -max 805 [get_ports operand_data*]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 set_output_delay {*}$core -max 765 [get_ports operand_data*]
-legalise_routed
-# hold with 25 ps of margin: in run 10 the new route moved hold by up to 19 ps from the
-# global-routing estimates (+10.0 ps there, -8.7 ps once extracted)
-repair_timing -hold -hold_margin 25 -skip_buffer_removal -verbose
-legalise_routed
+detailed_placement
+# hold with the flow's margin: the nets that repair leaves alone keep their wires and their
+# extracted parasitics, so hold moves only where a net is routed again (run 10's whole new
+# route moved it by up to 19 ps)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+detailed_placement
 check_placement -verbose
 
-# the detailed router takes the global router's guides for every net and routes them all
-# again on top of any wire that is left (1.3 million violations when only the 7,014 changed
-# nets lost their wires, run 10), so every signal wire is removed and the design is routed
-# anew along the new guides
+# nets whose pins were added, removed, resized or moved lose their wires and get new guides;
+# every other net keeps its wire. Run 10 tried this after a full global route had given every
+# net new guides, and the detailed router then routed every net again over the old wires (1.3
+# million violations); here the global router routes only the nets changed since it was opened
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set changed 0
 foreach net [$block getNets] {
@@ -192,13 +184,14 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     incr changed
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: $changed nets changed; every signal net is routed again"
+puts "eco: $changed nets changed lose their wires and are routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1

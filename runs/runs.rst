@@ -30,6 +30,8 @@ did not reach the stage that gives the figure.
    11   a9fdea3  grt        -228.0      -22.25     \-        \-        \-      \-           \-
    12   a9fdea3  grt        -414.9      -58.48     \-        \-        \-      \-           \-
    13   a9fdea3  cts        -10.4       \-         \-        \-        \-      \-           \-
+   14   a9fdea3  cts        +0.1        \-         \-        \-        \-      \-           \-
+   14   a9fdea3  route      \-          \-         \-        0         0       \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -56,3 +58,9 @@ repair and its ``grt`` row reads the design after global routing with the
 constraints read after the tree, over global-routing parasitics. Runs 12 and 13 restart from run 11's global placement
 with one change each (``12_placement_experiments.rst``); their rows are read
 as run 11's, and neither change was kept.
+
+Run 14 is run 11's ``make signoff`` again, from a fresh clone of commit
+127fc5d (the same flow), with its ECO stage at commit 3b6fb7e
+(``14_clean_signoff.rst``). Its ``route`` row gives global routing's
+overflow and the router's count at its last pass; it was stopped in its ECO
+stage, so it has no sign-off figures.

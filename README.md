@@ -37,7 +37,9 @@ signed off again at commit 19eeb96. Both verdicts are `SIGNOFF FAIL`; every
 miss of run 10 stands in `signoff/pending` with its figure, and short
 excerpts of run 10 are in `doc/signoff/`. The design is one flat level, so
 there is no timing across levels to add: signoff times the whole block flat,
-with the SRAMs by their Liberty.
+with the SRAMs by their Liberty. Runs 11 and 14, the next two `make signoff`
+runs, ended before sign-off (see the open items), so run 10's figures are the
+latest.
 
 | Target | Limit | Run 09 | Run 10 (ECO) | Source |
 |---|---|---|---|---|
@@ -105,7 +107,14 @@ The design is not signed off.
   `extract_parasitics`, which drops the router's patches (signoff's own note),
   and routed without the routing stage's pin access, derating and clock
   layers. Both are fixed in `flow/eco.tcl`; neither fix has been through a
-  run. Run 09's route, without the ECO, was clean.
+  whole run. Run 09's route, without the ECO, was clean.
+- No `make signoff` has finished since run 10. Run 11 was ended by a machine
+  stop in its ECO stage, and run 14 was stopped in its ECO stage, five hours and forty
+  minutes after it began. On this machine one detailed route of the block took 3 h
+  42 min at 12 threads (run 14; run 09 took 85 minutes at 8 threads), and run 11's ECO stage routed the whole design a
+  second time. The ECO stage now routes again only the nets that its repair changes
+  (commit 3b6fb7e); that has not been through a whole run. See
+  `runs/14_clean_signoff.rst`.
 - Setup misses by 46 ps at SS (operand select registers, walk stage gate
   enable) and hold by up to 8 ps at FF after one ECO pass; the scan inputs
   miss hold by 52 ps in shift mode. A second repair pass over the new route
@@ -117,7 +126,20 @@ The design is not signed off.
   with the planned bump columns.
 - The register-file clock gates lie 17 to 38 um from the drivers of their
   enables (run 08), not beside them as the plan has it; two delay stages ahead
-  of each gate give the enables their setup instead.
+  of each gate give the enables their setup instead. Global placement puts
+  them beside their drivers, and the tree builder then moves each to the
+  middle of its registers. Fixed in place before the tree (run 13), they put
+  the whole tree 116 ps later and cost 290 more hold buffers, so they stay
+  where the tree builder puts them.
+- The M8 and M9 straps (1.6 um at 0.8 um spacing) break the technology LEF's
+  1.0 um spacing for wide wires (review finding U1). The kit's DRC deck
+  passed them in run 09. Straps of 1.6 um every 5.2 um would meet it, a grid
+  change that must come before the final revision.
+- signoff's IR and power checks count each SRAM at its Liberty power (4.7 mW
+  on the workload) plus the 3 mW that the locked limits add to every SRAM,
+  7.7 mW in all, where the specification counts 3 mW (Power grid). The IR
+  drop is therefore judged at more than twice the SRAM current that the
+  specification budgets.
 - `runs/signoff.csv` holds run 10's figures, so the record check compares
   the next run with a failing one.
 - The final revision (register parity) has not been started.

@@ -34,6 +34,8 @@ did not reach the stage that gives the figure.
    14   a9fdea3  route      \-          \-         \-        0         0       \-           \-
    15   a9fdea3  signoff    -231.1      -26.62     -19.5     0         0       9,305        50.3%
    16   a9fdea3  signoff    -226.0      -17.75     -21.1     0         0       9,305        50.3%
+   17   a9fdea3  signoff    -226.0      -17.75     -21.1     0         0       9,305        50.3%
+   18   a9fdea3  grt        -13.4       -0.28      +6.6      0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -74,3 +76,9 @@ that database signed off without an ECO, and run 16 with the
 threshold-voltage ECO of ``flow/eco_vt.tcl``. Their rows give signoff's own
 figures as for run 09; their DRC column is signoff's routing check, and area
 and utilization are from ``scripts/check_targets.tcl``.
+
+Run 17 (``17_clean_signoff.rst``) is a whole ``make signoff`` from a clean
+checkout of commit da6d8c8; its figures equal run 16's. Run 18
+(``18_global_route_repair.rst``) is the global-routing stage alone on run 14's
+tree with the repair hook ``flow/grt_repair.tcl``; its row reads the design
+over global-routing estimates at SS (hold is the worst over the corners).

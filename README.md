@@ -12,7 +12,7 @@ metadata and the saved values.
 
 ![Routed history unit](doc/layout.png)
 
-The picture is the final database of run 16 (SRAM columns on the west,
+The picture is the final database of run 17 (SRAM columns on the west,
 register file along the east edge, control between them).
 
 ## RTL freeze
@@ -28,23 +28,21 @@ an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Run 14 is one `make signoff` from a clean checkout of commit 127fc5d, up to and
-including detailed routing (0 violations). Its ECO stage, which repaired with
-buffers and routed the changed nets again, did not finish: the router's first
-pass took 44 minutes to 41,828 violations, as long as a whole second route, and
-that stage was taken out of the flow. Run 15 signed off run 14's routed
-database without an ECO; run 16 took the same database through the ECO stage
-that replaced it (`flow/eco_vt.tcl`, threshold-voltage swaps, which change no
-wire) and then through the rest of the `signoff` recipe, with the flow of
-commit a2bf87b (the run's files differed from it in two comments): fill, GDS, the views, `signoff run signoff/history_unit.toml` with
-every check in both modes (`func`, `shift`) at SS, TT and FF, and the
-project's own checks. See `runs/15_routed_signoff.rst`. The verdict is
-`SIGNOFF OPEN` (open: slack, electrical), not `SIGNOFF PASS`: every miss of run 16 stands in `signoff/pending` with its
-figure, and short excerpts of run 16 are in `doc/signoff/`. The design is one
+Run 17 is one `make signoff NUM_CORES=14` from a clean checkout of commit
+da6d8c8, with an empty work folder: synthesis, floorplan, placement, the
+tree, global and detailed routing (0 violations), the threshold-voltage ECO
+stage (`flow/eco_vt.tcl`, which changes no wire), fill, GDS, the views,
+`signoff run signoff/history_unit.toml` with every check in both modes
+(`func`, `shift`) at SS, TT and FF, and the project's own checks, in 5 h 47 min
+on this machine (`runs/17_clean_signoff.rst`). Its figures equal run 16's to
+the digit (run 16 took run 14's routed database through the same stages), so
+the table's column for runs 16 and 17 holds both. The verdict is
+`SIGNOFF OPEN` (open: slack, electrical), not `SIGNOFF PASS`: every miss of runs 16 and 17 stands in `signoff/pending` with its
+figure, and short excerpts of run 17 are in `doc/signoff/`. The design is one
 flat level, so there is no timing across levels to add: signoff times the
 whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Run 10 (earlier ECO) | Run 15 (no ECO) | Run 16 (VT ECO) | Source |
+| Target | Limit | Run 10 (earlier ECO) | Run 15 (no ECO) | Runs 16, 17 (VT ECO) | Source |
 |---|---|---|---|---|---|
 | Setup at SS, 850 MHz (`func`) | slack >= 0 | -46.2 ps, 203 endpoints | -231.1 ps, 1,206 endpoints | -226.0 ps, 581 endpoints | signoff slack |
 | Setup at TT, FF (`func`) | slack >= 0 | -5.6 ps, +6.0 ps | -86.3, -10.2 ps | -83.0, -8.4 ps | signoff slack |
@@ -91,7 +89,7 @@ KLayout, Verilator and Icarus Verilog.
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
-| `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global and detailed routing, each from the saved database of the one before. |
+| `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), and detailed routing, each from the saved database of the one before. |
 | `make eco`, `make final` | The ECO stage on the routed database (parasitics extracted in a session of their own by `flow/eco_extract.tcl`, then threshold-voltage swaps for setup by `flow/eco_vt.tcl`, which change no wire), then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written in a session of its own corner), netlist, SPEF and SDC. |
 | `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check, the project's own checks of what the command does not measure (four-state reset, scan shift, and `make targets` for the SLVT share, utilization, operand margin, clock insertion and port-register skew, with its bad-input test), the excerpts in `doc/signoff/` and the layout picture. |
@@ -114,19 +112,18 @@ KLayout, Verilator and Icarus Verilog.
 
 The design is not signed off.
 
-- No single `make signoff` has run from a clean checkout to the end of
-  sign-off since run 09. On this machine synthesis to the end of detailed
-  routing takes five hours (run 14: detailed route 3 h 42 min at 12 threads),
-  and the ECO stage with buffers and a new route of the changed nets took as
-  long as a second route (runs 11 and 14). Runs 15 and 16 continue run 14 from
-  its routed database. The ECO stage now changes no wire, so the flow needs one
-  detailed route; a whole run has not yet been timed.
-- Setup misses by 226 ps at SS (run 16) on the register file's write-enable
+- Commit of `runs/18_global_route_repair.rst` and later: the global-routing
+  stage repairs slew, setup and hold over the global routes
+  (`flow/grt_repair.tcl`). On run 14's tree it took setup from -228.0 to
+  -13.4 ps and hold from -17.6 to +6.6 ps over global-routing estimates
+  (run 18), in 31 minutes. It has not been detailed-routed or signed off;
+  the table's figures are from the flow without it (runs 16 and 17).
+- Setup misses by 226 ps at SS (runs 16 and 17) on the register file's write-enable
   decode from `writeback_valid`: the miss appears at global routing (-228.0 ps
   in run 11, against +0.1 ps after the tree's repair over placement
   estimates), where the global router detours the decode nets, and the flow's
-  last buffering repair runs before that. Repair at global routing reached
-  -33.7 ps in a probe (`runs/14_clean_signoff.rst`) and is the next step.
+  last buffering repair ran before that in runs 16 and 17. The repair at
+  global routing (run 18) addresses it; its signed-off figure is open.
 - The operand outputs miss setup by 78.2 ps at SS, and the operand read margin
   is -78.2 ps against +40 ps.
 - Hold misses by up to 21.1 ps at FF on the `writeback_result` inputs to the

@@ -77,9 +77,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # the stock repair after global routing adds buffers that legalisation could not place
-# among the tree's hold buffers beside the register file (DPL-0036), so timing is repaired
-# at the end of placement and after the tree only
+# among the tree's hold buffers beside the register file (DPL-0036); the hook repairs slew,
+# setup and hold over the global routes instead, with a wider legalisation as a fallback,
+# and routes the changed nets again
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

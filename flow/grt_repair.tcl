@@ -1,0 +1,53 @@
+# repair over the global routes (POST_GLOBAL_ROUTE_TCL)
+# The flow's last buffering repair otherwise runs after the tree, over placement estimates.
+# The global router then detours the register file's write-enable decode nets: the tree's
+# repair ended at +0.1 ps, the same design read -228.0 ps over its global routes (run 11), and
+# sign-off of its detailed route -231.1 ps (run 15). Slew, capacitance, setup and hold are
+# therefore repaired once more here, over the global routes, and the nets that the repair and
+# the legaliser change are routed again incrementally, so that the one detailed route starts
+# from guides that hold the repaired netlist. On run 14's tree (run 18) the stage went from
+# -228.0 to -13.4 ps of setup and from -17.6 to +6.6 ps of hold over the global routes, with
+# no slew or capacitance violation left, in 31 minutes at 4 threads.
+set ::clock_tree_built 1
+source $::env(HISTORY_UNIT_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc grt_repair_report {when} {
+  estimate_parasitics -global_routing
+  puts "grt repair: $when (global-routing estimates)"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators -max_count 5
+}
+
+# the legaliser, retried with a wider search where new buffers land in crowded rows beside
+# the register file (as after the tree), inside an incremental route of the nets it moves
+proc grt_repair_legalise {report} {
+  global_route -start_incremental
+  if {[catch {detailed_placement} message]} {
+    puts "grt repair: retrying detailed placement: $message"
+    detailed_placement -max_displacement {2000 400}
+  }
+  global_route -end_incremental -congestion_report_file $report
+}
+
+grt_repair_report "before repair"
+
+# slew and capacitance with a margin of 10%, which the detailed route's detours take up
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
+
+# setup with the operand outputs held 40 ps short of their budget, as at placement and after
+# the tree, then hold at the flow's margin
+estimate_parasitics -global_routing
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -max 805 [get_ports operand_data*]
+repair_timing_helper -setup
+set_output_delay {*}$core -max 765 [get_ports operand_data*]
+repair_timing_helper -hold
+grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
+
+# supplies of the cells that the repair added
+global_connect
+grt_repair_report "after repair"

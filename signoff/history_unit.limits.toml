@@ -9,8 +9,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 3.0
+# each SRAM counts at its Liberty power on the workload (4.7 mW in the first routed runs),
+# which is above the specification's 3 mW, so no further power is added to it
 
 # core and ring clocks
 [[timing.clock]]
@@ -139,3 +139,8 @@ max = 5
 figure = "retire_rate"
 value = "bench_workload_retired / bench_workload_cycles"
 min = 3.9
+
+# the outline fixed at RTL freeze: 44% starting utilization, 127.448 x 201.517 um die
+[[goal]]
+figure = "die_area_um2"
+max = 25683

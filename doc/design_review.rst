@@ -110,10 +110,9 @@ a concrete failing case. The fixes are part of the specification.
    T20   minor     The outcome of two writebacks to one register still          Outcome restated for the two cases.                          bench run test=rules
                    described a mix of dropped and kept ports, which the flag
                    no longer allows.
-   U1    serious   The M8 and M9 straps (1.6 um at 0.8 um spacing) break the    Open. The kit's DRC deck passed the grid in run 09, and no   signoff drc (run 09); the LEF rule has no check of its
-                   technology LEF's 1.0 um spacing for wires over 1.0 um wide   signal is routed on M8 or M9. Straps of 1.6 um every 5.2 um  own yet
-                   that run side by side over 1.8 um.                           meet the LEF with 30.8% a rail, but change the grid that
-                                                                                the final revision must keep, so they wait for a full run.
+   U1    serious   The M8 and M9 straps (1.6 um at 0.8 um spacing) break the    Fixed: straps of 1.6 um every 5.2 um (flow/pdn.tcl), 1.0 um  signoff drc and ir from run 19 on;
+                   technology LEF's 1.0 um spacing for wires over 1.0 um wide   apart, 31% of each layer per rail. The grid is frozen for    the LEF rule has no check of its own
+                   that run side by side over 1.8 um.                           both revisions.
    U2    serious   Only the bump columns' x was stated. A chip that puts the    The bump rows are stated in the integration notes (VDD at    integration notes, scripts/bump_sites.py
                    VDD rows at y = 37.5 um moves every bump 25 um, with the     12.5 um, VSS at 37.5 um, plus multiples of 50 um).
                    VSS margin 1.2 mV.

@@ -17,7 +17,7 @@ y = 12.5 um plus multiples of 50 um from the block's south edge, and the VSS
 bumps at y = 37.5 um plus multiples of 50 um. About 70% of the block's current
 is drawn in the SRAM strip, and the static drop limit of 3% per rail was
 budgeted with those bumps in place. The chip must also keep the block's M8 and
-M9 straps (1.6 um every 4.8 um, a third of each layer per rail) joined to its
+M9 straps (1.6 um every 5.2 um, 31% of each layer per rail) joined to its
 own distribution, and must not route signals over the block on M8 or M9.
 
 The IR analysis assumes a bump pad of at least 12 um square, joined to every

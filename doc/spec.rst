@@ -640,9 +640,17 @@ strip's eastern SRAM column, and M8 and M9 straps cover at least 30% of their la
 integration notes state both. In a hierarchy the 3% is shared between the
 levels, since their drops add.
 
-signoff ir counts each SRAM at its Liberty power in the workload (4.7 mW) plus
-the 3 mW that the limits add to every SRAM, 7.7 mW in all, so the drop is judged
-at more than twice the current that the specification counts. On run 10's
+signoff ir and signoff power count each SRAM at its Liberty power on the
+workload (4.7 mW in run 16), with no power added by the limits. That is above
+the 3 mW that this section budgets, so the drop is judged on the safe side.
+On run 10's
 routed database it read 3.05% (VDD) and 4.64% (VSS) with one feed point a bump,
 and 2.34% and 2.83% with the pads above, both worst at the north-western
-metadata SRAMs; run 16's routed database read the same 2.34% and 2.83%.
+metadata SRAMs; run 16's routed database read the same 2.34% and 2.83%. Those
+three runs counted a further 3 mW on every SRAM, 7.7 mW in all.
+
+The M8 and M9 straps are 1.6 um wide every 5.2 um, 1.0 um apart: the
+technology LEF asks 1.0 um between wires of that width over a parallel run of
+1.8 um or more, and each rail keeps 31% of both layers. Runs up to 18 had 1.6 um
+straps every 4.8 um, 0.8 um apart (review finding U1). The grid is frozen with
+this change for both revisions.

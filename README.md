@@ -140,15 +140,13 @@ The design is not signed off.
   middle of its registers. Fixed in place before the tree (run 13), they put
   the whole tree 116 ps later and cost 290 more hold buffers, so they stay
   where the tree builder puts them.
-- The M8 and M9 straps (1.6 um at 0.8 um spacing) break the technology LEF's
-  1.0 um spacing for wide wires (review finding U1). The kit's DRC deck
-  passed them in runs 09, 15 and 16. Straps of 1.6 um every 5.2 um would meet
-  it, a grid change that must come before the final revision.
-- signoff's IR and power checks count each SRAM at its Liberty power (4.7 mW
-  on the workload) plus the 3 mW that the locked limits add to every SRAM,
-  7.7 mW in all, where the specification counts 3 mW (Power grid). The IR
-  drop is therefore judged at more than twice the SRAM current that the
-  specification budgets; it meets 3% even so (run 16).
+- The M8 and M9 straps are now 1.6 um every 5.2 um, which meets the technology
+  LEF's 1.0 um spacing for wires of that width (review finding U1); runs up to
+  18 had them 0.8 um apart. The new grid goes through IR from run 19 on.
+- signoff's IR and power checks count each SRAM at its Liberty power on the
+  workload (4.7 mW in run 16) with nothing added, which is above the
+  specification's 3 mW (Power grid), so the drop is judged on the safe side.
+  Runs up to 18 counted a further 3 mW on every SRAM.
 - `runs/signoff.csv` holds run 16's figures (`signoff run --record`). Against
   run 10's record, which it replaced, setup is worse (-226.0 against -46.2 ps)
   and hold better (-21.1 against -51.6 ps): run 10 had the buffering ECO.

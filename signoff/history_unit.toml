@@ -75,5 +75,5 @@ reason = "the synchronized core reset tells the ring side that the core domain i
 
 # bump pads on M9, written by scripts/bump_sites.py from the placed database
 [power]
-sources.VDD = [["M9", 5.452, 8.5], ["M9", 5.452, 12.5], ["M9", 5.452, 16.5], ["M9", 10.252, 8.5], ["M9", 10.252, 12.5], ["M9", 10.252, 16.5], ["M9", 5.452, 58.5], ["M9", 5.452, 62.5], ["M9", 5.452, 66.5], ["M9", 10.252, 58.5], ["M9", 10.252, 62.5], ["M9", 10.252, 66.5], ["M9", 5.452, 108.5], ["M9", 5.452, 112.5], ["M9", 5.452, 116.5], ["M9", 10.252, 108.5], ["M9", 10.252, 112.5], ["M9", 10.252, 116.5], ["M9", 5.452, 158.5], ["M9", 5.452, 162.5], ["M9", 5.452, 166.5], ["M9", 10.252, 158.5], ["M9", 10.252, 162.5], ["M9", 10.252, 166.5], ["M9", 53.452, 8.5], ["M9", 53.452, 12.5], ["M9", 53.452, 16.5], ["M9", 58.252, 8.5], ["M9", 58.252, 12.5], ["M9", 58.252, 16.5], ["M9", 53.452, 58.5], ["M9", 53.452, 62.5], ["M9", 53.452, 66.5], ["M9", 58.252, 58.5], ["M9", 58.252, 62.5], ["M9", 58.252, 66.5], ["M9", 53.452, 108.5], ["M9", 53.452, 112.5], ["M9", 53.452, 116.5], ["M9", 58.252, 108.5], ["M9", 58.252, 112.5], ["M9", 58.252, 116.5], ["M9", 53.452, 158.5], ["M9", 53.452, 162.5], ["M9", 53.452, 166.5], ["M9", 58.252, 158.5], ["M9", 58.252, 162.5], ["M9", 58.252, 166.5], ["M9", 101.452, 8.5], ["M9", 101.452, 12.5], ["M9", 101.452, 16.5], ["M9", 106.252, 8.5], ["M9", 106.252, 12.5], ["M9", 106.252, 16.5], ["M9", 101.452, 58.5], ["M9", 101.452, 62.5], ["M9", 101.452, 66.5], ["M9", 106.252, 58.5], ["M9", 106.252, 62.5], ["M9", 106.252, 66.5], ["M9", 101.452, 108.5], ["M9", 101.452, 112.5], ["M9", 101.452, 116.5], ["M9", 106.252, 108.5], ["M9", 106.252, 112.5], ["M9", 106.252, 116.5], ["M9", 101.452, 158.5], ["M9", 101.452, 162.5], ["M9", 101.452, 166.5], ["M9", 106.252, 158.5], ["M9", 106.252, 162.5], ["M9", 106.252, 166.5]]
-sources.VSS = [["M9", 27.052, 33.5], ["M9", 27.052, 37.5], ["M9", 27.052, 41.5], ["M9", 31.852, 33.5], ["M9", 31.852, 37.5], ["M9", 31.852, 41.5], ["M9", 27.052, 83.5], ["M9", 27.052, 87.5], ["M9", 27.052, 91.5], ["M9", 31.852, 83.5], ["M9", 31.852, 87.5], ["M9", 31.852, 91.5], ["M9", 27.052, 133.5], ["M9", 27.052, 137.5], ["M9", 27.052, 141.5], ["M9", 31.852, 133.5], ["M9", 31.852, 137.5], ["M9", 31.852, 141.5], ["M9", 27.052, 183.5], ["M9", 27.052, 187.5], ["M9", 27.052, 191.5], ["M9", 31.852, 183.5], ["M9", 31.852, 187.5], ["M9", 31.852, 191.5], ["M9", 75.052, 33.5], ["M9", 75.052, 37.5], ["M9", 75.052, 41.5], ["M9", 79.852, 33.5], ["M9", 79.852, 37.5], ["M9", 79.852, 41.5], ["M9", 84.652, 33.5], ["M9", 84.652, 37.5], ["M9", 84.652, 41.5], ["M9", 75.052, 83.5], ["M9", 75.052, 87.5], ["M9", 75.052, 91.5], ["M9", 79.852, 83.5], ["M9", 79.852, 87.5], ["M9", 79.852, 91.5], ["M9", 84.652, 83.5], ["M9", 84.652, 87.5], ["M9", 84.652, 91.5], ["M9", 75.052, 133.5], ["M9", 75.052, 137.5], ["M9", 75.052, 141.5], ["M9", 79.852, 133.5], ["M9", 79.852, 137.5], ["M9", 79.852, 141.5], ["M9", 84.652, 133.5], ["M9", 84.652, 137.5], ["M9", 84.652, 141.5], ["M9", 75.052, 183.5], ["M9", 75.052, 187.5], ["M9", 75.052, 191.5], ["M9", 79.852, 183.5], ["M9", 79.852, 187.5], ["M9", 79.852, 191.5], ["M9", 84.652, 183.5], ["M9", 84.652, 187.5], ["M9", 84.652, 191.5]]
+sources.VDD = [["M9", 5.652, 8.5], ["M9", 5.652, 12.5], ["M9", 5.652, 16.5], ["M9", 10.852, 8.5], ["M9", 10.852, 12.5], ["M9", 10.852, 16.5], ["M9", 5.652, 58.5], ["M9", 5.652, 62.5], ["M9", 5.652, 66.5], ["M9", 10.852, 58.5], ["M9", 10.852, 62.5], ["M9", 10.852, 66.5], ["M9", 5.652, 108.5], ["M9", 5.652, 112.5], ["M9", 5.652, 116.5], ["M9", 10.852, 108.5], ["M9", 10.852, 112.5], ["M9", 10.852, 116.5], ["M9", 5.652, 158.5], ["M9", 5.652, 162.5], ["M9", 5.652, 166.5], ["M9", 10.852, 158.5], ["M9", 10.852, 162.5], ["M9", 10.852, 166.5], ["M9", 52.452, 8.5], ["M9", 52.452, 12.5], ["M9", 52.452, 16.5], ["M9", 57.652, 8.5], ["M9", 57.652, 12.5], ["M9", 57.652, 16.5], ["M9", 52.452, 58.5], ["M9", 52.452, 62.5], ["M9", 52.452, 66.5], ["M9", 57.652, 58.5], ["M9", 57.652, 62.5], ["M9", 57.652, 66.5], ["M9", 52.452, 108.5], ["M9", 52.452, 112.5], ["M9", 52.452, 116.5], ["M9", 57.652, 108.5], ["M9", 57.652, 112.5], ["M9", 57.652, 116.5], ["M9", 52.452, 158.5], ["M9", 52.452, 162.5], ["M9", 52.452, 166.5], ["M9", 57.652, 158.5], ["M9", 57.652, 162.5], ["M9", 57.652, 166.5], ["M9", 99.252, 8.5], ["M9", 99.252, 12.5], ["M9", 99.252, 16.5], ["M9", 104.452, 8.5], ["M9", 104.452, 12.5], ["M9", 104.452, 16.5], ["M9", 109.652, 8.5], ["M9", 109.652, 12.5], ["M9", 109.652, 16.5], ["M9", 99.252, 58.5], ["M9", 99.252, 62.5], ["M9", 99.252, 66.5], ["M9", 104.452, 58.5], ["M9", 104.452, 62.5], ["M9", 104.452, 66.5], ["M9", 109.652, 58.5], ["M9", 109.652, 62.5], ["M9", 109.652, 66.5], ["M9", 99.252, 108.5], ["M9", 99.252, 112.5], ["M9", 99.252, 116.5], ["M9", 104.452, 108.5], ["M9", 104.452, 112.5], ["M9", 104.452, 116.5], ["M9", 109.652, 108.5], ["M9", 109.652, 112.5], ["M9", 109.652, 116.5], ["M9", 99.252, 158.5], ["M9", 99.252, 162.5], ["M9", 99.252, 166.5], ["M9", 104.452, 158.5], ["M9", 104.452, 162.5], ["M9", 104.452, 166.5], ["M9", 109.652, 158.5], ["M9", 109.652, 162.5], ["M9", 109.652, 166.5]]
+sources.VSS = [["M9", 29.052, 33.5], ["M9", 29.052, 37.5], ["M9", 29.052, 41.5], ["M9", 34.252, 33.5], ["M9", 34.252, 37.5], ["M9", 34.252, 41.5], ["M9", 29.052, 83.5], ["M9", 29.052, 87.5], ["M9", 29.052, 91.5], ["M9", 34.252, 83.5], ["M9", 34.252, 87.5], ["M9", 34.252, 91.5], ["M9", 29.052, 133.5], ["M9", 29.052, 137.5], ["M9", 29.052, 141.5], ["M9", 34.252, 133.5], ["M9", 34.252, 137.5], ["M9", 34.252, 141.5], ["M9", 29.052, 183.5], ["M9", 29.052, 187.5], ["M9", 29.052, 191.5], ["M9", 34.252, 183.5], ["M9", 34.252, 187.5], ["M9", 34.252, 191.5], ["M9", 75.852, 33.5], ["M9", 75.852, 37.5], ["M9", 75.852, 41.5], ["M9", 81.052, 33.5], ["M9", 81.052, 37.5], ["M9", 81.052, 41.5], ["M9", 75.852, 83.5], ["M9", 75.852, 87.5], ["M9", 75.852, 91.5], ["M9", 81.052, 83.5], ["M9", 81.052, 87.5], ["M9", 81.052, 91.5], ["M9", 75.852, 133.5], ["M9", 75.852, 137.5], ["M9", 75.852, 141.5], ["M9", 81.052, 133.5], ["M9", 81.052, 137.5], ["M9", 81.052, 141.5], ["M9", 75.852, 183.5], ["M9", 75.852, 187.5], ["M9", 75.852, 191.5], ["M9", 81.052, 183.5], ["M9", 81.052, 187.5], ["M9", 81.052, 191.5]]

@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input timing targets targets_bad_input image picture excerpts eco clean
+.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input timing targets targets_bad_input image picture excerpts eco clean
 
 # flow stages
 synth:
@@ -56,8 +56,12 @@ views: final
 	$(FLOW) do-generate_abstract CORNERS=slow
 	$(FLOW) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
 		$(RESULTS)/history_unit.lef $(RESULTS)/history_unit_slow.lib $(RESULTS)/history_unit_fast.lib $(VIEWS)
+	for mode in func shift; do \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=view_sdc_$$mode \
+			MODE_SDC=flow/constraints/$$mode.sdc MODE_SDC_VIEW=$(CURDIR)/$(VIEWS)/history_unit_$$mode.sdc || exit 1; \
+	done
 
 # floorplan targets on the placed database
 check: place
@@ -66,10 +70,32 @@ check: place
 # the check must fail on a copy with one pin moved to the wrong edge
 check_bad_input: place
 	mkdir -p $(WORK)/tests
-	$(OPENROAD_PYTHON) tests/floorplan/move_pin.py $(RESULTS)/3_place.odb $(WORK)/tests/moved_pin.odb
+	$(OPENROAD_PYTHON) tests/cases/floorplan/move_pin.py $(RESULTS)/3_place.odb $(WORK)/tests/moved_pin.odb
 	if $(OPENROAD_PYTHON) scripts/check_floorplan.py --scan $(WORK)/tests/moved_pin.odb > $(WORK)/tests/moved_pin.log 2>&1; then \
 		echo "check_floorplan passed a moved pin"; exit 1; fi
 	grep -q "FAIL  port operand_data\[0\] on the west edge" $(WORK)/tests/moved_pin.log
+
+# pin order: each pin's edge, order, layer and position, from the placed pins
+# doc/pin_order.csv is the committed file that the neighbouring blocks agree to; every
+# revision's placed pins must match it exactly
+PIN_ORDER = doc/pin_order.csv
+PIN_ORDER_DATABASE ?= $(RESULTS)/3_place.odb
+pin_order: place
+	mkdir -p $(WORK)/tests
+	$(OPENROAD_PYTHON) scripts/pin_order.py write $(PIN_ORDER_DATABASE) $(WORK)/pin_order.csv
+	python3 scripts/pin_order.py compare $(PIN_ORDER) $(WORK)/pin_order.csv
+
+pin_order_file: place
+	$(OPENROAD_PYTHON) scripts/pin_order.py write $(PIN_ORDER_DATABASE) $(PIN_ORDER)
+
+# the comparison must fail on a copy with one pin moved to the wrong edge
+pin_order_bad_input: place
+	mkdir -p $(WORK)/tests
+	$(OPENROAD_PYTHON) tests/cases/floorplan/move_pin.py $(PIN_ORDER_DATABASE) $(WORK)/tests/moved_pin.odb
+	$(OPENROAD_PYTHON) scripts/pin_order.py write $(WORK)/tests/moved_pin.odb $(WORK)/tests/moved_pin_order.csv
+	if python3 scripts/pin_order.py compare $(PIN_ORDER) $(WORK)/tests/moved_pin_order.csv > $(WORK)/tests/moved_pin_order.log 2>&1; then \
+		echo "pin order comparison passed a moved pin"; exit 1; fi
+	grep -q "FAIL  operand_data\[0\]: edge east -> west" $(WORK)/tests/moved_pin_order.log
 
 # slow-corner timing of a stage's database in the functional mode
 TIMING_DATABASE ?= 3_place.odb
@@ -90,7 +116,7 @@ targets:
 
 # the check must fail on a copy with the worst operand read cell swapped for a slow one
 targets_bad_input:
-	$(TARGETS_SESSION) RUN_SCRIPT=$(CURDIR)/tests/targets/slow_operand_cell.tcl RUN_LOG_NAME_STEM=slow_operand_cell \
+	$(TARGETS_SESSION) RUN_SCRIPT=$(CURDIR)/tests/cases/targets/slow_operand_cell.tcl RUN_LOG_NAME_STEM=slow_operand_cell \
 		TARGETS_DATABASE=$(TARGETS_DATABASE) SLOW_CELL_DATABASE=$(TARGETS_WORK)/slow_operand_cell.odb
 	if $(MAKE) targets TARGETS_DATABASE=$(TARGETS_WORK)/slow_operand_cell.odb TARGETS_SPEF= \
 		> $(TARGETS_WORK)/slow_operand_cell_targets.log 2>&1; then \
@@ -114,7 +140,7 @@ picture:
 ci:
 	mkdir -p $(WORK)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(WORK)/bench.log 2>&1 & bench=$$!; \
-	$(MAKE) check check_bad_input; flow=$$?; \
+	$(MAKE) check check_bad_input pin_order pin_order_bad_input; flow=$$?; \
 	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
 	test $$flow -eq 0 && test $$passed -eq 0
 	scripts/check_four_state.sh

@@ -80,5 +80,15 @@ each data bit has its eight pins together, ``writeback_result`` of ports 0 to
 writeback control pins at the middle. The north edge carries dispatch over
 the western half, then retire, flush and flush request, and the operand
 selects at the eastern end. The south edge carries scan, resets, clocks and
-the ring. The exact order is read from the block's LEF, which ``make views``
-writes.
+the ring.
+
+The exact order is ``doc/pin_order.csv``, which ``scripts/pin_order.py``
+writes from the placed pins and which the neighbouring blocks must agree to.
+It has one line per pin with its edge, its order along that edge (from south
+to north on the east and west edges, from west to east on the north and
+south edges, counting from 0), its layer, and the centre and size of its
+shape in um from the block's origin. The east edge has 576 pins on M4, the
+north edge 373 and the south edge 40 on M5, and the west edge has none. Both
+revisions have exactly these pins, ``machine_check`` among them, and
+``make pin_order`` compares every revision's placed pins with the file. The
+block's LEF, which ``make views`` writes, carries the same shapes.

@@ -13,10 +13,10 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 }
 
 if ! iverilog -g2012 -s history_unit_four_state_tb -o "$build/four_state.vvp" \
-    tests/four_state/clock_gate_cell.sv \
+    tests/cases/four_state/clock_gate_cell.sv \
     tb/models/fakeregfile_64x64.sv \
     $rtl \
-    tests/four_state/history_unit_four_state_tb.sv > "$build/compile.log" 2>&1; then
+    tests/cases/four_state/history_unit_four_state_tb.sv > "$build/compile.log" 2>&1; then
   grep -E ': error:' "$build/compile.log" | sort -u | head -20
   echo "FAIL four-state: the RTL does not compile in Icarus (log in $build/compile.log)"
   exit 1

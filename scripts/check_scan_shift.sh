@@ -37,7 +37,7 @@ for flavor in R L SL; do
       exit 1
     fi
   done
-  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" tests/scan_shift/sequential_cells.v > "$build/models/sequential_$flavor.v"
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavor/g" tests/cases/scan_shift/sequential_cells.v > "$build/models/sequential_$flavor.v"
 done
 
 # chains traced through the netlist, and a copy with one chain broken
@@ -56,7 +56,7 @@ for netlist in netlist broken; do
       "$build"/models/*.v \
       tb/models/fakeregfile_64x64.sv \
       "$build/$netlist.v" \
-      tests/scan_shift/scan_shift_tb.sv > "$build/compile_$netlist.log" 2>&1; then
+      tests/cases/scan_shift/scan_shift_tb.sv > "$build/compile_$netlist.log" 2>&1; then
     grep -E 'error' "$build/compile_$netlist.log" | sort -u | head -20
     echo "FAIL scan shift: the $netlist netlist does not compile in Icarus (log in $build/compile_$netlist.log)"
     exit 1

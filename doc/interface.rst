@@ -6,6 +6,8 @@ This document gives what is seen at the ports and in the ring registers of
 "sampled at edge c" is sampled at the end of cycle c. All signals are active
 high. Multi-lane buses place lane or port i at ``[w*i +: w]`` for a field of
 width w.
+The sections before the last hold for both revisions, except where the last
+section (Final revision) gives what the final revision adds or changes.
 
 Ports
 -----
@@ -39,7 +41,7 @@ port has a BUFx2 driver and a 10 fF load.
    ``flush_request_valid``   out  1      north   590 ps out       registered, a fault was found at the head (one cycle)
    ``flush_request_tag``     out  9      north   590 ps out       tag of the faulting slot
    ``flush_request_meta``    out  64     north   590 ps out       metadata word of the faulting slot
-   ``machine_check``         out  1      north   590 ps out       tied low in the base revision
+   ``machine_check``         out  1      north   590 ps out       tied low in the base revision (Final revision)
    ``ring_clk``              in   1      south                    ring clock, 10 ns, asynchronous to ``clk``
    ``ring_rst_n``            in   1      south                    ring domain reset, asserted asynchronously
    ``ring_in_valid``         in   1      south   5 ns in          ring byte valid, on ``ring_clk``
@@ -314,3 +316,174 @@ edge from r + 1 to s + 2. The core holds mode ready low from its reset until
 the first mode word arrives, and that level is its post-reset mode request. If
 the core is in reset at edge r, edge r loads 0 into the buffer and sets
 complete and overlap.
+
+Final revision
+--------------
+
+The final revision stores a parity bit with each byte of each register,
+checks each valid operand read, logs the errors in the ring node and drives
+``machine_check``. Its ports, pins, ring frames and core rules are the base's.
+
+.. table:: Port driven in the final revision
+
+   =================  ===  =====  =====  ==========  ====================================================
+   Port               Dir  Width  Edge   Budget      Meaning
+   =================  ===  =====  =====  ==========  ====================================================
+   ``machine_check``  out  1      north  590 ps out  registered, high from a checked read with a parity
+                                                     error until the error log has been cleared
+   =================  ===  =====  =====  ==========  ====================================================
+
+Parity and checks
+~~~~~~~~~~~~~~~~~
+
+Parity
+   Every register write, restores included, stores with byte k (bits
+   [8k+7:8k]) a parity bit equal to the exclusive OR of the byte's eight bits.
+   While the core side's copy of the parity inject bit (mode bit 5) is set,
+   all eight parity bits of each write are stored inverted. The core side
+   takes the bit with the mode word and uses 0 from a core reset until the
+   word arrives. The data and parity of a register are written by the same
+   port at the same edge. Nothing else changes a parity bit while the block
+   runs, so a checked read fails only after an upset of a stored bit or a
+   write under parity inject.
+
+Read check
+   Let ``operand_select_valid[i]`` be sampled at edge c. The read is checked
+   when its register has been written at an edge after the last core reset,
+   up to and including edge c. Byte k of the read fails when its eight bits
+   in ``operand_data`` in cycle c+1 and the register's parity bit k at that
+   time hold an odd number of ones. A checked read with one or more failing
+   bytes is one error, and edge c+2 is its log edge. Data shown in any other
+   cycle is not checked.
+
+Machine check
+   For an error in a read selected at edge c, ``machine_check`` is high from
+   cycle c+3. It stays high until every error logged since it rose has reached
+   the ring log and the log has been cleared after the last such arrival, by a
+   clearing write or a ring reset. It then falls within 6 ``ring_clk``
+   periods of that clear. It rises only for an error.
+
+Error log
+   An error reaches the ring log (error flag set, count incremented, and
+   recorded as the first error if the flag was clear) at most 14 ``ring_clk``
+   periods after its log edge, when the ring domain is out of reset
+   throughout. After a core reset (edges j and k as below), no error is
+   reported before edge k+67, and the bound then counts from the later of its
+   log edge and edge k+67. Errors reach the log in the order
+   of their log edges, and those of one log edge in port order. The count
+   counts errors, not failing bytes, and saturates at 255.
+
+Reset
+   For a core reset with edges j and k as in the base's reset rule, reads
+   selected up to edge j are checked and their errors raise ``machine_check``
+   up to cycle j+3. Reads selected at edges j+1 and j+2 return their data
+   unchecked, and selects from edge j+3 to k+2 are ignored. The first read that
+   can be checked is one selected at edge k+3 or later of a register written
+   at an edge from k+3 on, so ``machine_check`` is low from cycle j+4 and is
+   not high again before cycle k+6. The ring log keeps its contents. An error
+   is missing from it when the ring node has not taken its report by edge
+   j+3, which can happen to errors logged within 14 ``ring_clk`` periods
+   before that edge. A ring reset clears the log and the parity inject bit.
+   An error that the core side has logged and not yet seen acknowledged is
+   logged after the ring reset ends, once more if the ring node had already
+   taken it. The first report after a ring reset is taken at ring edge k+5
+   of that reset at the earliest, so a read whose data byte is registered at
+   that edge or earlier finds the log empty (bit 0 of 0x03 and registers 0x04
+   to 0x06 read 0).
+
+Scan
+   ``machine_check`` follows its scan chain during shift, like the other
+   registered outputs, and must be ignored while ``scan_mode`` is high. After
+   a scan test the written bits hold scan data, so a core reset must come
+   before the first functional read, and the error log holds scan data until
+   a clearing write or a ring reset.
+
+.. table:: Requests that meet in the final revision
+
+   ==========================================================  ===========================================================================
+   Case                                                        Outcome
+   ==========================================================  ===========================================================================
+   operand read of a register written at the same edge         checked against the parity written with the new value
+   two writebacks write one register in one cycle              data and parity both from the highest-numbered port, no parity error
+   valid read of a register not written since the last core    data returned, not checked
+   reset
+   errors on several ports at one log edge                     one error each, taken in port order, the lowest port is the first error
+   several failing bytes in one read                           one error, each failing byte set in the byte mask
+   restore of a value captured from a register in error        stored with parity generated from the value, not checked or logged
+   writeback of a value that a failed read returned            stored with parity generated from the value, the error was logged for the
+                                                               read if it was checked
+   read of a register last written under parity inject         all bytes fail if the read is checked, byte mask 0xFF
+   ring write that changes parity inject                       takes effect at the edge at which the core side takes the mode word,
+                                                               writes before it keep the old setting
+   error while the error flag is set                           counted, first error unchanged, ``machine_check`` stays high
+   error with the count at 255                                 the count stays at 255
+   clearing write and a report taken at one ``ring_clk`` edge  the clear comes first, the log then holds that report alone
+   clearing write while errors are still in the core side      those errors are logged after the clear, ``machine_check`` stays high
+   ring read of an error register at the edge of a report      returns the value from before the report
+   report pending in the core side during a ring reset         logged after the ring reset ends
+   report taken before a ring reset and not yet acknowledged   logged again after the ring reset ends
+   in the core side
+   core reset with errors not yet taken by the ring node       those errors are lost, the log keeps what it holds
+   write of 0 to bit 0 of 0x03, writes to 0x04 to 0x06         no effect
+   ==========================================================  ===========================================================================
+
+Ring registers of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The identity tells software which revision it reads. The mode register gains
+the parity inject bit, and four addresses hold the error log.
+
+.. table:: Register map changes
+
+   =======  ================================  ======  ============================
+   Address  Register                          Access  Reset
+   =======  ================================  ======  ============================
+   0x00     identity                          read    0x49
+   0x01     mode                              read    0x0C (parity inject off)
+                                              write
+   0x03     error status                      read    0x00
+                                              write
+   0x04     error count                       read    0x00
+   0x05     first error port and register     read    0x00
+   0x06     first error bytes                 read    0x00
+   =======  ================================  ======  ============================
+
+.. table:: Mode register (0x01), final revision
+
+   =====  =====================  =====  =====================================================
+   Bits   Field                  Reset  Meaning
+   =====  =====================  =====  =====================================================
+   [4:0]  base fields            0x0C   as in the base revision
+   [5]    parity inject          0      register writes store their parity inverted
+   [7:6]  none                   0      read as zero
+   =====  =====================  =====  =====================================================
+
+.. table:: Error status register (0x03)
+
+   ====  ======  ======================================================================
+   Bit   Access  Meaning
+   ====  ======  ======================================================================
+   0     read    an error has reached the log since the last clear
+   0     write   1 clears the log (this bit and registers 0x04 to 0x06), 0 has no effect
+   1     read    ``machine_check``, through a two-flop synchronizer on ``ring_clk``
+   7:2   read    zero
+   ====  ======  ======================================================================
+
+.. table:: Error count and first error (0x04 to 0x06)
+
+   =======  =====  ============================================================
+   Address  Bits   Field
+   =======  =====  ============================================================
+   0x04     [7:0]  errors that reached the log since the last clear, saturating
+                   at 255
+   0x05     [4:0]  register of the first error
+   0x05     [6:5]  operand port of the first error
+   0x05     [7]    zero
+   0x06     [7:0]  failing bytes of the first error, bit k for byte k
+   =======  =====  ============================================================
+
+The first error is the first that reached the log after the last clear. Its
+fields read 0 while bit 0 of 0x03 is clear and do not change until the next
+clear, so software reads them once it has seen that bit set. Each field fits in
+one byte, so no value tears across frames. After a clearing write, software can
+read bit 1 of 0x03 to see ``machine_check`` fall.

@@ -17,7 +17,9 @@ slots. It may be set from 192 to 256 in steps of 4, and is 192 in this design
 (see the unit table below for the reason).
 The ports, the ring registers and the rules that the core must keep are given
 in the interface specification. This document describes
-how the block meets them.
+how the block meets them. The sections up to the power grid describe the base
+revision, and the final revision, which adds register-file parity to it, is
+described in the last section (Final revision).
 
 Overview and data flow
 ----------------------
@@ -654,3 +656,297 @@ technology LEF asks 1.0 um between wires of that width over a parallel run of
 1.8 um or more, and each rail keeps 31% of both layers. Runs up to 18 had 1.6 um
 straps every 4.8 um, 0.8 um apart (review finding U1). The grid is frozen with
 this change for both revisions.
+
+Final revision
+--------------
+
+The final revision adds byte parity on each register, checks on the four
+operand reads, an error log in the ring node and the ``machine_check`` output.
+It keeps the base revision's outline, pins and pin order, macro placement and
+power grid, and the sections above hold for it except where this section says
+otherwise. It is signed off as the variant ``final`` of ``history_unit`` with
+the base's limits, and its outline, pins and pin order are compared with the
+base's. What is seen at the ports and in the ring registers is given in the
+interface specification (Final revision).
+
+.. table:: Units added or changed
+
+   ====================  ======================================================================
+   Unit                  Change in the final revision
+   ====================  ======================================================================
+   ``register_file``     eight parity slices, 32 parity generators, 32 written bits
+   ``read_check``        new unit, read valid and index registers, check registers, byte
+                         checks
+   ``error_report``      new unit, error accumulator, report holding register and request,
+                         ``machine_check``
+   ``ring_node``         error log registers, report acknowledge, two synchronizers, parity
+                         inject mode bit, identity
+   ====================  ======================================================================
+
+Parity storage
+~~~~~~~~~~~~~~
+
+Each register carries eight parity bits, one for each byte. Parity bit k is the
+exclusive OR of bits [8k+7:8k], so a byte and its parity bit together hold an
+even number of ones. Bit k of the 32 registers forms parity slice k, which has
+a data slice's storage and write selects, no capture read ports and the read
+multiplexers of the read checks below. It is placed in the column left free
+after byte k (Floorplan). Its flops are clocked by the same 32
+register clock gates as the data, so each gate drives 72 flops instead of 64.
+
+Each write port has a parity generator for each byte, 32 in all, each a tree
+of seven XOR2 cells. A generator takes the port's write data after the choice
+between ``writeback_result`` and the restore value, so a writeback and a
+restore alike store parity computed from the value written. While the parity
+inject mode bit is set, the eight generated bits of each write are inverted.
+The parity slices use the data slices' write selects, so the data and the
+parity of a register always come from the same port at the same edge. When two
+ports write one register at one edge, port 3's data and parity are taken
+together, and a clock gate that stays closed changes neither.
+
+The capture SRAMs hold 64-bit values, so parity is not saved with an old value,
+and a restore generates parity again from the restored value. Capture reads are
+not checked. A register whose parity has already failed therefore passes its
+value to the capture SRAM unchecked, and a restore of that value stores it with
+good parity. The error is logged only if an operand read of the register found
+it before the register was overwritten. A writeback of a wrong value, for
+example one that the core computed from a failed read, also gets good parity,
+and its error was logged by the read that returned it.
+
+Written bits
+~~~~~~~~~~~~
+
+The register file and its parity bits have no reset, so after power-up or a
+scan test they hold arbitrary values with arbitrary parity. Each register
+therefore has a written bit, and a read is checked only when its register's
+written bit is set. The bit is cleared at every edge at which the core logic is
+in reset and set at every other edge that writes the register (a kept writeback
+or a restore). No read of a register is checked until the register has been
+written after the last core reset, so its contents cannot raise
+``machine_check`` before that write (design review, R6). A register written
+before a core reset keeps its value and good parity, but its reads are not
+checked again until it is next written.
+
+The 32 written bits are flops on ``clk`` with the core reset. The set term of a
+register is formed from its write data selects, which already drive 72 slices,
+and from the fault-walk drop flag, because the selects alone also name the
+target of a dropped writeback. It is not taken from the clock-gate enables,
+whose decode is the block's most critical write path.
+
+Read checks
+~~~~~~~~~~~
+
+A valid read is checked on registered copies of its data and parity, in the
+cycle after the data leaves the block, so that nothing is added to the select
+registers, word lines or read multiplexers of the operand path. For port i with
+``operand_select_valid[i]`` sampled at edge c, the check takes the stages
+below.
+
+.. table:: Read check of one port
+
+   ======  ==================================================================================
+   Edge    Registers loaded
+   ======  ==================================================================================
+   c       one-hot select registers (base), read valid flag, read index
+   c+1     check data (``operand_data``), check parity (the eight parity bits at the read
+           index), check index, check qualified (read valid flag and the indexed written bit)
+   c+2     ``machine_check`` and the error accumulator, the log edge of the read
+   ======  ==================================================================================
+
+The read valid flag is loaded at each edge and the read index, from
+``operand_select``, only on a valid select, both beside the one-hot select
+registers. In cycle c+1 each parity slice reads the indexed register's parity
+bit through a 32-to-1 multiplexer for each port. The multiplexers are addressed
+by the read index, which reaches the eight parity slices over 20 wires along the
+register file, and not by the one-hot selects, so the select lines keep their
+load. A multiplexer for each port on the same index reads the written bit. Each
+``operand_data`` bit is loaded at edge c+1 into a check data flop placed beside
+the slice's output driver. That flop's data pin (0.55 fF in the SS Liberty of
+DFFHQNx1, against the port's 10 fF) is the only load that the checks add to the
+operand output path. The check data, parity and index registers of a port are
+loaded through one clock gate for each port, enabled by its read valid flag.
+The check qualified flag is loaded at each edge.
+
+In cycle c+2 the check of byte k of port i is an XOR tree over its eight check
+data bits and its check parity bit, placed in parity column k. Port i is in
+error when its check qualified flag is set and any of its eight byte checks
+fails. The 32 byte checks go to the error report unit beside the
+``machine_check`` pin, which logs them at edge c+2.
+
+Error report and machine check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each log edge the error report unit adds the errors to its accumulator,
+which holds a count and the first error since the accumulator last started. The
+count is 8 bits wide and saturates at 255, and an edge with n ports in error
+adds n. When the count was zero, the first error is taken from the
+lowest-numbered port in error, as its port, its register (the check index) and
+its byte mask (the failing byte checks).
+
+``machine_check`` is a flop beside its pin. It is set at each log edge with an
+error and then stays high while the accumulator's count is nonzero, while the
+report request or the synchronized report acknowledge is high, or while the
+synchronized error flag of the ring log is high. It falls at the first edge at
+which none of these holds and no error is logged. It is therefore high from an
+error until the ring log has received the error and has been cleared, and the
+pin and the log agree. A level held until cleared is used rather than a pulse
+for each error, because the chip's error controller may sample the pin on a
+slower clock and could miss a single 1.176 ns pulse. A core reset clears it.
+
+Reports cross to the ring node through a four-phase level handshake like that
+of the mode transfer, run from the core side, with the word held stable as the
+snapshot holding register is. At an edge at which the report request and the
+synchronized acknowledge are low and the accumulator's count is nonzero, the
+unit copies the accumulator into its 23-bit report holding register, raises the
+request and starts the accumulator again with that edge's errors. At the first
+``ring_clk`` edge at which the synchronized request is high and the acknowledge
+low, the ring node adds the held count to the log's count (saturating at 255),
+takes the held first error if the log's error flag is clear, sets the flag and
+raises the acknowledge. The core side lowers the request when it sees the
+acknowledge, and the ring side lowers the acknowledge when it sees the request
+low. The holding register is written only while the handshake is idle and is
+not reset by the core reset, so it is stable whenever the ring node may copy
+it. A core reset drops the request, but the ring node may still act on its
+synchronized copy of the old request for up to four ``ring_clk`` periods. The
+unit therefore raises no request at edges k+3 to k+66 of a core reset (Resets),
+64 edges counted by a 6-bit counter that the reset clears, so the holding
+register is never rewritten while the ring node may still copy it. The mode
+ready flag cannot serve here, because a mode transfer already in progress at
+the reset sets it again within a few cycles.
+
+A ring write that clears the log clears the flag, the count and the first error
+at one ``ring_clk`` edge, and a report copied at the same edge is applied after
+the clear. Errors still in the accumulator or in the handshake at the clear are
+logged after it and keep ``machine_check`` high. The core side sees the flag
+fall through its synchronizer, and ``machine_check`` falls once all errors
+that the core side has logged have been reported.
+
+.. table:: Clock-domain crossings added
+
+   =========================  ============  ====================================================
+   Signal                     Into          Scheme
+   =========================  ============  ====================================================
+   report request             ``ring_clk``  two-flop synchronizer
+   ``machine_check``          ``ring_clk``  two-flop synchronizer, read in the error status
+   report acknowledge         ``clk``       two-flop synchronizer
+   error flag                 ``clk``       two-flop synchronizer
+   report holding register    ``ring_clk``  held stable, loaded into the log on the synchronized
+                                            request
+   =========================  ============  ====================================================
+
+Like the base's crossings, each must settle within one core period ahead of its
+synchronizer. The parity inject bit travels in the mode word, which grows to six
+bits.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+The parity bits, the read index, the check data, parity and index registers and
+the report holding register are not reset, under the base's rule for storage
+and for data read only under a valid bit (Resets). The other flops that this
+revision adds reset with their domain.
+
+.. table:: Reset of one domain alone, additions of the final revision
+
+   ======  ===================================================================================
+   Domain  Effect
+   ======  ===================================================================================
+   core    Clears the written bits, the read valid and check qualified flags, the
+           accumulator, the report request and its 64-cycle hold-off counter, the two
+           core-side synchronizers, the core's copy of the parity inject bit and
+           ``machine_check``. The register values, their parity
+           and the ring log are kept. A report whose request the ring node has already seen
+           is still logged. Errors in the accumulator and a report that the ring node has not
+           yet seen are lost. Reads in flight at the reset are not checked.
+   ring    Clears the log (flag, count, first error), the acknowledge, the ring-side
+           synchronizers and the parity inject bit, which the core then follows. The core side
+           keeps its accumulator and request, so a report pending at the reset is logged when
+           the reset ends. A report that the ring node had copied but whose acknowledge the
+           core side had not yet seen is logged again. ``machine_check`` falls as after a
+           clear unless the core side still has errors to report.
+   ======  ===================================================================================
+
+In shift the added flops take scan data, so the written bits, the check
+registers, the log and ``machine_check`` hold scan data, and ``machine_check``
+follows its chain like the other registered outputs. The chip must ignore
+``machine_check`` while ``scan_mode`` is high. The four check clock gates take
+``scan_enable`` as their test enable, like the other gates. A core reset after
+a scan test clears the written bits, so no read is checked against the scan
+contents of the register file. The ring log holds scan data until a ring reset
+or a clear.
+
+Timing
+~~~~~~
+
+.. table:: Paths added or loaded by the final revision
+
+   ==========================================  ==========================  ============================================
+   Path                                        Available                   Added
+   ==========================================  ==========================  ============================================
+   ``writeback_result`` to parity flop         about 530 ps, as the data   three XOR2 levels and the inject XOR
+   ``operand_select`` to read index            about 350 ps, as the        one gate input on each select pin
+                                               one-hot selects
+   one-hot select register to                  376 ps, about 358 ps        one flop data pin on each output net, 72
+   ``operand_data``                            after derate                flops under each register clock gate
+   ``operand_data`` to check data flop         1,141 ps less setup         nothing beyond the output path
+   read index to check parity and qualified    1,141 ps less setup         20 index wires, 32-to-1 multiplexers
+   check registers to the log edge             1,141 ps less setup         byte checks, wires to the north-east corner
+   ``machine_check`` flop to pin               551 ps (590 ps out)         the flop beside its pin
+   ==========================================  ==========================  ============================================
+
+The base keeps at least 40 ps of setup slack at SS on the operand outputs for
+these checks (Timing budgets). In the final revision the operand outputs must
+meet setup at SS with no reserve left. Two effects of the checks reach that
+path. The check data flop adds its data pin to each output net, and the
+register clock gates' subtrees grow by an eighth, which can delay the storage
+flops' clocks and with them the launch of the operand reads. The second is
+measured at the final revision's first clock tree. ``machine_check`` is a port
+register and keeps to the same clock skew limit as the other port registers.
+
+Floorplan and area
+~~~~~~~~~~~~~~~~~~
+
+The parity slice of byte k is placed in the column left free after byte k, so
+its write data, clock and index wires stay beside the byte (Floorplan). The
+check data flops sit beside their slices' output drivers, the read valid and
+index registers beside the one-hot select registers, and the error report unit
+beside the ``machine_check`` pin. The ring side of the log is part of the ring
+node in the south strip. ``machine_check`` keeps the pin that the base places
+for it on the north edge on M5, between ``flush_request_meta[63]`` and
+``operand_select_valid[0]`` (``doc/pin_order.csv``). No other pin, macro or
+strap moves.
+
+.. table:: Cells added, estimate before synthesis
+
+   ===================================================  =====  ===========  ==========
+   Group                                                Flops  Other cells  Area (um2)
+   ===================================================  =====  ===========  ==========
+   parity slices, storage and write selects             256    900          175
+   parity generators and inject (4 ports x 8 bytes)     0      256          41
+   written bits, set terms and index multiplexers       32     220          35
+   read valid flags and read index                      24     24           10
+   parity read multiplexers (4 ports x 8 bytes)         0      1,150        137
+   check registers and their four clock gates           312    4            92
+   byte checks and port errors                          0      272          43
+   error report, ``machine_check``, core inject bit     59     150          32
+   ring node log, synchronizers, mode bit, decode       31     110          21
+   total                                                714    about 3,090  about 585
+   ===================================================  =====  ===========  ==========
+
+The areas are those of DFFHQNx1 (0.29 um2), XOR2 and AO22 cells in the kit's
+LVT LEF, and the counts follow the structures above. About 3,800 cells are
+6.4% of the base's 59,439. The added flops join the chains, so the seven core
+chains grow from 1,009 flops each (run 16) to about 1,107, chain 7 grows from
+280 to about 311, and a full shift takes about 11 us. ``clk`` then drives about
+7,800 flops and 53 clock gates.
+
+Starting utilization is the synthesized netlist's standard-cell and SRAM area
+over the core area, as for the base, whose 10,672 um2 gave 44% of the
+24,320 um2 core at RTL freeze. The estimate adds about 585 um2, so the final
+revision starts at about 46.3% against its limit of 48% (11,674 um2), and the
+estimate can grow by about 70% before it reaches the limit. With the base's
+ratio of placed to synthesized standard-cell area (9,305 um2 in run 16 against
+7,922 um2) and run 08's taps and SRAMs (115 and 2,809 um2), the final revision
+would place at about 53% of the core. The added cells start in LVT, and repair
+moves to SLVT only what timing needs. These figures are estimates until the
+first synthesis of the final revision.

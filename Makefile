@@ -9,7 +9,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input timing targets targets_bad_input image picture excerpts eco clean
+.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input utilization utilization_bad_input timing targets targets_bad_input image picture excerpts eco clean
 
 # flow stages
 synth:
@@ -97,6 +97,19 @@ pin_order_bad_input: place
 		echo "pin order comparison passed a moved pin"; exit 1; fi
 	grep -q "FAIL  operand_data\[0\]: edge east -> west" $(WORK)/tests/moved_pin_order.log
 
+# starting utilization of the synthesized netlist, at most 48% for either revision
+utilization: synth
+	$(OPENROAD_PYTHON) scripts/starting_utilization.py $(RESULTS)/1_synth.odb --max 0.48
+
+# the check must fail on a copy of the netlist with ten more macros
+utilization_bad_input: synth
+	mkdir -p $(WORK)/tests
+	$(OPENROAD_PYTHON) tests/cases/floorplan/extra_macros.py $(RESULTS)/1_synth.odb $(WORK)/tests/extra_macros.odb
+	if $(OPENROAD_PYTHON) scripts/starting_utilization.py $(WORK)/tests/extra_macros.odb --max 0.48 \
+		> $(WORK)/tests/extra_macros.log 2>&1; then \
+		echo "starting utilization passed a netlist with ten more macros"; exit 1; fi
+	grep -q "FAIL  starting utilization" $(WORK)/tests/extra_macros.log
+
 # slow-corner timing of a stage's database in the functional mode
 TIMING_DATABASE ?= 3_place.odb
 timing:
@@ -140,7 +153,7 @@ picture:
 ci:
 	mkdir -p $(WORK)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants > $(WORK)/bench.log 2>&1 & bench=$$!; \
-	$(MAKE) check check_bad_input pin_order pin_order_bad_input; flow=$$?; \
+	$(MAKE) check check_bad_input pin_order pin_order_bad_input utilization utilization_bad_input; flow=$$?; \
 	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
 	test $$flow -eq 0 && test $$passed -eq 0
 	scripts/check_four_state.sh

@@ -87,11 +87,12 @@ KLayout, Verilator and Icarus Verilog.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check and the pin-order comparison, each with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command. Bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check, the pin-order comparison and the starting utilization, each with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), and detailed routing, each from the saved database of the one before. |
 | `make eco`, `make final` | The ECO stage on the routed database (parasitics extracted in a session of their own by `flow/eco_extract.tcl`, then threshold-voltage swaps for setup by `flow/eco_vt.tcl`, which change no wire), then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written in a session of its own corner), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views`. |
+| `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |
 | `make signoff` | Every stage from a clean checkout, then `signoff run signoff/history_unit.toml` with every check, the project's own checks of what the command does not measure (four-state reset, scan shift, and `make targets` for the SLVT share, utilization, operand margin, clock insertion and port-register skew, with its bad-input test), the excerpts in `doc/signoff/` and the layout picture. |
 

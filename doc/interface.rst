@@ -81,7 +81,9 @@ meeting requests below, or is not specified.
 3. At most one port writes a register in one cycle.
 4. A redirect comes no later than the cycle in which its branch's writeback is
    sampled.
-5. The core writes a register before any valid operand read of it.
+5. The core writes a register before any valid operand read of it. The rule
+   holds from power-up. Register values survive a core reset, so a register
+   written before a core reset may be read after it.
 6. ``writeback_write`` is set only for a slot whose metadata flag [4] is set,
    and ``writeback_target`` then equals the slot's metadata target [9:5].
 7. Each slot gets at most one writeback, only while it is in the window, or
@@ -171,7 +173,7 @@ Meeting requests
    a writeback and a restore at one edge                       never happens, a kept writeback stops that cycle's restore
    operand read of a register written at the same edge         returns the value after the write
    operand read of a register restored at the same edge        returns the restored value
-   two restores of one register in one group                   the oldest slot's value remains (port 3 wins)
+   two restores of one register in one group                   the oldest slot's value remains (the highest-numbered restoring port wins)
    dispatch in the cycle of a redirect or fault                the lanes are dropped
    dispatch lanes in the input register at E0                  allocated at E0, those younger than ``flush_tag`` undone, the others kept
    redirect and fault raised at one edge                       the fault wins, the redirect is ignored and not counted
@@ -320,17 +322,19 @@ complete and overlap.
 Final revision
 --------------
 
-The final revision stores a parity bit with each byte of each register,
-checks each valid operand read, logs the errors in the ring node and drives
-``machine_check``. Its ports, pins, ring frames and core rules are the base's.
+The final revision stores a parity bit with each byte of each register, checks
+each valid operand read and each capture of an old value, logs the errors in
+the ring node and drives ``machine_check``. Its ports, pins, ring frames and
+core rules are the base's.
 
 .. table:: Port driven in the final revision
 
    =================  ===  =====  =====  ==========  ====================================================
    Port               Dir  Width  Edge   Budget      Meaning
    =================  ===  =====  =====  ==========  ====================================================
-   ``machine_check``  out  1      north  590 ps out  registered, high from a checked read with a parity
-                                                     error until the error log has been cleared
+   ``machine_check``  out  1      north  590 ps out  registered, high from a checked read or capture with
+                                                     a parity error until the error has been taken from
+                                                     the error log
    =================  ===  =====  =====  ==========  ====================================================
 
 Parity and checks
@@ -338,65 +342,93 @@ Parity and checks
 
 Parity
    Every register write, restores included, stores with byte k (bits
-   [8k+7:8k]) a parity bit equal to the exclusive OR of the byte's eight bits.
-   While the core side's copy of the parity inject bit (mode bit 5) is set,
-   all eight parity bits of each write are stored inverted. The core side
-   takes the bit with the mode word and uses 0 from a core reset until the
-   word arrives. The data and parity of a register are written by the same
-   port at the same edge. Nothing else changes a parity bit while the block
-   runs, so a checked read fails only after an upset of a stored bit or a
-   write under parity inject.
+   [8k+7:8k]) a parity bit equal to the exclusive OR of the byte's eight bits,
+   inverted while bit k of the core side's copy of the inject mask (0x07) is
+   set. The data and parity of a register are written together, by the
+   highest-numbered writing port when several write it at one edge. Nothing
+   else changes a parity bit while the block runs, so a check fails only after
+   an upset of a stored bit or a write under an inject mask.
+
+Inject mask
+   The core side takes the mask with the mode word, and uses 0 from a core
+   reset until the word arrives. A write sampled at the edge at which the core
+   side takes the word uses the old mask. Every write sampled after the
+   ``ring_clk`` edge that registers the data byte of a read of 0x02 with bit 3
+   clear uses the mask last written before that read.
+
+Written registers
+   A register counts as written from the first edge after the last core reset
+   at which a kept writeback with ``writeback_write`` set names it. Registers
+   keep their values across a core reset (core rule 5), but the reads and
+   captures of a register are not checked until it counts as written again.
 
 Read check
    Let ``operand_select_valid[i]`` be sampled at edge c. The read is checked
-   when its register has been written at an edge after the last core reset,
-   up to and including edge c. Byte k of the read fails when its eight bits
-   in ``operand_data`` in cycle c+1 and the register's parity bit k at that
-   time hold an odd number of ones. A checked read with one or more failing
-   bytes is one error, and edge c+2 is its log edge. Data shown in any other
-   cycle is not checked.
+   when its register counts as written at edge c (written at an edge up to and
+   including c) and c is not edge j+2 of a core reset (Reset below). Byte k fails when its eight bits in
+   ``operand_data`` in cycle c+1 and the register's parity bit k then hold an
+   odd number of ones. A checked read with one or more failing bytes is one
+   error from operand port i, and edge c+2 is its log edge. Data shown in any
+   other cycle is not checked.
+
+Capture check
+   Let a writeback with ``writeback_write`` set be sampled on port i at edge w
+   and kept. Its capture of the target's old value is checked when the target
+   counted as written before edge w and w is not edge j+2 of a core reset.
+   Byte k fails when byte k of the old value and its parity bit k hold an odd
+   number of ones. A checked capture with one or more failing bytes is one
+   error from capture port i (the capture of writeback port i), with the
+   target as its register, and edge w+2 is its log edge.
 
 Machine check
-   For an error in a read selected at edge c, ``machine_check`` is high from
-   cycle c+3. It stays high until every error logged since it rose has reached
-   the ring log and the log has been cleared after the last such arrival, by a
-   clearing write or a ring reset. It then falls within 6 ``ring_clk``
-   periods of that clear. It rises only for an error.
+   For an error with log edge L, ``machine_check`` is high from cycle L+1. It
+   stays high until every error logged since it rose has reached the live log
+   and has left it by a take, or has been cleared by a ring reset. It then
+   falls within 5 ``ring_clk`` periods of that take. It rises only for an
+   error, and a core reset does not change it.
 
 Error log
-   An error reaches the ring log (error flag set, count incremented, and
+   An error reaches the live log (error flag set, count incremented, and
    recorded as the first error if the flag was clear) at most 14 ``ring_clk``
-   periods after its log edge, when the ring domain is out of reset
-   throughout. After a core reset (edges j and k as below), no error is
-   reported before edge k+67, and the bound then counts from the later of its
-   log edge and edge k+67. Errors reach the log in the order
-   of their log edges, and those of one log edge in port order. The count
-   counts errors, not failing bytes, and saturates at 255.
+   periods after its log edge, when the ring domain is out of reset throughout.
+   Errors reach the log in the order of their log edges, and those of one log
+   edge in the order operand ports 0 to 3, then capture ports 0 to 3. The count
+   counts errors, not failing bytes, and saturates at 255. A take (a write of 1
+   to bit 0 of 0x03) copies the live log into 0x04 to 0x06 and empties it at
+   the ``ring_clk`` edge that registers the write's data byte. An error that
+   reaches the log at that edge is in the emptied live log, so every error that
+   reaches the log is in exactly one take, unless a ring reset clears it first.
 
 Reset
    For a core reset with edges j and k as in the base's reset rule, reads
-   selected up to edge j are checked and their errors raise ``machine_check``
-   up to cycle j+3. Reads selected at edges j+1 and j+2 return their data
-   unchecked, and selects from edge j+3 to k+2 are ignored. The first read that
-   can be checked is one selected at edge k+3 or later of a register written
-   at an edge from k+3 on, so ``machine_check`` is low from cycle j+4 and is
-   not high again before cycle k+6. The ring log keeps its contents. An error
-   is missing from it when the ring node has not taken its report by edge
-   j+3, which can happen to errors logged within 14 ``ring_clk`` periods
-   before that edge. A ring reset clears the log and the parity inject bit.
-   An error that the core side has logged and not yet seen acknowledged is
-   logged after the ring reset ends, once more if the ring node had already
-   taken it. The first report after a ring reset is taken at ring edge k+5
-   of that reset at the earliest, so a read whose data byte is registered at
-   that edge or earlier finds the log empty (bit 0 of 0x03 and registers 0x04
-   to 0x06 read 0).
+   selected and writebacks sampled up to edge j+1 are checked, with log edges
+   up to j+3. Those sampled at edge j+2 are carried out unchecked, and those
+   from edge j+3 to k+2 are ignored. The error log, the errors not yet
+   reported and ``machine_check`` are kept, and every error logged before the
+   reset is reported. The first read or capture that can be checked after the
+   reset is one at edge k+3 or later of a register written at an edge from k+3
+   on, so a new error raises ``machine_check`` no earlier than cycle k+6.
+
+   For a ring reset, let ``ring_rst_n`` be first sampled low at ``clk`` edge
+   j' and first sampled high again at ``clk`` edge k' by the core side, and at
+   ``ring_clk`` edges j_r and k_r by the ring node. The reset clears the live
+   and taken logs, the inject mask and every error not yet taken, and none of
+   them is logged again. ``machine_check`` is low from cycle j'+4. Errors with
+   log edges from j'+3 to k'+2 are lost, and those from k'+3 on are reported
+   once the ring domain is out of reset. The first report after the reset
+   reaches the live log at ring edge k_r+5 at the earliest, and 0x04 to 0x06
+   read 0 until the first take after the reset. ``ring_rst_n`` must be held
+   low for at least two ``ring_clk`` periods.
+
+   Both resets must be applied at power-up and after every scan test, with
+   both clocks running and ``rst_n`` still low when ``ring_rst_n`` rises.
+   Until the ring reset has been applied, ``machine_check`` and the error
+   registers are unknown or hold scan data.
 
 Scan
    ``machine_check`` follows its scan chain during shift, like the other
-   registered outputs, and must be ignored while ``scan_mode`` is high. After
-   a scan test the written bits hold scan data, so a core reset must come
-   before the first functional read, and the error log holds scan data until
-   a clearing write or a ring reset.
+   registered outputs. It must be ignored from ``scan_mode`` high until both
+   resets have been applied after the scan test.
 
 .. table:: Requests that meet in the final revision
 
@@ -404,34 +436,43 @@ Scan
    Case                                                        Outcome
    ==========================================================  ===========================================================================
    operand read of a register written at the same edge         checked against the parity written with the new value
-   two writebacks write one register in one cycle              data and parity both from the highest-numbered port, no parity error
-   valid read of a register not written since the last core    data returned, not checked
-   reset
-   errors on several ports at one log edge                     one error each, taken in port order, the lowest port is the first error
-   several failing bytes in one read                           one error, each failing byte set in the byte mask
-   restore of a value captured from a register in error        stored with parity generated from the value, not checked or logged
-   writeback of a value that a failed read returned            stored with parity generated from the value, the error was logged for the
-                                                               read if it was checked
-   read of a register last written under parity inject         all bytes fail if the read is checked, byte mask 0xFF
-   ring write that changes parity inject                       takes effect at the edge at which the core side takes the mode word,
-                                                               writes before it keep the old setting
+   two writebacks write one register in one cycle              data and parity both from the highest-numbered writing port, no parity
+                                                               error, every port's capture checked against the value from before
+   valid read of a register not counted as written             data returned, not checked
+   writeback to a register not counted as written              written, its capture not checked
+   read or writeback sampled at edge j+2 of a core reset       carried out, not checked
+   errors from several checks at one log edge                  one error each, in the order of the error log above
+   several failing bytes in one check                          one error, each failing byte set in the byte mask
+   errors at consecutive log edges that fall in two takes      each take's first error is the earliest of the errors that the take
+                                                               counts, also when the errors reach the log in two reports
+   restore of a value whose capture failed                     the capture error is logged, the restore stores the value with parity
+                                                               generated from it
+   writeback of a value that a failed read returned            stored with parity generated from the value, the read's error logged if
+                                                               the read was checked
+   read of a register last written under inject mask m         one error with byte mask m if the read is checked and m is nonzero
+   capture of a register last written under inject mask m      one capture error with byte mask m if the capture is checked and m is
+                                                               nonzero
+   write to 0x07 while registers are being written             takes effect at the edge at which the core side takes the mode word,
+                                                               writes sampled at that edge keep the old mask
    error while the error flag is set                           counted, first error unchanged, ``machine_check`` stays high
    error with the count at 255                                 the count stays at 255
-   clearing write and a report taken at one ``ring_clk`` edge  the clear comes first, the log then holds that report alone
-   clearing write while errors are still in the core side      those errors are logged after the clear, ``machine_check`` stays high
-   ring read of an error register at the edge of a report      returns the value from before the report
-   report pending in the core side during a ring reset         logged after the ring reset ends
-   report taken before a ring reset and not yet acknowledged   logged again after the ring reset ends
-   in the core side
-   core reset with errors not yet taken by the ring node       those errors are lost, the log keeps what it holds
+   take and an arriving report at one ``ring_clk`` edge        the take copies and empties the live log first, the report then goes into
+                                                               the emptied live log
+   report arriving after a take, before software reads 0x04    stays in the live log for the next take, 0x04 to 0x06 unchanged
+   take while errors are still in the core side                those errors reach the live log after the take, ``machine_check`` stays
+                                                               high
+   take of an empty live log                                   0x04 to 0x06 read 0
+   ring read of 0x04 to 0x06 at the edge of a take             returns the value from before the take
+   core reset with errors in the core side or in a handshake   kept and reported, ``machine_check`` unchanged
+   ring reset with a report in its handshake                   cleared on both sides, not logged after the reset
    write of 0 to bit 0 of 0x03, writes to 0x04 to 0x06         no effect
    ==========================================================  ===========================================================================
 
 Ring registers of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The identity tells software which revision it reads. The mode register gains
-the parity inject bit, and four addresses hold the error log.
+The identity tells software which revision it reads. Four addresses hold the
+error log and one the inject mask. The mode register is the base's.
 
 .. table:: Register map changes
 
@@ -439,51 +480,53 @@ the parity inject bit, and four addresses hold the error log.
    Address  Register                          Access  Reset
    =======  ================================  ======  ============================
    0x00     identity                          read    0x49
-   0x01     mode                              read    0x0C (parity inject off)
-                                              write
    0x03     error status                      read    0x00
                                               write
-   0x04     error count                       read    0x00
-   0x05     first error port and register     read    0x00
-   0x06     first error bytes                 read    0x00
+   0x04     taken error count                 read    0x00
+   0x05     taken first error                 read    0x00
+   0x06     taken first error bytes           read    0x00
+   0x07     parity inject mask                read    0x00
+                                              write
    =======  ================================  ======  ============================
-
-.. table:: Mode register (0x01), final revision
-
-   =====  =====================  =====  =====================================================
-   Bits   Field                  Reset  Meaning
-   =====  =====================  =====  =====================================================
-   [4:0]  base fields            0x0C   as in the base revision
-   [5]    parity inject          0      register writes store their parity inverted
-   [7:6]  none                   0      read as zero
-   =====  =====================  =====  =====================================================
 
 .. table:: Error status register (0x03)
 
    ====  ======  ======================================================================
    Bit   Access  Meaning
    ====  ======  ======================================================================
-   0     read    an error has reached the log since the last clear
-   0     write   1 clears the log (this bit and registers 0x04 to 0x06), 0 has no effect
+   0     read    an error is in the live log, that is, has reached it since the last
+                 take
+   0     write   1 takes the log (copies the live log into 0x04 to 0x06 and empties
+                 it), 0 has no effect
    1     read    ``machine_check``, through a two-flop synchronizer on ``ring_clk``
    7:2   read    zero
    ====  ======  ======================================================================
 
-.. table:: Error count and first error (0x04 to 0x06)
+.. table:: Taken log (0x04 to 0x06)
 
    =======  =====  ============================================================
    Address  Bits   Field
    =======  =====  ============================================================
-   0x04     [7:0]  errors that reached the log since the last clear, saturating
-                   at 255
+   0x04     [7:0]  errors in the live log at the last take, saturating at 255
    0x05     [4:0]  register of the first error
-   0x05     [6:5]  operand port of the first error
-   0x05     [7]    zero
+   0x05     [6:5]  port of the first error
+   0x05     [7]    source of the first error, 0 operand read, 1 capture
    0x06     [7:0]  failing bytes of the first error, bit k for byte k
    =======  =====  ============================================================
 
-The first error is the first that reached the log after the last clear. Its
-fields read 0 while bit 0 of 0x03 is clear and do not change until the next
-clear, so software reads them once it has seen that bit set. Each field fits in
-one byte, so no value tears across frames. After a clearing write, software can
-read bit 1 of 0x03 to see ``machine_check`` fall.
+.. table:: Parity inject mask (0x07)
+
+   =====  ====================================================================
+   Bits   Meaning
+   =====  ====================================================================
+   [7:0]  bit k set inverts parity bit k of every register write. The mask
+          is for test only and is 0 in normal operation. A write starts a
+          mode transfer, which bit 3 of 0x02 covers like a write to 0x01.
+   =====  ====================================================================
+
+The first error is the first that reached the live log after the take before.
+The taken log changes only at a take, so software takes the log when
+``machine_check`` or bit 0 of 0x03 shows an error, reads 0x04 to 0x06, and
+takes again while bit 0 reads 1. Each field fits in one byte, so no value
+tears across frames. After a take that leaves no error in the core side,
+software can read bit 1 of 0x03 to see ``machine_check`` fall.

@@ -322,10 +322,11 @@ every extension.
    E5     first restores written into the register file
    =====  =================================================================================
 
-The slot of bank b in a group is restored through write port 3 - b. Bank 0 holds
-the oldest slot of a row, and port 3 wins when two ports name one register, so
-the oldest slot's old value, which is the value from before the whole group,
-is the one that remains. Older groups are written in later cycles and override
+The slot of bank b in a group is restored through write port 3 - b. The slot in
+the lowest-numbered bank is the oldest of a row, and the highest-numbered of the
+restoring ports wins when two of them name one register, so the oldest undone
+slot's old value, which is the value from before the whole group, is the one
+that remains. Older groups are written in later cycles and override
 younger ones. Restores go to the metadata target and do not capture.
 
 Any writeback that is kept means that no restore is written at the end of its
@@ -661,26 +662,31 @@ Final revision
 --------------
 
 The final revision adds byte parity on each register, checks on the four
-operand reads, an error log in the ring node and the ``machine_check`` output.
-It keeps the base revision's outline, pins and pin order, macro placement and
-power grid, and the sections above hold for it except where this section says
-otherwise. It is signed off as the variant ``final`` of ``history_unit`` with
-the base's limits, and its outline, pins and pin order are compared with the
-base's. What is seen at the ports and in the ring registers is given in the
-interface specification (Final revision).
+operand reads and on the four capture reads, an error log in the ring node and
+the ``machine_check`` output. It keeps the base revision's outline, pins and
+pin order, macro placement and power grid, and the sections above hold for it
+except where this section says otherwise. It is signed off as the variant
+``final`` of ``history_unit`` with the base's limits, and its outline, pins and
+pin order are compared with the base's. What is seen at the ports and in the
+ring registers is given in the interface specification (Final revision).
 
 .. table:: Units added or changed
 
    ====================  ======================================================================
    Unit                  Change in the final revision
    ====================  ======================================================================
-   ``register_file``     eight parity slices, 32 parity generators, 32 written bits
-   ``read_check``        new unit, read valid and index registers, check registers, byte
-                         checks
+   ``register_file``     eight parity slices, four ``parity_generator`` instances (one per
+                         write port), ``written_bits`` (32 written bits, their set terms and
+                         lookups), read valid flags and read index
+   ``capture_crossbar``  eight old parity bits, a check qualified flag and the target register
+                         with each capture register
+   ``byte_check``        new unit, byte checks and check registers of four ports, instanced as
+                         ``operand_check`` and ``capture_check``
    ``error_report``      new unit, error accumulator, report holding register and request,
-                         ``machine_check``
-   ``ring_node``         error log registers, report acknowledge, two synchronizers, parity
-                         inject mode bit, identity
+                         synchronizers, ``machine_check``
+   ``ring_node``         live and taken error logs, report acknowledge, two synchronizers,
+                         inject mask register, mode word of 13 bits, identity
+   ``history_unit``      a third reset synchronizer, which takes ``ring_rst_n`` into ``clk``
    ====================  ======================================================================
 
 Parity storage
@@ -688,138 +694,158 @@ Parity storage
 
 Each register carries eight parity bits, one for each byte. Parity bit k is the
 exclusive OR of bits [8k+7:8k], so a byte and its parity bit together hold an
-even number of ones. Bit k of the 32 registers forms parity slice k, which has
-a data slice's storage and write selects, no capture read ports and the read
-multiplexers of the read checks below. It is placed in the column left free
-after byte k (Floorplan). Its flops are clocked by the same 32
-register clock gates as the data, so each gate drives 72 flops instead of 64.
+even number of ones. Bit k of the 32 registers forms parity slice k, which is
+placed in the column left free after byte k (Floorplan). A parity slice is a
+data slice whose write data are parity bits. It has the same storage and write
+selects, four operand read trees driven by byte k's copy of the one-hot select
+registers and four capture read trees driven by the writeback target lines.
+Its flops are clocked by the same 32 register clock gates as the data, so each
+gate drives 72 flops instead of 64.
 
 Each write port has a parity generator for each byte, 32 in all, each a tree
-of seven XOR2 cells. A generator takes the port's write data after the choice
-between ``writeback_result`` and the restore value, so a writeback and a
-restore alike store parity computed from the value written. While the parity
-inject mode bit is set, the eight generated bits of each write are inverted.
-The parity slices use the data slices' write selects, so the data and the
-parity of a register always come from the same port at the same edge. When two
-ports write one register at one edge, port 3's data and parity are taken
+of seven XOR2 cells and one XOR2 with the byte's bit of the inject mask. A
+generator takes the port's write data after the choice between
+``writeback_result`` and the restore value, so a writeback and a restore alike
+store parity computed from the value written. While bit k of the core side's
+copy of the inject mask is set, parity bit k of every write is stored inverted.
+The mask is for test and is zero in normal operation. The parity slices use the
+data slices' write selects, so the data and the parity of a register always
+come from the same port at the same edge. When two ports write one register at
+one edge, the data and parity of the highest-numbered writing port are taken
 together, and a clock gate that stays closed changes neither.
 
 The capture SRAMs hold 64-bit values, so parity is not saved with an old value,
-and a restore generates parity again from the restored value. Capture reads are
-not checked. A register whose parity has already failed therefore passes its
-value to the capture SRAM unchecked, and a restore of that value stores it with
-good parity. The error is logged only if an operand read of the register found
-it before the register was overwritten. A writeback of a wrong value, for
-example one that the core computed from a failed read, also gets good parity,
-and its error was logged by the read that returned it.
+and a restore generates parity again from the restored value. The old value is
+therefore checked when it is captured (Checks). Without that check, an upset in
+a register that a younger slot overwrites and a redirect then restores would
+be written back with good parity and never be seen. An upset in a capture SRAM
+or in the overflow queue is not detected, because the macros have no spare
+bits. A writeback of a wrong value, for example one that the core computed
+from a failed read, also gets good parity, and its error was logged by the read
+that returned it.
 
 Written bits
 ~~~~~~~~~~~~
 
 The register file and its parity bits have no reset, so after power-up or a
 scan test they hold arbitrary values with arbitrary parity. Each register
-therefore has a written bit, and a read is checked only when its register's
-written bit is set. The bit is cleared at every edge at which the core logic is
-in reset and set at every other edge that writes the register (a kept writeback
-or a restore). No read of a register is checked until the register has been
-written after the last core reset, so its contents cannot raise
-``machine_check`` before that write (design review, R6). A register written
-before a core reset keeps its value and good parity, but its reads are not
-checked again until it is next written.
+therefore has a written bit, and a read or a capture of the register is checked
+only when that bit is set. The bit is cleared at every edge at which the core
+logic is in reset and set at every other edge at which a kept writeback with
+``writeback_write`` set names the register. A restore needs no set term. The
+value that it restores was captured by a writeback to the same register after
+the last core reset, because a core reset empties the history buffer, and that
+writeback set the bit.
 
-The 32 written bits are flops on ``clk`` with the core reset. The set term of a
-register is formed from its write data selects, which already drive 72 slices,
-and from the fault-walk drop flag, because the selects alone also name the
-target of a dropped writeback. It is not taken from the clock-gate enables,
-whose decode is the block's most critical write path.
+The set term of a register is formed from ``writeback_valid``,
+``writeback_write``, the target lines of the four ports and the registered
+fault-walk drop flag. It is not taken from the write selects or the clock-gate
+enables, whose decode from ``writeback_valid`` is the block's most critical
+write path. Each writeback port reads the written bit of its target through the
+target lines in the writeback cycle, and each operand port reads the bit at its
+read index in the cycle after the select.
 
-Read checks
-~~~~~~~~~~~
+The written bits reset with the core, like the rest of the check pipeline. A
+register keeps its value and good parity across a core reset (core rule 5 holds
+from power-up), but its reads and captures are not checked until it is next
+written (design review, V8).
 
-A valid read is checked on registered copies of its data and parity, in the
-cycle after the data leaves the block, so that nothing is added to the select
-registers, word lines or read multiplexers of the operand path. For port i with
-``operand_select_valid[i]`` sampled at edge c, the check takes the stages
-below.
+Checks
+~~~~~~
 
-.. table:: Read check of one port
+Operand reads and captures are checked in the same way, in the cycle after the
+value is read and off the read paths. Each check has a qualified flag, eight
+byte results and the register index, which are registered and reach the error
+report unit at the log edge, two edges after the read.
 
-   ======  ==================================================================================
-   Edge    Registers loaded
-   ======  ==================================================================================
-   c       one-hot select registers (base), read valid flag, read index
-   c+1     check data (``operand_data``), check parity (the eight parity bits at the read
-           index), check index, check qualified (read valid flag and the indexed written bit)
-   c+2     ``machine_check`` and the error accumulator, the log edge of the read
-   ======  ==================================================================================
+.. table:: Check pipeline of one port
 
-The read valid flag is loaded at each edge and the read index, from
-``operand_select``, only on a valid select, both beside the one-hot select
-registers. In cycle c+1 each parity slice reads the indexed register's parity
-bit through a 32-to-1 multiplexer for each port. The multiplexers are addressed
-by the read index, which reaches the eight parity slices over 20 wires along the
-register file, and not by the one-hot selects, so the select lines keep their
-load. A multiplexer for each port on the same index reads the written bit. Each
-``operand_data`` bit is loaded at edge c+1 into a check data flop placed beside
-the slice's output driver. That flop's data pin (0.55 fF in the SS Liberty of
-DFFHQNx1, against the port's 10 fF) is the only load that the checks add to the
-operand output path. The check data, parity and index registers of a port are
-loaded through one clock gate for each port, enabled by its read valid flag.
-The check qualified flag is loaded at each edge.
+   ========  ========================================  ==========================================
+   Edge      Operand read (select sampled at c)        Capture (writeback sampled at w)
+   ========  ========================================  ==========================================
+   c, w      one-hot select registers (base), read     capture register (base), its eight old
+             valid flag, read index                    parity bits, capture qualified flag,
+                                                       target register
+   c+1, w+1  check registers: eight byte results,      check registers: eight byte results,
+             check qualified (read valid flag and      check qualified (capture qualified flag),
+             written bit at the read index), index     index (target register)
+   c+2, w+2  log edge: error report unit and           log edge: error report unit and
+             ``machine_check``                         ``machine_check``
+   ========  ========================================  ==========================================
 
-In cycle c+2 the check of byte k of port i is an XOR tree over its eight check
-data bits and its check parity bit, placed in parity column k. Port i is in
-error when its check qualified flag is set and any of its eight byte checks
-fails. The 32 byte checks go to the error report unit beside the
-``machine_check`` pin, which logs them at edge c+2.
+The read valid flag is loaded at each edge, and the read index is loaded from
+``operand_select`` only on a valid select, beside the one-hot select registers.
+The capture qualified flag is loaded at each edge and is set for a kept
+writeback with ``writeback_write`` set whose target's written bit was set
+before the edge.
+
+Byte check k of an operand read is an XOR tree over the eight bits of byte k
+of ``operand_data`` in cycle c+1 and the parity slice's read of the same
+register. Both are read through the same one-hot select registers, so both
+show the register as it is after the writes at edge c. The first level of each
+tree, an XOR2 of two adjacent bits, is placed between the two slices' output
+drivers, and the rest of the tree in parity column k. Byte check k of a capture
+is an XOR tree over byte k of the capture register and its old parity bit k,
+placed beside the capture registers. The 32 byte results of each side are
+loaded at every edge, with no clock gate.
+
+A check is in error when its qualified flag is set and one or more of its byte
+results fail. The read valid, capture qualified and check qualified flags reset
+with the core.
 
 Error report and machine check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each log edge the error report unit adds the errors to its accumulator,
-which holds a count and the first error since the accumulator last started. The
-count is 8 bits wide and saturates at 255, and an edge with n ports in error
-adds n. When the count was zero, the first error is taken from the
-lowest-numbered port in error, as its port, its register (the check index) and
-its byte mask (the failing byte checks).
+The error report unit is on ``clk`` beside the ``machine_check`` pin. It resets
+only from the ring reset, which a third synchronizer takes into ``clk``
+(Resets and scan), so a core reset alone leaves the unit, the ring log and
+``machine_check`` as they are. A ``machine_check`` that is high at a core reset
+stays high until its errors have been taken.
+
+At each log edge the unit adds the checks in error to its accumulator, which
+holds a count and a first error. The count is 8 bits wide and saturates at 255,
+and a log edge with n checks in error adds n. At an edge at which the count was
+zero, or at which the accumulator starts again, the first error is taken from
+that edge's first check in error, in the port order that the interface
+specification gives. It holds the source (operand read or capture), the port,
+the register (the check index) and the byte mask (the failing byte results).
 
 ``machine_check`` is a flop beside its pin. It is set at each log edge with an
 error and then stays high while the accumulator's count is nonzero, while the
 report request or the synchronized report acknowledge is high, or while the
-synchronized error flag of the ring log is high. It falls at the first edge at
+synchronized error flag of the live log is high. It falls at the first edge at
 which none of these holds and no error is logged. It is therefore high from an
-error until the ring log has received the error and has been cleared, and the
-pin and the log agree. A level held until cleared is used rather than a pulse
+error until the ring log has received the error and software has taken it, and
+the pin and the log agree. A level held until then is used rather than a pulse
 for each error, because the chip's error controller may sample the pin on a
-slower clock and could miss a single 1.176 ns pulse. A core reset clears it.
+slower clock and could miss a single 1.176 ns pulse. A second flop loaded with
+the same value, kept apart in synthesis, drives the long wire to the ring
+side's synchronizer, so the pin's flop drives its pin alone.
 
 Reports cross to the ring node through a four-phase level handshake like that
-of the mode transfer, run from the core side, with the word held stable as the
-snapshot holding register is. At an edge at which the report request and the
-synchronized acknowledge are low and the accumulator's count is nonzero, the
-unit copies the accumulator into its 23-bit report holding register, raises the
-request and starts the accumulator again with that edge's errors. At the first
-``ring_clk`` edge at which the synchronized request is high and the acknowledge
-low, the ring node adds the held count to the log's count (saturating at 255),
-takes the held first error if the log's error flag is clear, sets the flag and
-raises the acknowledge. The core side lowers the request when it sees the
-acknowledge, and the ring side lowers the acknowledge when it sees the request
-low. The holding register is written only while the handshake is idle and is
-not reset by the core reset, so it is stable whenever the ring node may copy
-it. A core reset drops the request, but the ring node may still act on its
-synchronized copy of the old request for up to four ``ring_clk`` periods. The
-unit therefore raises no request at edges k+3 to k+66 of a core reset (Resets),
-64 edges counted by a 6-bit counter that the reset clears, so the holding
-register is never rewritten while the ring node may still copy it. The mode
-ready flag cannot serve here, because a mode transfer already in progress at
-the reset sets it again within a few cycles.
+of the mode transfer, run from the core side. At an edge at which the report
+request and the synchronized acknowledge are low and the accumulator's count
+is nonzero, the unit copies the accumulator into its 24-bit report holding
+register, raises the request and starts the accumulator again with that edge's
+errors. At the first ``ring_clk`` edge at which the synchronized request is high
+and the acknowledge low, the ring node adds the held count to the live log's
+count (saturating at 255), takes the held first error if the live log's error
+flag is clear, sets the flag and raises the acknowledge. The core side lowers
+the request when it sees the acknowledge, and the ring side lowers the
+acknowledge when it sees the request low. The holding register is written only
+while the handshake is idle, so it is stable whenever the ring node may copy
+it. A core reset does not reach the handshake, so a report in progress
+completes.
 
-A ring write that clears the log clears the flag, the count and the first error
-at one ``ring_clk`` edge, and a report copied at the same edge is applied after
-the clear. Errors still in the accumulator or in the handshake at the clear are
-logged after it and keep ``machine_check`` high. The core side sees the flag
-fall through its synchronizer, and ``machine_check`` falls once all errors
-that the core side has logged have been reported.
+The ring node keeps the log in two parts. The live log (error flag, count and
+first error) takes the reports. The taken log (count and first error) is what
+software reads. A ring write of 1 to bit 0 of the error status register (a
+take) copies the live log into the taken log and empties the live log at one
+``ring_clk`` edge, and a report taken by the ring node at the same edge is
+added to the emptied live log. Every report therefore appears in exactly one
+take, and no error can arrive unseen between a read and a clear. The core side
+sees the flag fall through its synchronizer, and ``machine_check`` falls once
+every error that the core side has logged has been reported and taken.
 
 .. table:: Clock-domain crossings added
 
@@ -827,126 +853,184 @@ that the core side has logged have been reported.
    Signal                     Into          Scheme
    =========================  ============  ====================================================
    report request             ``ring_clk``  two-flop synchronizer
-   ``machine_check``          ``ring_clk``  two-flop synchronizer, read in the error status
+   ``machine_check`` copy     ``ring_clk``  two-flop synchronizer, read in the error status
    report acknowledge         ``clk``       two-flop synchronizer
-   error flag                 ``clk``       two-flop synchronizer
-   report holding register    ``ring_clk``  held stable, loaded into the log on the synchronized
-                                            request
+   live error flag            ``clk``       two-flop synchronizer
+   report holding register    ``ring_clk``  held stable, loaded into the live log on the
+                                            synchronized request
+   ``ring_rst_n``             ``clk``       three-flop reset synchronizer, resets the error
+                                            report unit
+   mode word                  ``clk``       as in the base, 13 bits with the inject mask
    =========================  ============  ====================================================
 
 Like the base's crossings, each must settle within one core period ahead of its
-synchronizer. The parity inject bit travels in the mode word, which grows to six
-bits.
+synchronizer. The inject mask travels in the mode word, and a write to the
+inject mask register starts a mode transfer like a write to the mode register.
 
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-The parity bits, the read index, the check data, parity and index registers and
-the report holding register are not reset, under the base's rule for storage
-and for data read only under a valid bit (Resets). The other flops that this
-revision adds reset with their domain.
+The third reset synchronizer is built like the other two and resets the error
+report unit, its holding register included, and no other flop. The parity bits
+and the data, parity, index and byte result registers of the checks are not
+reset, under the base's rule for storage and for data read only under a valid
+bit (Resets). The other flops that this revision adds reset with their domain.
 
 .. table:: Reset of one domain alone, additions of the final revision
 
    ======  ===================================================================================
    Domain  Effect
    ======  ===================================================================================
-   core    Clears the written bits, the read valid and check qualified flags, the
-           accumulator, the report request and its 64-cycle hold-off counter, the two
-           core-side synchronizers, the core's copy of the parity inject bit and
-           ``machine_check``. The register values, their parity
-           and the ring log are kept. A report whose request the ring node has already seen
-           is still logged. Errors in the accumulator and a report that the ring node has not
-           yet seen are lost. Reads in flight at the reset are not checked.
-   ring    Clears the log (flag, count, first error), the acknowledge, the ring-side
-           synchronizers and the parity inject bit, which the core then follows. The core side
-           keeps its accumulator and request, so a report pending at the reset is logged when
-           the reset ends. A report that the ring node had copied but whose acknowledge the
-           core side had not yet seen is logged again. ``machine_check`` falls as after a
-           clear unless the core side still has errors to report.
+   core    Clears the written bits, the read valid, capture qualified and check qualified
+           flags and the core's copy of the inject mask, which reads 0 until the mode word
+           arrives. The register values and their parity, the error report unit,
+           ``machine_check`` and the ring log are kept. Checks already registered are
+           logged, and a report in progress completes. Reads selected and writebacks sampled
+           at the last edge before the logic resets are carried out but not checked.
+   ring    Clears the live and taken logs, the acknowledge, the ring-side synchronizers and
+           the inject mask, and through the third synchronizer the accumulator, the holding
+           register, the request, the core-side synchronizers and ``machine_check``. Errors
+           not yet taken are lost on both sides, and none is reported twice. The checks keep
+           running, and errors logged while the error report unit is in reset are lost. After
+           the reset the ring side sends the mode word with a zero mask.
    ======  ===================================================================================
 
+The core side reaches its reset a few ``clk`` periods after ``ring_rst_n``
+falls, and the ring side up to three ``ring_clk`` periods after it. In between,
+the ring node may still take a report from a holding register that is being
+cleared, and its own reset then clears the live and taken logs, so that copy is
+never read. The interface specification gives the shortest ring reset that
+both domains see.
+
+The check pipeline takes only the core reset and the error report unit only the
+ring reset. Both resets are therefore needed at power-up and after every scan
+test, with the ring reset ending inside the core reset (interface
+specification, Final revision). The error report unit then starts with the
+qualified flags held at zero, and the mode word that the core receives after
+its reset carries a zero mask.
+
 In shift the added flops take scan data, so the written bits, the check
-registers, the log and ``machine_check`` hold scan data, and ``machine_check``
-follows its chain like the other registered outputs. The chip must ignore
-``machine_check`` while ``scan_mode`` is high. The four check clock gates take
-``scan_enable`` as their test enable, like the other gates. A core reset after
-a scan test clears the written bits, so no read is checked against the scan
-contents of the register file. The ring log holds scan data until a ring reset
-or a clear.
+registers, the error report unit, the log, the inject mask and
+``machine_check`` hold scan data, and ``machine_check`` follows its chain like
+the other registered outputs. The check registers have no clock gate, so this
+revision adds none for ``scan_enable`` to open.
 
 Timing
 ~~~~~~
 
 .. table:: Paths added or loaded by the final revision
 
-   ==========================================  ==========================  ============================================
-   Path                                        Available                   Added
-   ==========================================  ==========================  ============================================
-   ``writeback_result`` to parity flop         about 530 ps, as the data   three XOR2 levels and the inject XOR
-   ``operand_select`` to read index            about 350 ps, as the        one gate input on each select pin
-                                               one-hot selects
-   one-hot select register to                  376 ps, about 358 ps        one flop data pin on each output net, 72
-   ``operand_data``                            after derate                flops under each register clock gate
-   ``operand_data`` to check data flop         1,141 ps less setup         nothing beyond the output path
-   read index to check parity and qualified    1,141 ps less setup         20 index wires, 32-to-1 multiplexers
-   check registers to the log edge             1,141 ps less setup         byte checks, wires to the north-east corner
-   ``machine_check`` flop to pin               551 ps (590 ps out)         the flop beside its pin
-   ==========================================  ==========================  ============================================
+   ========================================  ==========================  ============================================
+   Path                                      Available                   Added
+   ========================================  ==========================  ============================================
+   ``writeback_result`` to parity flop       about 530 ps, as the data   three XOR2 levels and the inject XOR2, about
+                                                                         170 ps at SS
+   writeback decode to selects and enables   as in the base              72 slices instead of 64 on each write select
+                                                                         line, nine more loads (eight parity capture
+                                                                         trees, the written-bit set term and lookup)
+                                                                         on each target line, about an eighth more
+                                                                         load, about 5 ps for each buffer stage
+   ``operand_select`` to read index          about 350 ps, as the        one flop input on each select pin
+                                             one-hot selects
+   select register to ``operand_data``       376 ps, about 358 ps        a ninth slice on each select line, 1.0 fF of
+                                             after derate                gate and 2.7 um of wire on about 13 fF,
+                                                                         about 3 ps through its BUFx2
+   register-file flop to ``operand_data``    376 ps less the register    one XOR2 input and about 1.3 um of wire,
+                                             leaves' lateness            about 1.1 fF on each output net, 1 to 4 ps
+                                                                         by its driver (BUFx4 or OR4x1), and gated
+                                                                         subtrees of 72 flops instead of 64
+   read data to operand check registers      1,141 ps less setup         byte check trees
+   capture registers to check registers      1,141 ps less setup         byte check trees
+   check registers to the log edge           1,141 ps less setup         error terms, first-error choice, count adder,
+                                                                         wires to the north-east corner
+   ``machine_check`` flop to pin             551 ps (590 ps out)         nothing, the copy flop drives the crossing
+   ========================================  ==========================  ============================================
 
-The base keeps at least 40 ps of setup slack at SS on the operand outputs for
-these checks (Timing budgets). In the final revision the operand outputs must
-meet setup at SS with no reserve left. Two effects of the checks reach that
-path. The check data flop adds its data pin to each output net, and the
-register clock gates' subtrees grow by an eighth, which can delay the storage
-flops' clocks and with them the launch of the operand reads. The second is
-measured at the final revision's first clock tree. ``machine_check`` is a port
-register and keeps to the same clock skew limit as the other port registers.
+The delays are read from the SS Liberty tables at the loads given, with wire at
+the platform's 0.173 fF/um. The base keeps at least 40 ps of setup slack at SS
+on the operand outputs for these checks (Timing budgets). In the final revision
+the operand outputs must meet setup at SS with no reserve left. The reads
+launched by the select registers lose about 7 ps. The reads launched by the
+register-file flops lose up to 4 ps at the output net and whatever the larger
+gated subtrees add to the register leaves' arrival. The register-file leaves
+of the final revision's tree may therefore arrive at most 25 ps later at SS
+than the base's, taken as the mean over the 32 gated branches. If the first
+tree misses that, the parity slices get 32 clock gates of their own, each
+enabled by the same net as its register's data gate, so the data subtrees keep
+their 64 flops. That adds 32 ICGx1 (8.4 um2) and 0.4 fF on each enable, on the
+gating setup path of about 475 ps.
+
+The write select and target lines feed the paths that miss setup by 226 ps at
+SS in runs 16 and 17, so the repair of the final revision must absorb their
+added load as well. ``machine_check`` is a port register and keeps to the same
+clock skew limit as the other port registers.
 
 Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 The parity slice of byte k is placed in the column left free after byte k, so
-its write data, clock and index wires stay beside the byte (Floorplan). The
-check data flops sit beside their slices' output drivers, the read valid and
-index registers beside the one-hot select registers, and the error report unit
-beside the ``machine_check`` pin. The ring side of the log is part of the ring
-node in the south strip. ``machine_check`` keeps the pin that the base places
-for it on the north edge on M5, between ``flush_request_meta[63]`` and
-``operand_select_valid[0]`` (``doc/pin_order.csv``). No other pin, macro or
-strap moves.
+its write data, clock and select wires stay beside the byte (Floorplan). The
+read valid flags and read index sit beside the one-hot select registers, the
+capture parity and check beside the capture registers, and the error report
+unit beside the ``machine_check`` pin. The written bits sit at the vertical
+middle of the register file beside the read index, where the target lines pass.
+The ring side of the log and the inject mask register are part of the ring node
+in the south strip, and the third reset synchronizer sits with the other two.
+``machine_check`` keeps the pin that the base places for it on the north edge
+on M5, between ``flush_request_meta[63]`` and ``operand_select_valid[0]``
+(``doc/pin_order.csv``). No other pin, macro or strap moves.
 
-.. table:: Cells added, estimate before synthesis
+Starting utilization is measured by ``make utilization``
+(``scripts/starting_utilization.py``) on the flow's flat synthesized netlist.
+It is the standard cells' area plus the SRAMs' outline area (12 x 8.36 x 28 um,
+2,809.0 um2), both from the LEFs, over the core area of 24,320.2 um2. On the
+synthesis of the frozen base RTL (commit a9fdea3) it reads 7,920.0 um2 of
+cells, so 10,729.0 um2 and 44.1%. The limit of 48% is 11,673.7 um2, which
+leaves 944.7 um2 for the final revision's additions. The estimate below is held
+to about 800 um2, to keep 15% of that in reserve.
 
-   ===================================================  =====  ===========  ==========
-   Group                                                Flops  Other cells  Area (um2)
-   ===================================================  =====  ===========  ==========
-   parity slices, storage and write selects             256    900          175
-   parity generators and inject (4 ports x 8 bytes)     0      256          41
-   written bits, set terms and index multiplexers       32     220          35
-   read valid flags and read index                      24     24           10
-   parity read multiplexers (4 ports x 8 bytes)         0      1,150        137
-   check registers and their four clock gates           312    4            92
-   byte checks and port errors                          0      272          43
-   error report, ``machine_check``, core inject bit     59     150          32
-   ring node log, synchronizers, mode bit, decode       31     110          21
-   total                                                714    about 3,090  about 585
-   ===================================================  =====  ===========  ==========
+.. table:: Cells added, estimate from the base's flat netlist
 
-The areas are those of DFFHQNx1 (0.29 um2), XOR2 and AO22 cells in the kit's
-LVT LEF, and the counts follow the structures above. About 3,800 cells are
-6.4% of the base's 59,439. The added flops join the chains, so the seven core
-chains grow from 1,009 flops each (run 16) to about 1,107, chain 7 grows from
-280 to about 311, and a full shift takes about 11 us. ``clk`` then drives about
-7,800 flops and 53 clock gates.
+   ========================================================  =====  ===========  ==========
+   Group                                                     Flops  Other cells  Area (um2)
+   ========================================================  =====  ===========  ==========
+   parity slices, with their share of line buffers           256    2,526        374
+   parity generators and inject (4 ports x 8 bytes)          0      256          41
+   written bits, set terms, lookups                          32     504          64
+   read valid flags and read index                           24     20           10
+   operand byte checks and check registers                   56     260          58
+   capture parity, qualified flags and targets               56     8            17
+   capture byte checks and check registers                   56     260          58
+   error report unit, ``machine_check``, reset synchronizer  58     185          42
+   ring node logs, inject mask, mode word, synchronizers     78     170          42
+   fanout buffers of the rows after the first (9%)           0      409          30
+   total                                                     616    about 4,600  about 735
+   ========================================================  =====  ===========  ==========
 
-Starting utilization is the synthesized netlist's standard-cell and SRAM area
-over the core area, as for the base, whose 10,672 um2 gave 44% of the
-24,320 um2 core at RTL freeze. The estimate adds about 585 um2, so the final
-revision starts at about 46.3% against its limit of 48% (11,674 um2), and the
-estimate can grow by about 70% before it reaches the limit. With the base's
-ratio of placed to synthesized standard-cell area (9,305 um2 in run 16 against
-7,922 um2) and run 08's taps and SRAMs (115 and 2,809 um2), the final revision
-would place at about 53% of the core. The added cells start in LVT, and repair
-moves to SLVT only what timing needs. These figures are estimates until the
-first synthesis of the final revision.
+The parity slices are measured in the base's flat netlist, where a data slice
+holds 32 storage flops, 32 output buffers, 84 write select cells and four
+operand and four capture read trees of 21 cells each, 44.4 um2 in all. An
+eighth of the common buffering of the write select and target lines
+(154.7 um2) is added for the parity columns. The other rows count the
+structures above in the cells that the flow's synthesis uses, at their LEF
+areas (DFFHQNx1 0.292 um2, XOR2x2 0.160 um2, AO22x1 0.131 um2, two-input gates
+0.087 um2), and add fanout buffers at the base's share of 9% of cell area.
+
+The estimate adds about 735 um2 and 5,200 cells (8.8% of the base's 59,439),
+so the final revision starts at about 47.1% (11,464 um2), 210 um2 under the
+limit. The estimate can grow by about 28% before it reaches the limit. Reading
+the parity through a registered index with a 32-to-1 multiplexer for each port
+in each parity slice, and registering the 64 data and 8 parity bits of each
+read for its check under four clock gates, would add about 200 um2 more (about
+935 um2 in all, 10 um2 under the limit). The parity slices therefore use the
+data slices' one-hot lines, and the check registers hold byte results. Their
+cost on the operand output path is given under Timing.
+
+The added flops join the chains, so the seven core chains grow from 1,009
+flops each (run 16) to about 1,087, chain 7 grows from 280 to about 350, and a
+full shift takes about 11 us. ``clk`` then drives about 7,650 flops and the
+base's 49 clock gates. With the base's ratio of placed to synthesized cell area
+(9,305 um2 in run 16 against 7,922 um2) and run 08's taps and SRAMs (115 and
+2,809 um2), the final revision would place at about 54% of the core. The added
+cells start in LVT, and repair moves to SLVT only what timing needs. These
+figures are estimates until the first synthesis of the final revision.

@@ -47,6 +47,19 @@ Clocks and resets
    ``ring_rst_n``  asserted asynchronously, held for at least one ``ring_clk`` cycle
    ==============  ==========================================================================
 
+In the final revision the error report and ``machine_check`` take only the
+ring reset, and the register checks only the core reset. The chip must
+therefore apply both resets at power-up and after every scan test, with both
+clocks running, ``rst_n`` still low when ``ring_rst_n`` rises, and
+``ring_rst_n`` held low for at least two ``ring_clk`` periods. The chip's error
+controller must ignore ``machine_check`` from ``scan_mode`` high until both
+resets have been applied. A core reset alone leaves ``machine_check`` and the
+error log as they are, so a machine check can be answered with a core reset
+without losing its cause. ``machine_check`` is a level from a register beside
+its pin on the north edge, within the 590 ps output budget, and it falls once
+software has taken the errors from the ring's error log (interface
+specification, Final revision).
+
 Port budgets count from the mean clock arrival at the block's port registers,
 so the chip's clock tree must deliver ``clk`` to the block's clock pin with the
 insertion delay that the block's timing views state.

@@ -1,18 +1,53 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK ?= build/flow
-RESULTS = $(WORK)/results/asap7/history_unit/base
-SIGNOFF = signoff run signoff/history_unit.toml
 OPENROAD_PYTHON = openroad -python -exit -no_splash
+
+# revisions
+# the final revision is the base's sources with the patches in eco/final applied, in a folder
+# of its own under build; both revisions share the flow, its outline, pins, macros and grid
+VARIANT ?= base
+FINAL_SOURCES = build/final/src
+ifeq ($(VARIANT),final)
+SOURCES = $(FINAL_SOURCES)/.patched
+SIGNOFF_CONFIG = signoff/history_unit_final.toml
+DESIGN_JSON = eco/final/design.json
+VARIANT_ARGS = FLOW_VARIANT=final VERILOG_FILES="$$(echo $(CURDIR)/$(FINAL_SOURCES)/rtl/*.sv)"
+EXCERPTS = doc/signoff/final
+PICTURE = doc/layout_final.png
+else ifeq ($(VARIANT),base)
+SOURCES =
+SIGNOFF_CONFIG = signoff/history_unit.toml
+DESIGN_JSON = design.json
+VARIANT_ARGS =
+EXCERPTS = doc/signoff
+PICTURE = doc/layout.png
+else
+$(error VARIANT is base or final)
+endif
+RESULTS = $(WORK)/results/asap7/history_unit/$(VARIANT)
+LOGS = $(WORK)/logs/asap7/history_unit/$(VARIANT)
+SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 # the flow runs from the project's root, where the constraints find each other
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES) $(VARIANT_ARGS) $(FLOW_ARGS)
 
-.PHONY: synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input utilization utilization_bad_input timing targets targets_bad_input image picture excerpts eco clean
+$(FINAL_SOURCES)/.patched: $(wildcard eco/final/*.patch rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)
+	rm -rf $(FINAL_SOURCES)
+	mkdir -p $(FINAL_SOURCES)
+	cp -r rtl tb model $(FINAL_SOURCES)
+	for patch in eco/final/*.patch; do \
+		patch -s -p1 -d $(FINAL_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+final_sources: $(FINAL_SOURCES)/.patched
+
+.PHONY: final_sources synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input utilization utilization_bad_input timing targets targets_bad_input image picture excerpts eco clean
 
 # flow stages
-synth:
+synth: $(SOURCES)
 	$(FLOW) synth
 
 floorplan:
@@ -51,7 +86,7 @@ final: eco
 	$(FLOW) finish
 
 # hand-off views, each timing view written in a session of its own corner
-VIEWS = build/views
+VIEWS = build/views/$(VARIANT)
 views: final
 	$(FLOW) do-generate_abstract CORNERS=slow
 	$(FLOW) do-generate_abstract CORNERS=fast
@@ -146,7 +181,7 @@ image:
 PICTURE_DATABASE ?= 3_place.odb
 picture:
 	$(MAKE) image IMAGE_DATABASE=$(PICTURE_DATABASE)
-	python3 scripts/shrink_png.py $(WORK)/$(basename $(PICTURE_DATABASE)).png doc/layout.png
+	python3 scripts/shrink_png.py $(WORK)/$(basename $(PICTURE_DATABASE)).png $(PICTURE)
 
 # continuous integration
 # the bench, its coverage and mutants run beside the flow, and a failure of either stops CI
@@ -166,7 +201,7 @@ signoff: clean
 	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	scripts/check_four_state.sh || status=1; \
+	DESIGN_JSON=$(DESIGN_JSON) scripts/check_four_state.sh || status=1; \
 	scripts/check_scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) targets_bad_input || status=1; \
@@ -174,9 +209,10 @@ signoff: clean
 	exit $$status
 
 # short excerpts of the last sign-off run and of routing, committed under doc/signoff
-SIGNOFF_OUT = build/signoff/history_unit-base
+SIGNOFF_OUT = build/signoff/history_unit-$(VARIANT)
 excerpts:
-	python3 scripts/report_excerpts.py $(SIGNOFF_OUT) $(WORK)/logs/asap7/history_unit/base doc/signoff
+	python3 scripts/report_excerpts.py $(SIGNOFF_OUT) $(LOGS) $(EXCERPTS)
 
+# a revision's own stages only, so that the other revision's databases stay
 clean:
-	rm -rf $(WORK)
+	rm -rf $(foreach folder,results logs objects reports,$(WORK)/$(folder)/asap7/history_unit/$(VARIANT))

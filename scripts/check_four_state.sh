@@ -7,8 +7,9 @@ mkdir -p "$build"
 cd "$root" || exit 1
 
 # compile
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || {
-  echo "FAIL four-state: cannot read the file list from design.json"
+design="${DESIGN_JSON:-design.json}"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "FAIL four-state: cannot read the file list from $design"
   exit 1
 }
 

@@ -90,13 +90,18 @@ proc serpentine {units band bottom} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# a parity slice of the final revision follows the last bit of its byte
 proc net_order {units band bottom} {
   set keyed {}
   foreach unit $units {
-    if {![regexp {\.slice\\\[([0-9]+)\\\]\.} [[lindex $unit 0] getName] -> slice]} {
+    set name [[lindex $unit 0] getName]
+    if {[regexp {\.slice\\\[([0-9]+)\\\]\.} $name -> slice]} {
+      lappend keyed [list [expr {2 * $slice}] $unit]
+    } elseif {[regexp {\.parity_slice\\\[([0-9]+)\\\]\.} $name -> byte]} {
+      lappend keyed [list [expr {2 * (8 * $byte + 7) + 1}] $unit]
+    } else {
       return [serpentine $units $band $bottom]
     }
-    lappend keyed [list $slice $unit]
   }
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }

@@ -49,8 +49,9 @@ foreach bterm [$block getBTerms] {
     lappend operand [$bterm getNet]
   }
 }
-set capture [register_inputs {^crossbar\.held_data\\?\[}]
-set storage_pattern {^registers\.slice\\?\[[0-9]+\\?\]\.bit_slice\.word\\?\[[0-9]+\\?\]\.value}
+# the final revision's parity slices and their capture registers count with the data's
+set capture [register_inputs {^crossbar\.held_(data|parity)\\?\[}]
+set storage_pattern {^registers\.(parity_)?slice\\?\[[0-9]+\\?\]\.bit_slice\.word\\?\[[0-9]+\\?\]\.value}
 set storage [register_inputs $storage_pattern]
 
 # storage flop outputs, through their buffers

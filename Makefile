@@ -44,7 +44,7 @@ $(FINAL_SOURCES)/.patched: $(wildcard eco/final/*.patch rtl/*.sv tb/*.sv tb/mode
 
 final_sources: $(FINAL_SOURCES)/.patched
 
-.PHONY: final_sources synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input utilization utilization_bad_input timing targets targets_bad_input image picture excerpts eco clean
+.PHONY: final_sources synth floorplan global_place place cts grt route final views signoff ci check check_bad_input pin_order pin_order_file pin_order_bad_input utilization utilization_bad_input frozen_floorplan frozen_floorplan_bad_input timing targets targets_bad_input image picture excerpts eco clean
 
 # flow stages
 synth: $(SOURCES)
@@ -144,6 +144,20 @@ utilization_bad_input: synth
 		> $(WORK)/tests/extra_macros.log 2>&1; then \
 		echo "starting utilization passed a netlist with ten more macros"; exit 1; fi
 	grep -q "FAIL  starting utilization" $(WORK)/tests/extra_macros.log
+
+# the final revision's macro placement and grid against the base's, on the placed databases
+BASE_PLACED = $(WORK)/results/asap7/history_unit/base/3_place.odb
+frozen_floorplan: place
+	$(OPENROAD_PYTHON) scripts/compare_floorplan.py $(BASE_PLACED) $(RESULTS)/3_place.odb
+
+# the comparison must fail on a copy with one macro moved
+frozen_floorplan_bad_input: place
+	mkdir -p $(WORK)/tests
+	$(OPENROAD_PYTHON) tests/cases/floorplan/move_macro.py $(RESULTS)/3_place.odb $(WORK)/tests/moved_macro.odb
+	if $(OPENROAD_PYTHON) scripts/compare_floorplan.py $(BASE_PLACED) $(WORK)/tests/moved_macro.odb \
+		> $(WORK)/tests/moved_macro.log 2>&1; then \
+		echo "floorplan comparison passed a moved macro"; exit 1; fi
+	grep -q "FAIL  macro" $(WORK)/tests/moved_macro.log
 
 # slow-corner timing of a stage's database in the functional mode
 TIMING_DATABASE ?= 3_place.odb

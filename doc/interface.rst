@@ -409,9 +409,13 @@ Reset
    reset is one at edge k+3 or later of a register written at an edge from k+3
    on, so a new error raises ``machine_check`` no earlier than cycle k+6.
 
-   For a ring reset, let ``ring_rst_n`` be first sampled low at ``clk`` edge
-   j' and first sampled high again at ``clk`` edge k' by the core side, and at
-   ``ring_clk`` edges j_r and k_r by the ring node. The reset clears the live
+   For a ring reset, let ``ring_rst_n`` be first sampled low at ``ring_clk``
+   edge j_r and first sampled high again at ``ring_clk`` edge k_r by the ring
+   node, whose logic is then in reset from edge j_r+2 to edge k_r+2. The core
+   side takes the ring node's reset, not the pin, through its own synchronizer.
+   Let j' be the first ``clk`` edge after ring edge j_r+2 and k' the first
+   ``clk`` edge after ring edge k_r+2; either may fall one ``clk`` edge later
+   where the synchronizer's first flop samples a change. The reset clears the live
    and taken logs, the inject mask and every error not yet taken, and none of
    them is logged again. ``machine_check`` is low from cycle j'+4. Errors with
    log edges from j'+3 to k'+2 are lost, and those from k'+3 on are reported

@@ -686,7 +686,7 @@ ring registers is given in the interface specification (Final revision).
                          synchronizers, ``machine_check``
    ``ring_node``         live and taken error logs, report acknowledge, two synchronizers,
                          inject mask register, mode word of 13 bits, identity
-   ``history_unit``      a third reset synchronizer, which takes ``ring_rst_n`` into ``clk``
+   ``history_unit``      a third reset synchronizer, which takes the ring node's reset into ``clk``
    ====================  ======================================================================
 
 Parity storage
@@ -797,8 +797,8 @@ Error report and machine check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The error report unit is on ``clk`` beside the ``machine_check`` pin. It resets
-only from the ring reset, which a third synchronizer takes into ``clk``
-(Resets and scan), so a core reset alone leaves the unit, the ring log and
+only from the ring reset: a third synchronizer takes the ring node's own
+synchronized reset into ``clk`` (Resets and scan), so a core reset alone leaves the unit, the ring log and
 ``machine_check`` as they are. A ``machine_check`` that is high at a core reset
 stays high until its errors have been taken.
 
@@ -858,7 +858,7 @@ every error that the core side has logged has been reported and taken.
    live error flag            ``clk``       two-flop synchronizer
    report holding register    ``ring_clk``  held stable, loaded into the live log on the
                                             synchronized request
-   ``ring_rst_n``             ``clk``       three-flop reset synchronizer, resets the error
+   ring node's reset          ``clk``       three-flop reset synchronizer, resets the error
                                             report unit
    mode word                  ``clk``       as in the base, 13 bits with the inject mask
    =========================  ============  ====================================================
@@ -895,12 +895,15 @@ bit (Resets). The other flops that this revision adds reset with their domain.
            the reset the ring side sends the mode word with a zero mask.
    ======  ===================================================================================
 
-The core side reaches its reset a few ``clk`` periods after ``ring_rst_n``
-falls, and the ring side up to three ``ring_clk`` periods after it. In between,
-the ring node may still take a report from a holding register that is being
-cleared, and its own reset then clears the live and taken logs, so that copy is
-never read. The interface specification gives the shortest ring reset that
-both domains see.
+The ring node reaches its reset up to three ``ring_clk`` periods after
+``ring_rst_n`` falls, and the core side takes that reset, not the pin, a few
+``clk`` periods later. The error report unit is therefore in reset for as long
+as the ring node is, and leaves it only after the ring node has cleared its
+acknowledge and error flag. Taken from the pin, a ring reset of two
+``ring_clk`` periods let the unit leave its reset before the ring node entered
+its own, so that a stale acknowledge dropped a new report and a stale error
+flag raised ``machine_check`` with no error (bench run test=ring_reset). The
+interface specification gives the edges of both domains.
 
 The check pipeline takes only the core reset and the error report unit only the
 ring reset. Both resets are therefore needed at power-up and after every scan

@@ -89,9 +89,8 @@ reason = "the holding register is written only while the request is low and held
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["ring_rst_n"]
-to = ["report_reset.stage"]
-reason = "the ring reset pin also resets the error report on the core clock, through its own three-flop synchronizer"
+from = ["ring_reset.stage[2]"]
+reason = "the ring node's synchronized reset also resets the error report on the core clock, through its own three-flop synchronizer"
 
 # bump pads on M9, written by scripts/bump_sites.py from the placed database
 [power]

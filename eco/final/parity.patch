@@ -242,7 +242,7 @@ index 0000000..8bcf452
 +
 +endmodule
 diff --git a/rtl/history_unit.sv b/rtl/history_unit.sv
-index e8d02a4..f672351 100644
+index e8d02a4..c32f0de 100644
 --- a/rtl/history_unit.sv
 +++ b/rtl/history_unit.sv
 @@ -36,6 +36,7 @@ module history_unit #(
@@ -282,15 +282,18 @@ index e8d02a4..f672351 100644
    // resets
    reset_synchronizer core_reset (
      .clk         (clk),
-@@ -118,6 +141,16 @@ module history_unit #(
+@@ -118,6 +141,19 @@ module history_unit #(
      .reset       (ring_rst)
    );
  
 +  // the error report unit takes the ring reset alone, so a core reset keeps
-+  // errors not yet reported and machine_check
++  // errors not yet reported and machine_check. It follows the ring node's own
++  // reset rather than the pin, so that it is in reset for as long as the ring
++  // node is: a short ring reset taken from the pin let it leave reset before
++  // the ring node cleared a stale acknowledge or error flag.
 +  reset_synchronizer report_reset (
 +    .clk         (clk),
-+    .reset_n     (ring_rst_n),
++    .reset_n     (!ring_rst),
 +    .scan_mode   (scan_mode),
 +    .early_reset (),
 +    .reset       (report_rst)
@@ -299,7 +302,7 @@ index e8d02a4..f672351 100644
    // dispatch
    dispatch_stage #(
      .HISTORY_DEPTH (HISTORY_DEPTH)
-@@ -183,22 +216,29 @@ module history_unit #(
+@@ -183,22 +219,29 @@ module history_unit #(
    );
  
    capture_crossbar crossbar (
@@ -345,7 +348,7 @@ index e8d02a4..f672351 100644
    );
  
    retire_unit #(
-@@ -300,31 +340,44 @@ module history_unit #(
+@@ -300,31 +343,44 @@ module history_unit #(
      .writeback_valid   (writeback_valid),
      .writeback_write   (writeback_write),
      .writeback_keep    (writeback_keep),
@@ -404,7 +407,7 @@ index e8d02a4..f672351 100644
    );
  
    event_counters counters (
-@@ -343,8 +396,50 @@ module history_unit #(
+@@ -343,8 +399,50 @@ module history_unit #(
      .counter_values   (counter_values)
    );
  

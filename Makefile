@@ -50,22 +50,22 @@ final_sources: $(FINAL_SOURCES)/.patched
 synth: $(SOURCES)
 	$(FLOW) synth
 
-floorplan:
+floorplan: $(SOURCES)
 	$(FLOW) floorplan
 
-global_place:
+global_place: $(SOURCES)
 	$(FLOW) 3_3_place_gp
 
-place:
+place: $(SOURCES)
 	$(FLOW) place
 
-cts:
+cts: $(SOURCES)
 	$(FLOW) cts
 
-grt:
+grt: $(SOURCES)
 	$(FLOW) grt
 
-route:
+route: $(SOURCES)
 	$(FLOW) route
 
 # ECO on the routed database (flow/eco_vt.tcl): threshold-voltage swaps only, which change no

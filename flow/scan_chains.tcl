@@ -77,8 +77,11 @@ if {$synchronizers == 0} {
 puts "scan: $synchronizers synchronizers kept in stage order"
 
 # order within a clock net
-# a serpentine over bands of the core, from the south edge, at the first member of each unit,
-# except that a register-file register runs through its bits in slice order
+# a serpentine over bands of the core, from the south edge, at the first member of each unit.
+# The registers of the register file are not placed in bit order, so a register's chain runs
+# from its southernmost bit to the nearest bit not yet taken: the chain's scan input hangs on
+# the previous bit's output net, which also drives the read gates, and a chain in bit order
+# gave that net jumps of 70 um (run 19, register 12 at slices 47 and 48)
 set band [expr {10 * $dbu}]
 proc serpentine {units band bottom} {
   set keyed {}
@@ -90,20 +93,37 @@ proc serpentine {units band bottom} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# a parity slice of the final revision follows the last bit of its byte
+proc nearest_path {units} {
+  set left [lsort -integer -index 1 [lmap unit $units {list $unit [lindex [[lindex $unit 0] getLocation] 1]}]]
+  set left [lmap entry $left {lindex $entry 0}]
+  set order [list [lindex $left 0]]
+  set left [lrange $left 1 end]
+  while {[llength $left]} {
+    lassign [[lindex $order end 0] getLocation] x y
+    set best -1
+    set index 0
+    foreach unit $left {
+      lassign [[lindex $unit 0] getLocation] unit_x unit_y
+      set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set chosen $index
+      }
+      incr index
+    }
+    lappend order [lindex $left $chosen]
+    set left [lreplace $left $chosen $chosen]
+  }
+  return $order
+}
+
 proc net_order {units band bottom} {
-  set keyed {}
   foreach unit $units {
-    set name [[lindex $unit 0] getName]
-    if {[regexp {\.slice\\\[([0-9]+)\\\]\.} $name -> slice]} {
-      lappend keyed [list [expr {2 * $slice}] $unit]
-    } elseif {[regexp {\.parity_slice\\\[([0-9]+)\\\]\.} $name -> byte]} {
-      lappend keyed [list [expr {2 * (8 * $byte + 7) + 1}] $unit]
-    } else {
+    if {![regexp {^registers\.(parity_)?slice\\\[} [[lindex $unit 0] getName]]} {
       return [serpentine $units $band $bottom]
     }
   }
-  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  return [nearest_path $units]
 }
 
 # order of the clock nets

@@ -205,6 +205,11 @@ ci:
 	$(MAKE) check check_bad_input pin_order pin_order_bad_input utilization utilization_bad_input; flow=$$?; \
 	wait $$bench; passed=$$?; cat $(WORK)/bench.log; \
 	test $$flow -eq 0 && test $$passed -eq 0
+	$(MAKE) final_sources VARIANT=final
+	signoff run signoff/history_unit_final.toml --only lock,design,bench,coverage,mutants > $(WORK)/final_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) utilization utilization_bad_input VARIANT=final; flow=$$?; \
+	wait $$bench; passed=$$?; cat $(WORK)/final_bench.log; \
+	test $$flow -eq 0 && test $$passed -eq 0
 	scripts/check_four_state.sh
 	scripts/check_scan_shift.sh $(RESULTS)/3_place.odb
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb

@@ -8,8 +8,9 @@ the changed specification (cases T1 to T14), and once more after the writeback
 drop was moved to a registered flag (cases T15 to T20). The model of the bump
 pads in the IR analysis was reviewed in the same way (cases U1 to U6). The
 final revision's specification was then reviewed by a reviewer who saw only the
-statement of work and the changed specification (cases V1 to V14). Each finding
-below was shown with a concrete failing case. The fixes are part of the
+statement of work and the changed specification (cases V1 to V14), and its
+bench found one more (V15). Each finding below was shown with a concrete
+failing case. The fixes are part of the
 specification.
 
 .. table:: Findings
@@ -130,17 +131,17 @@ specification.
    U6    minor     The VSS pad spans x = 24 to 36 um, so only one of its        Figures corrected: strip x = 2 to 29 um, a third of each     integration notes, specification
                    straps lies over the SRAMs; the VDD pads reach 1 um past     layer per rail, the west overhang stated.
                    the west edge; strap cover is 33%, not 32%.
-   V1    serious   An error logged at edge j+2 of a core reset was cleared      The error report unit and ``machine_check`` reset only from  bench run test=core_reset on the final revision (to be
-                   from the accumulator at j+3 before any report, and           the ring reset, taken into ``clk`` by a third synchronizer.  written), with a core reset while an error is in the
+   V1    serious   An error logged at edge j+2 of a core reset was cleared      The error report unit and ``machine_check`` reset only from  bench run test=core_reset on the final revision (passes at
+                   from the accumulator at j+3 before any report, and           the ring reset, taken into ``clk`` by a third synchronizer.  8700ba9), with a core reset while an error is in the
                    ``machine_check`` was high for one cycle. The 64-edge        Both resets are required at power-up, and the hold-off       accumulator, in the handshake and taken but not
                    hold-off after a core reset also failed below about 53 MHz   counter is removed. ``machine_check`` keeps its level        acknowledged, checking the log count and ``machine_check``
                    on ``ring_clk``.                                             across a core reset until the errors are taken.              up to a take
-   V2    moderate  The interface lost an error not taken by edge j+3, while     With V1 a core reset loses no logged error. Both documents   bench run test=core_reset on the final revision (to be
-                   the specification let the ring node take it later, and the   give one window, in which reads and captures up to edge j+1  written), reads and captures at each edge from j to j+3,
+   V2    moderate  The interface lost an error not taken by edge j+3, while     With V1 a core reset loses no logged error. Both documents   bench run test=core_reset on the final revision (passes at
+                   the specification let the ring node take it later, and the   give one window, in which reads and captures up to edge j+1  8700ba9), reads and captures at each edge from j to j+3,
                    read-check rule did not exclude reads selected at j+1 and    are checked and those at j+2 are carried out unchecked.      at several ``clk`` to ``ring_clk`` phases
                    j+2.
-   V3    serious   r7 is upset and not read. A younger slot overwrites it and   Each capture is checked one cycle after its writeback        bench run test=parity on the final revision (to be
-                   a redirect undoes that slot, so the walk restores the upset  against eight old parity bits that the parity slices read    written), with a register written under an inject mask and
+   V3    serious   r7 is upset and not read. A younger slot overwrites it and   Each capture is checked one cycle after its writeback        bench run test=parity on the final revision (passes at
+                   a redirect undoes that slot, so the walk restores the upset  against eight old parity bits that the parity slices read    8700ba9), with a register written under an inject mask and
                    value with fresh parity and no check ever fails.             through the target lines, and logged with a source bit       overwritten by a younger slot that a redirect undoes,
                                                                                 (0x05 bit 7). Upsets in the capture SRAMs and the queue      expecting a capture error with source 1 and a clean read
                                                                                 stay unchecked.                                              of the restored value
@@ -149,42 +150,48 @@ specification.
                    a fault-free core after a core reset alone.                  reset clears the inject mask and the whole error path, and   then writes and checked reads, expecting ``machine_check``
                                                                                 ``machine_check`` is ignored until both resets.              low and 0x03 to 0x07 at 0, and the four-state simulation
                                                                                                                                              of ``machine_check`` after both resets
-   V5    moderate  Software reads a count of 3, two more errors arrive, and     The clear is replaced by a take, at which one ``ring_clk``   bench run test=ring on the final revision (to be written),
-                   its clear then erases all five, so two errors are lost       edge copies the live log into 0x04 to 0x06 and empties it,   with a report at every ``ring_clk`` edge around a take,
-                   unseen.                                                      and a report at that edge goes into the emptied live log,    the counts of the takes adding up to the errors sent
-                                                                                so every error is in exactly one take.
-   V6    moderate  At the edge that hands the accumulator to a report, the      At that edge the first error is taken from that edge's       bench run test=operand on the final revision (to be
-                   restarted accumulator could keep the old first error, so     errors, as at a count of zero. A row in the interface's      written), with errors at two consecutive log edges across
+   V5    moderate  Software reads a count of 3, two more errors arrive, and     The clear is replaced by a take, at which one ``ring_clk``   bench run test=ring on the final revision (passes at
+                   its clear then erases all five, so two errors are lost       edge copies the live log into 0x04 to 0x06 and empties it,   8700ba9), with a report at every ``ring_clk`` edge around
+                   unseen.                                                      and a report at that edge goes into the emptied live log,    a take, the counts of the takes adding up to the errors
+                                                                                so every error is in exactly one take.                       sent
+   V6    moderate  At the edge that hands the accumulator to a report, the      At that edge the first error is taken from that edge's       bench run test=operand on the final revision (passes at
+                   restarted accumulator could keep the old first error, so     errors, as at a count of zero. A row in the interface's      8700ba9), with errors at two consecutive log edges across
                    the log named r5 for an error in r9.                         meeting table states it.                                     a report edge and a take between the two reports, checking
                                                                                                                                              0x05 and 0x06 after each take
-   V7    moderate  Inject inverted all eight parity bits, so the byte mask      An eight-bit inject byte mask in a ring register of its own  bench run test=operand on the final revision (to be
-                   always read 0xFF and a netlist with two byte results         (0x07), reset by the ring reset and carried in the mode      written), injecting each byte alone and each pair of bytes
+   V7    moderate  Inject inverted all eight parity bits, so the byte mask      An eight-bit inject byte mask in a ring register of its own  bench run test=operand on the final revision (passes at
+                   always read 0xFF and a netlist with two byte results         (0x07), reset by the ring reset and carried in the mode      8700ba9), injecting each byte alone and each pair of bytes
                    swapped passed every test. The bit also sat in the           word, stated to be for test only.                            on every port, with 0x06 equal to the mask and 0x05 naming
                    functional mode register.                                                                                                 the port
-   V8    moderate  A register loaded once and kept across a core reset has its  Core rule 5 holds from power-up. The written bits stay on    bench run test=core_reset on the final revision (to be
-                   written bit cleared, so its reads are never checked again,   the core reset with the rest of the check pipeline, and the  written), with a register written under an inject mask, a
+   V8    moderate  A register loaded once and kept across a core reset has its  Core rule 5 holds from power-up. The written bits stay on    bench run test=core_reset on the final revision (passes at
+                   written bit cleared, so its reads are never checked again,   the core reset with the rest of the check pipeline, and the  8700ba9), with a register written under an inject mask, a
                    and the scope of core rule 5 was not stated.                 interface states that a kept register is read unchecked      core reset, an unchecked read, then a new write under the
                                                                                 until its next write.                                        mask and a failing read
-   V9    minor     Ports 0 and 2 write r4 with port 3 idle, yet the text took   The highest-numbered writing port, for writebacks and        bench run test=rules on the final revision (to be
-                   port 3's data and parity, and the restore note (port 3       restores, in both documents.                                 written), with ports 0 and 2 writing r4 in one cycle and a
+   V9    minor     Ports 0 and 2 write r4 with port 3 idle, yet the text took   The highest-numbered writing port, for writebacks and        bench run test=rules on the final revision (passes at
+                   port 3's data and parity, and the restore note (port 3       restores, in both documents.                                 8700ba9), with ports 0 and 2 writing r4 in one cycle and a
                    wins) was wrong for ports 2 and 1.                                                                                        checked read returning port 2's value without error
-   V10   minor     A 6-bit counter cannot block the 64 edges k+3 to k+66 and    The counter is removed with V1.                              bench run test=core_reset on the final revision (to be
-                   release at k+67.                                                                                                          written), as for V1
-   V11   minor     A write sampled near the edge at which the core takes a new  Writes sampled at that edge keep the old mask, and writes    bench run test=ring on the final revision (to be written),
-                   inject setting could use either setting, and the text did    sampled after a read of 0x02 shows bit 3 clear use the new   with a mask written, bit 3 of 0x02 polled, and registers
-                   not say which.                                               one.                                                         written before and after it read and checked against both
-                                                                                                                                             masks
+   V10   minor     A 6-bit counter cannot block the 64 edges k+3 to k+66 and    The counter is removed with V1.                              bench run test=core_reset on the final revision (passes at
+                   release at k+67.                                                                                                          8700ba9), as for V1
+   V11   minor     A write sampled near the edge at which the core takes a new  Writes sampled at that edge keep the old mask, and writes    bench run test=ring on the final revision (passes at
+                   inject setting could use either setting, and the text did    sampled after a read of 0x02 shows bit 3 clear use the new   8700ba9), with a mask written, bit 3 of 0x02 polled, and
+                   not say which.                                               one.                                                         registers written before and after it read and checked
+                                                                                                                                             against both masks
    V12   minor     The 585 um2 came from a structural count set against a flat  The measure is stated (the flat netlist's cells and the      make utilization on the final revision's synthesized
-                   one, and the SRAM area of the 48% was not stated. With the   SRAMs' LEF area over the core, 44.1% for the base, 944.7     netlist (scripts/starting_utilization.py, at most 48%)
-                   flat factor and the SRAM outline the estimate could grow by  um2 to 48%). The estimate is rebuilt from the flat
+                   one, and the SRAM area of the 48% was not stated. With the   SRAMs' LEF area over the core, 44.1% for the base, 944.7     netlist (scripts/starting_utilization.py, at most 48%),
+                   flat factor and the SRAM outline the estimate could grow by  um2 to 48%). The estimate is rebuilt from the flat           47.2% at 8700ba9
                    about 32% before the limit, not 70%.                         netlist's cells with V3, with cheaper check structures,
                                                                                 about 735 um2 and 47.1%.
    V13   minor     The subtree growth was booked on the select-register path,   Timing table with a figure for each added load, register     signoff timing at SS on the final revision's first clock
                    the added load on the write select lines and the             leaves at most 25 ps later than the base's at SS, separate   tree, and the register-leaf arrival against the base's in
                    ``machine_check`` branch were missing, and no fallback was   parity clock gates as the fallback, and a copy flop for the  scripts/check_targets.tcl (to be added)
                    named.                                                       ``machine_check`` crossing.
-   V14   minor     A report taken before a ring reset and not yet acknowledged  With V1 the ring reset clears the core side as well. A       bench run test=ring_reset on the final revision (to be
-                   was to be logged again, but the core always sees the         report in its handshake at a ring reset is cleared on both   written), with a ring reset at each phase of a report
+   V14   minor     A report taken before a ring reset and not yet acknowledged  With V1 the ring reset clears the core side as well. A       bench run test=ring_reset on the final revision (passes at
+                   was to be logged again, but the core always sees the         report in its handshake at a ring reset is cleared on both   8700ba9), with a ring reset at each phase of a report
                    acknowledge first, so that outcome could never be reached.   sides and never logged again.                                handshake, checking that nothing is logged twice and that
                                                                                                                                              the log and ``machine_check`` are cleared
+   V15   serious   Found by the final revision's bench, not by the review.      The error report unit's reset follows the ring node's own    bench run test=ring_reset on the final revision (passes at
+                   With the error report reset taken from the ring_rst_n pin,   synchronized reset, so both sides are in reset together;     8700ba9; the pin-reset design fails it)
+                   a ring reset of two ring_clk periods let the unit leave its  the interface's ring reset edges j' and k' count from the
+                   reset before the ring node entered its own: a stale          ring node's reset.
+                   acknowledge dropped the next report, and a stale error flag
+                   raised machine_check with no error.
    ====  ========  ===========================================================  ===========================================================  ==========================================================

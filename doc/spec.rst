@@ -620,6 +620,66 @@ takes that outline as a number (``DIE_AREA`` and ``CORE_AREA``).
   operand select at the eastern end, and retire, flush and flush request
   between them.
 
+Register-file wiring
+~~~~~~~~~~~~~~~~~~~~
+
+The register file's select lines and register clocks run along the height of
+the array and cross every slice. Each of the 128 write lines (one per register
+and write port) and the 128 capture lines (one per register and writeback
+port) has one load in each of the 64 slices, and each of the 32 register clock
+gates drives one flop in every slice. These 288 nets run the full height, so
+each takes one vertical track at every height of the array. The operand lines
+stay within their byte, because each byte of slices has its own copy of the
+128 one-hot select registers.
+
+Vertical tracks come from M3, M5 and M7. M3 also serves pin access and the
+wiring inside the slices, so the budget below counts M5 and M7 only. A power
+strap keeps out every track within 72 nm of its edges, which is the technology
+LEF's spacing beside a wire wider than the minimum. Each M5 pair (two 0.12 um
+straps 72 nm apart) therefore blocks 10 tracks in every 5.4 um, and each M7
+pair (two 0.544 um straps 0.544 um apart) blocks 22 tracks in every 10.8 um.
+
+.. table:: Vertical tracks over a column 25 um wide
+
+   =====  =====  ============================  ======  ====  ==========  ===================
+   Layer  Pitch  Straps                        Tracks  Free  Adjustment  Counted by routing
+   =====  =====  ============================  ======  ====  ==========  ===================
+   M5     48 nm  0.12 um pair every 5.4 um     521     480   0.3         336
+   M7     64 nm  0.544 um pair every 10.8 um   390     325   0.2         260
+   total                                       911     805               596
+   =====  =====  ============================  ======  ====  ==========  ===================
+
+The 288 full-height nets take 36% of the free M5 and M7 tracks of a 25 um
+column, or 48% of what the global router counts after its layer adjustments,
+and 9 um of the width would hold them. With one driver for each group of eight
+slices, every write and capture line also has a group net along its eight
+slices, so 256 group nets and 128 operand lines run beside the trunks at any
+height. These 384 short nets take M3 and the M5 tracks that the trunks leave.
+On M7 alone, as design review finding R9 places the operand word lines, the
+256 select trunks would take 79% of the free M7 tracks (20 um of the 25 um),
+with the clocks and every other vertical net on M5 and M3. The column is wide
+enough for the trunks and clocks on M5 and M7 together, but not for every
+select line on M7.
+
+Horizontally, M6 gives 13 free tracks per micron of height (about 35 over one
+2.67 um slice column). A trunk drops only to its eight group drivers, so the
+drops take 2,048 M6 crossings in the whole array, against 16,384 when every
+line reaches all 64 slices on one net.
+
+Note that global placement does not keep the slices in this column. In run 19
+the storage flops of the placed design lie between x = 73.5 and 113.1 um, about
+40 um wide, and between y = 3.5 and 180.4 um. The flops of one slice spread over
+13.8 um of height at the median (36 um at most), and 6 of the 64 slices lie more
+than eight places out of bit order. The group drivers are therefore assigned to
+slices by their placed height, in groups of eight, and not by bit number.
+
+Such a structure was built into the flow for a trial (run 21): a driver for
+each line and each group of eight slices, with the trunks on M5 to M7. It
+lengthened the wire by 7.6%, because every trunk had to reach both columns of
+slices, and made setup over the global routes worse (-467.1 against -205.4 ps
+before the repair at global routing), so it is not part of the flow. It
+needs the slices held in one column in bit order first.
+
 Power grid
 ----------
 

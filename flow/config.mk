@@ -72,6 +72,10 @@ export HISTORY_UNIT_SDC = $(SDC_FILE)
 export HISTORY_UNIT_FLOW = $(FLOW_DIR)
 export HOLD_SLACK_MARGIN = 10
 
+# wire resistance and capacitance of every estimate, fitted to run 19's extraction
+# (scripts/correlate_rc.py); the platform's figures put placement's capacitance 11% under it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

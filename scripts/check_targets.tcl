@@ -54,7 +54,7 @@ puts "database $::env(TARGETS_DATABASE)"
 # parasitics first, so that the constraints pick their reference register (the one nearest
 # the mean clock arrival) on the timed tree, and again after the constraints, whose loads
 # are timed wrongly until the parasitics are read again
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 # the clock tree is routed on M5 and M6 (flow/global_route.tcl), so its wires are estimated as M5
 set_wire_rc -clock -layer M5
 proc read_parasitics {} {

@@ -9,7 +9,7 @@ if {[regexp {^[4-6]_} $::env(TIMING_DATABASE)]} {
 }
 # parasitics before the constraints, which pick their reference register on the timed tree,
 # and again after them
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 # the clock tree is routed on M5 and M6 (flow/global_route.tcl), so its wires are estimated as M5
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

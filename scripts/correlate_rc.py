@@ -1,0 +1,116 @@
+import argparse
+import re
+import sys
+
+import numpy as np
+
+# fits each routing layer's resistance and capacitance per um to the extracted parasitics of a
+# routed database, and compares the flow's global-routing estimate with the extraction
+# input: the net table of the flow's write_net_rc (net, type, estimated res and cap, extracted
+# res and cap, then a length for every layer of the stack, in um for routing layers and in
+# cuts for via layers), written with CORRELATE_DRT_WIRELENGTH so that the lengths are routed
+LAYER = re.compile(r"^([^(]+)(?:\(([^)]+)\))?$")
+
+
+def read_table(path):
+    stack = None
+    rows = []
+    with open(path) as table:
+        for line in table:
+            if line.startswith("# stack:"):
+                stack = []
+                for token in line.split(":", 1)[1].split():
+                    name, extra = LAYER.match(token).groups()
+                    stack.append((name, extra == "routing"))
+                continue
+            fields = line.strip().split(",")
+            if len(fields) < 6:
+                continue
+            if stack is None or len(fields) != 6 + len(stack):
+                sys.exit(f"{path}: unexpected line: {line.strip()[:80]}")
+            rows.append((fields[0], fields[1], [float(value) for value in fields[2:]]))
+    if not rows:
+        sys.exit(f"{path}: no nets")
+    return stack, rows
+
+
+def fit(lengths, values):
+    coefficients, *_ = np.linalg.lstsq(lengths, values, rcond=None)
+    return np.clip(coefficients, 0.0, None)
+
+
+def spread(estimate, extracted):
+    ratio = estimate / extracted
+    return (f"mean ratio {ratio.mean():.3f}, median {np.median(ratio):.3f}, "
+            f"10th-90th {np.percentile(ratio, 10):.3f}-{np.percentile(ratio, 90):.3f}, "
+            f"correlation {np.corrcoef(estimate, extracted)[0, 1]:.3f}")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("table")
+parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7")
+parser.add_argument("--tcl", help="write set_layer_rc and set_wire_rc commands here")
+parser.add_argument("--source", default="a routed database", help="the run that the table comes from")
+arguments = parser.parse_args()
+
+stack, rows = read_table(arguments.table)
+names = [name for name, routing in stack]
+layers = arguments.layers.split(",")
+columns = [names.index(layer) for layer in layers]
+vias = [index for index, (name, routing) in enumerate(stack) if not routing and name.startswith("V")]
+
+table = np.array([values for name, kind, values in rows])
+kinds = np.array([kind for name, kind, values in rows])
+estimate_res, estimate_cap, extracted_res, extracted_cap = table[:, 0], table[:, 1], table[:, 2], table[:, 3]
+lengths = table[:, 4:]
+
+# nets with wire on the fitted layers and an extracted figure to fit to
+used = (lengths[:, columns].sum(axis=1) > 1.0) & (extracted_cap > 0) & (extracted_res > 0)
+signal = used & (kinds == "signal")
+clock = used & (kinds == "clock")
+print(f"{len(rows)} nets, {signal.sum()} signal and {clock.sum()} clock nets fitted")
+
+# capacitance per um of each layer; resistance per um with the vias' own resistance as a
+# separate term for every cut layer, so that a via-heavy net does not raise its layers' figure
+capacitance = fit(lengths[signal][:, columns], extracted_cap[signal])
+resistance_terms = fit(np.hstack([lengths[signal][:, columns], lengths[signal][:, vias]]), extracted_res[signal])
+resistance = resistance_terms[:len(columns)]
+
+# units of the table: ohm and farad; set_layer_rc takes this kit's Liberty units, kohm and fF,
+# per um, as the platform's own file does
+print("layer   res kohm/um   cap fF/um   signal length um   share")
+total = lengths[signal][:, columns].sum()
+for index, layer in enumerate(layers):
+    length = lengths[signal][:, columns[index]].sum()
+    print(f"{layer:6}  {resistance[index] / 1e3:.4e}    {capacitance[index] * 1e15:.4e}  "
+          f"{length:14.0f}   {length / total:5.1%}")
+
+modelled_cap = lengths[signal][:, columns] @ capacitance
+print(f"signal cap, flow estimate against extraction: {spread(estimate_cap[signal], extracted_cap[signal])}")
+print(f"signal cap, fitted layers against extraction: {spread(modelled_cap, extracted_cap[signal])}")
+if estimate_res[signal].any():
+    print(f"signal res, flow estimate against extraction: {spread(estimate_res[signal], extracted_res[signal])}")
+else:
+    print("signal res, flow estimate against extraction: the estimate gives no resistance per net")
+if clock.any():
+    print(f"clock cap, flow estimate against extraction: {spread(estimate_cap[clock], extracted_cap[clock])}")
+
+if arguments.tcl:
+    # placement estimates use one figure for every signal and clock net: the layers' figures
+    # weighted by where the routed signal and clock wires lie
+    def weighted(mask, values):
+        share = lengths[mask][:, columns].sum(axis=0)
+        return float(share @ values / share.sum())
+
+    with open(arguments.tcl, "w") as out:
+        out.write(f"# generated by scripts/correlate_rc.py: wire resistance and capacitance per um, fitted to\n"
+                  f"# the extraction of {len(rows)} nets of {arguments.source}, over the platform's own figures\n"
+                  f"source $::env(PLATFORM_DIR)/setRC.tcl\n")
+        for index, layer in enumerate(layers):
+            out.write(f"set_layer_rc -layer {layer} -resistance {resistance[index] / 1e3:.5e} "
+                      f"-capacitance {capacitance[index] * 1e15:.5e}\n")
+        out.write(f"set_wire_rc -signal -resistance {weighted(signal, resistance) / 1e3:.5e} "
+                  f"-capacitance {weighted(signal, capacitance) * 1e15:.5e}\n")
+        if clock.any():
+            out.write(f"set_wire_rc -clock -resistance {weighted(clock, resistance) / 1e3:.5e} "
+                      f"-capacitance {weighted(clock, capacitance) * 1e15:.5e}\n")

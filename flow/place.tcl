@@ -1,6 +1,3 @@
-# the flow's detailed placement reads the platform's wire figures again
-source $::env(LAYER_PARASITICS_FILE)
-
 # setup repair before the tree
 # the stock flow repairs timing only once the tree is built, so the placed database is
 # repaired here with ideal clocks; flops keep their LVT masters, which the clock tree and

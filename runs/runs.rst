@@ -36,6 +36,12 @@ did not reach the stage that gives the figure.
    16   a9fdea3  signoff    -226.0      -17.75     -21.1     0         0       9,305        50.3%
    17   a9fdea3  signoff    -226.0      -17.75     -21.1     0         0       9,305        50.3%
    18   a9fdea3  grt        -13.4       -0.28      +6.6      0         \-        \-           \-
+   19   a9fdea3  grt        -26.4       -0.17      +6.1      0         \-        \-           \-
+   19   a9fdea3  signoff    -35.9       -0.55      +2.5      0         0       9,412        50.7%
+   20   c44e692  grt        -46.3       -12.16     +9.8      0         \-        \-           \-
+   21   a9fdea3  grt        -467.1      -134.6     -42.0     0         \-        \-           \-
+   22   a9fdea3  grt        -612.7      -82.84     -71.6     \-        \-        \-           \-
+   23   a9fdea3  grt        -487.9      -83.40     -143.9    0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -82,3 +88,13 @@ checkout of commit da6d8c8; its figures equal run 16's. Run 18
 (``18_global_route_repair.rst``) is the global-routing stage alone on run 14's
 tree with the repair hook ``flow/grt_repair.tcl``; its row reads the design
 over global-routing estimates at SS (hold is the worst over the corners).
+
+Run 19 is the first whole ``make signoff`` with the repair over the global
+routes; its ``grt`` row is after that repair, and its ``signoff`` row gives
+signoff's figures as for runs 15 to 17. Run 20 is the final revision (RTL of
+the base with ``eco/final/parity.patch`` as of commit c44e692), after the
+repair at global routing. Runs 21 to 23 are trials at global routing; their
+rows are over the global routes before the repair, since run 21 stopped at the
+end of the repair, run 22 was stopped before it, and run 23's figures there
+decided it. Run 22 had a clock gate per register and byte in a work copy of
+the RTL, and its overflow was not read.

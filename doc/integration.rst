@@ -25,9 +25,10 @@ M9 strap of its rail that runs under it. The pads of the west VDD column reach
 1 um past the block's west edge. ``scripts/bump_sites.py`` gives the feed
 points that the analysis uses. The bump, the pad and the chip's own grid are
 outside the analysis, so their drop must be budgeted on top of the block's. The
-block draws about 160 mA at TT (112.4 mW in run 16), about 13 mA a VDD bump on
-average, and its worst drop was 2.34% (VDD) and 2.83% (VSS) of 0.7 V on run
-10's routed database and again on run 16's (signoff ir).
+block draws about 110 mA at TT (76.6 mW on the workload in run 19, with each
+SRAM at its Liberty power), about 9 mA a VDD bump on average, and its worst
+drop was 2.04% (VDD) and 1.94% (VSS) of 0.7 V on run 19's routed database with
+the grid of 1.6 um straps every 5.2 um (signoff ir).
 
 Signals are routed on M2 to M7 inside the block. The chip may route over the
 block only on M8 and M9 and only with supply.

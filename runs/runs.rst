@@ -49,6 +49,8 @@ did not reach the stage that gives the figure.
    26   a9fdea3  signoff    -15.2       -0.16      +2.8      0         0       9,605        51.5%
    27   c44e692  grt        -51.9       -13.24     +9.0      0         \-        \-           \-
    28   a9fdea3  signoff    -16.8       -0.25      +1.1      0         0       9,605        51.5%
+   29   c44e692  signoff    -53.4       -14.87     +3.7      0         0       10,324       54.5%
+   30   a9fdea3  eco        -33.5       -0.98      +4.0      \-        0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -126,3 +128,10 @@ is after the repair at global routing.
 Run 28 (``28_routed_eco.rst``) is run 26's routed database taken through the
 ECO stage, views and sign-off of commit 1a5ac94; its row gives signoff's
 figures as for run 26.
+
+Run 29 (``29_final_present_flow.rst``) is the final revision routed from run
+27's global routes with the flow of commit ab0ce5b; its row gives signoff's
+figures as for run 26. Run 30 (``30_eco_new_route.rst``) is a repair with a
+new route of the changed nets on run 28's database, not in the flow; its row
+is over the flow's extraction after that route, and hold there is the worst
+over both corners.

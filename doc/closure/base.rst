@@ -70,8 +70,12 @@ What is open
   routes with no margin (run 19) and with margins (runs 24 and 26), designed
   word-line drivers (run 21) and a clock gate per register and byte (run 22).
 - 40 pins miss the 320 ps slew limit at SS, on placement's buffer trees on
-  high-fanout selects. The ECO stage adds no buffer, since a new route of the
-  changed nets costs a second detailed route here.
+  high-fanout selects; every one is a load of one net, a BUFx10 into 117
+  select inputs. The ECO stage adds no buffer. Run 30 repaired slew, setup
+  and hold over the routed parasitics and routed the 404 changed nets again
+  (68 minutes, 34.4 GB): the slew misses went, but setup fell from -14.2 to
+  -33.5 ps over the flow's extraction, so that repair is not in the flow. A
+  buffering of the one net alone has not been run.
 - The operand read margin is +25.9 ps against 40 ps.
 - The port-register skew passes by 0.1 ps at FF and hold at FF by 1.1 ps (shift
   mode), which leaves no room for a change that moves the tree.

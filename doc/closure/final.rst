@@ -6,18 +6,20 @@ operand reads and on every writeback's saved value, the error log in the ring
 and ``machine_check`` (specification, Final revision). It is built from the
 base's sources with ``eco/final/parity.patch`` and ``eco/final/bench.patch``
 in the base's outline, with identical pins, macro placement and power grid.
-Its routed database is run 20's: placement and global routing at commit
-167fbaf, the detailed route started there, the ECO stage and views of commit
-d094ebe, and sign-off at commit 83df52b. The final revision is **not signed off**: setup at
-SS, one operand output and the clock-pin slew at TT miss, and the
-register-file clock leaves are later than the specification allows.
+Its routed database is run 29's: placement and global routing by the flow of
+commit 474bfc9 (run 27), then the detailed route, the ECO stage, views and
+sign-off of commit ab0ce5b, whose flow is the same up to the ECO stage. Run 20
+(placed at commit 167fbaf, signed off at commit 83df52b) is its earlier
+build. The final revision is **not signed off**: setup at SS, two operand
+outputs and the clock-pin slew at TT miss, and the register-file clock leaves
+are later than the specification allows.
 
 The final revision against the base
 -----------------------------------
 
-The base's figures are run 25's (signoff at commit a07ebcc) and the final
-revision's run 20's (signoff at commit 83df52b), with ``make targets`` and
-``make utilization`` of commit 93a9170. The
+The base's figures are run 28's (signoff at commit 9453a9d) and the final
+revision's run 29's (signoff at commit ab0ce5b), with ``make targets`` and
+``make utilization`` of the same commits. The
 table is written by ``make revisions`` (``scripts/compare_revisions.py``).
 
 .. include:: final_against_base.rst
@@ -42,15 +44,16 @@ registers at 0 after every scan fill and reset.
 What is open
 ------------
 
-- Setup misses by 55.6 ps at SS on 936 endpoints, from the writeback
-  inputs to the register file and its parity slices; TT and FF pass. The
-  repair over the global routes left -46.3 ps and the ECO's swaps -56.7 ps
-  over the flow's extraction, with the SLVT share at 30.8%.
-- One operand output misses setup by 4.1 ps at SS, and the operand read
-  margin is -4.1 ps against 40 ps.
-- The clock-pin slew at TT is 99.5 ps against 60 ps on 98 of 7,959 clock
-  pins, the worst behind a leaf of register 26's gated branch. The base
-  passes at 45.6 ps with the same tree script. Run 27 (the flow of commit
+- Setup misses by 53.4 ps at SS on 1,064 endpoints (TNS -14.87 ns), from the
+  writeback inputs to the register file; TT and FF pass. The repair over the
+  global routes left -51.9 ps (run 27) and the ECO's swaps -54.4 ps over the
+  flow's extraction, with the SLVT share at 31.0%, the stage's cap (run 20:
+  -55.6 ps on 936 endpoints).
+- Two operand outputs miss setup by up to 9.3 ps at SS, and the operand read
+  margin is -9.3 ps against 40 ps (run 20: -4.1 ps).
+- The clock-pin slew at TT is 83.2 ps against 60 ps on 111 of 7,959 clock
+  pins (run 20: 99.5 ps on 98). The base passes at 46.8 ps with the same tree
+  script. Run 27 (the flow of commit
   474bfc9 to global routing) found the cause in placement: the final
   revision's register-file flops spread 54.3 um wide per register against the
   base's 34.3 um, some as far west as x = 32 um beside their write
@@ -61,16 +64,20 @@ What is open
   logic too cured the clocks at the tree stage (36 ps, setup -3.6 ps) but
   left global routing overflowing after 140 extra iterations, so none is in
   the flow.
-- Hold passes by 0.05 ps at the worst corner, which leaves no margin for the
-  chip's clock.
-- The register-file clock leaves arrive 32.1 ps later than the base's at SS,
-  against the 25 ps that the specification allows (design review V13). Each
+- Hold passes by 3.7 ps at FF (run 20: 0.05 ps), which leaves little margin
+  for the chip's clock.
+- The register-file clock leaves arrive 46.7 ps later than the base's at SS
+  (408.5 against run 28's 361.8 ps), against the 25 ps that the specification
+  allows (design review V13; run 20 against run 25: 32.1 ps). The base's
+  leaves came 14.9 ps earlier between runs 25 and 28 (another route, and the
+  ECO stage of commit 1a5ac94), and the final's did not move. Each
   gate drives 72 flops where the base's drives 64. At the tree stage of run 27
   the difference is 61 ps: about 50 ps above the gates, where the final's tree
   passes one balance buffer level more, and the rest in the long leaves.
   Separate parity clock gates are the specification's fallback, and have not
   been tried.
-- The revision has not been built again with the present flow (commit
-  1a5ac94's ECO stage); its figures, views and release verdict are run 20's.
+- Run 29 was routed from run 27's global routes, not from one
+  ``make signoff VARIANT=final`` of a clean checkout, and its
+  ``signoff run --release`` has not been run.
 - The closure of the final revision starts from the base's open items:
   neither revision is signed off.

@@ -15,11 +15,11 @@ metadata and the saved values.
 The picture is the base revision's final database of run 28 (SRAM columns on
 the west, register file along the east edge, control between them). The final
 revision, with register parity, has the same outline, pins, macros and grid
-(`doc/layout_final.png`, run 20).
+(`doc/layout_final.png`, run 29).
 
 Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base
-(setup at SS by 16.8 ps and slew open) and for the final revision (setup at SS, one
-operand output and the clock-pin slew at TT open), and the project's own operand read margin misses in
+(setup at SS by 16.8 ps and slew open) and for the final revision (setup at SS, two
+operand outputs and the clock-pin slew at TT open), and the project's own operand read margin misses in
 both. Every miss stands in `signoff/pending` with its figure and cause, and
 the closure records say what was closed and how (`doc/closure/base.rst`,
 `doc/closure/final.rst`).
@@ -50,40 +50,43 @@ The base's figures are run 28: the routed database of run 26 (one
 reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) taken through the
 ECO stage, fill, views and the sign-off recipe of commit 1a5ac94, whose ECO
 also swaps the late leaves of the ungated tree, with `signoff run --record` at
-commit 9453a9d (`runs/28_routed_eco.rst`). The final revision's are run 20:
-placed and globally routed at commit 167fbaf, routed there, and taken through
-the ECO stage, views and sign-off of commit d094ebe, with `signoff run
---record` at commit 83df52b (`runs/20_final_revision_layout.rst`); run 27
-traced its register-file clock misses to placement
-(`runs/27_final_clock_leaves.rst`). Short excerpts of both sign-off runs are in
+commit 9453a9d (`runs/28_routed_eco.rst`). The final revision's are run 29:
+placed and globally routed by the flow of commit 474bfc9 (run 27, which
+traced its register-file clock misses to placement,
+`runs/27_final_clock_leaves.rst`), then routed and taken through the ECO
+stage, views and sign-off of commit ab0ce5b, whose flow is the same up to the
+ECO stage (`runs/29_final_present_flow.rst`). Run 20 (commit 167fbaf's
+placement, `runs/20_final_revision_layout.rst`) is the final revision's
+earlier build, whose `signoff run --record` row is still the one in
+`runs/signoff.csv`. Short excerpts of both sign-off runs are in
 `doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 28 | Final, run 20 | Source |
+| Target | Limit | Base, run 28 | Final, run 29 | Source |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -16.8 ps, 49 endpoints (TNS -0.25 ns) | -55.6 ps, 936 endpoints (TNS -12.93 ns) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +61.8, +96.7 ps | +27.6, +57.3 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +25.9 ps | -4.1 ps, 1 of 344 | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +26.0, +12.7, +2.8 ps | +27.0, +14.3, +0.05 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +407.0 ps, hold +9.6, +7.2, +1.1 ps | setup +321.7 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +25.9 ps | -4.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps) | +32.1 ps | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 48.5, 53.4, 58.7 ps at SS, TT, FF | 34.4 ps at SS | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 46.8 ps | 99.5 ps, 98 pins over | signoff clocks |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -16.8 ps, 49 endpoints (TNS -0.25 ns) | -53.4 ps, 1,064 endpoints (TNS -14.87 ns) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +61.8, +96.7 ps | +32.6, +69.6 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +25.9 ps | -9.3 ps, 2 of 344 | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +26.0, +12.7, +2.8 ps | +27.7, +13.1, +3.7 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +407.0 ps, hold +9.6, +7.2, +1.1 ps | setup +320.6 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +25.9 ps | -9.3 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps) | +46.7 ps (408.5 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 48.5, 53.4, 58.7 ps at SS, TT, FF | 36.0, 29.1, 29.4 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 46.8 ps | 83.2 ps, 111 pins over | signoff clocks |
 | Signal slew | Liberty's (320 ps) | 40 pins at SS, 38 at TT, 44 at FF, worst 366 ps | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | signoff electrical |
-| Static IR drop, VDD and VSS | <= 3% | 1.89%, 1.94% | 2.02%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 834.3 mm | 0; 964.7 mm | signoff routing |
+| Static IR drop, VDD and VSS | <= 3% | 1.89%, 1.94% | 2.03%, 1.95% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 834.3 mm | 0; 966.3 mm | signoff routing |
 | DRC, LVS | clean | both pass | both pass | signoff drc, lvs |
 | Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical | signoff frozen, `make pin_order` |
-| Macros and grid against the base | identical | reference | identical (run 20's placement) | `make frozen_floorplan` |
+| Macros and grid against the base | identical | reference | identical (run 29's placement, from run 27) | `make frozen_floorplan` |
 | Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.1 mW | 78.4 mW | signoff power |
+| Power on the workload at TT | reported | 77.1 mW | 78.5 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
 | Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 4 | 4.0, 5, 4 | signoff goals |
-| SLVT share | <= 32% of cells | 27.1% | 30.8% | `make targets` |
+| SLVT share | <= 32% of cells | 27.1% | 31.0% | `make targets` |
 | Starting utilization | <= 48% | 44.1% | 47.2% | `make utilization` |
-| Placed utilization, cells | reported | 51.5%, 66,984 | 54.1%, 70,342 | signoff placement |
+| Placed utilization, cells | reported | 51.5%, 66,984 | 54.5%, 70,749 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,087, 350 ring flops) | `scripts/check_scan_shift.sh` |
@@ -97,8 +100,7 @@ to 58.7 ps (at SS from 64.5 to 48.5 ps), for 1.6 ps of setup at SS and 1.7 ps of
 (run 19's route), the repair margins of commit c86b881 took setup at SS from
 -34.6 to -15.2 ps and the slew misses from 78 to 40 pins. The final revision's
 figures against the base's, row by row, are in its closure record, written by
-`make revisions` from runs 20 and 25; they have not been written again
-against run 28.
+`make revisions` from runs 29 and 28.
 
 ## Release 1.0
 
@@ -118,7 +120,7 @@ The release bars admit no open item, so neither revision is released as
 signed off. Commit 1a5ac94, after release 1.0, changed the ECO stage's clock
 branch swaps, and run 28 is the base's build of it; the hand-off views of the
 base (`make views`) come from run 28 and those of the final revision from
-run 20.
+run 29 (commit ab0ce5b), whose `signoff run --release` has not been run.
 
 ## Build and test
 
@@ -173,24 +175,31 @@ Neither revision is signed off.
 - Base: 40 pins miss the 320 ps slew limit at SS (worst 366 ps at FF, runs 26
   and 28), on placement's buffer trees on high-fanout selects. The 30% margin
   over the global routes halved run 19's 78; the ECO stage changes no wire.
+  Every one is a load of one net, a BUFx10 of placement's repair into 117
+  select inputs. Run 30 repaired slew, setup and hold over the routed
+  parasitics and routed the 404 changed nets again: the slew misses went, but
+  setup fell from -14.2 to -33.5 ps over the flow's extraction, so it is not
+  in the flow (`runs/30_eco_new_route.rst`).
 - Base: the operand read margin is +25.9 ps against 40 ps (run 28), and the
   port-register skew passes by 0.1 ps at FF and hold at FF by 1.1 ps.
-- Final: setup misses by 55.6 ps on 936 endpoints at SS, one operand output by 4.1 ps,
-  and the operand read margin is -4.1 ps (run 20). The clock-pin slew at TT is
-  99.5 ps against 60 ps on 98 clock pins behind register 26's gated branch,
-  and hold passes by 0.05 ps. Run 27 found the cause of the clock misses in
+- Final: setup misses by 53.4 ps on 1,064 endpoints at SS, two operand outputs by
+  up to 9.3 ps, and the operand read margin is -9.3 ps (run 29). The clock-pin
+  slew at TT is 83.2 ps against 60 ps on 111 clock pins, and hold passes by
+  3.7 ps at FF. Run 27 found the cause of the clock misses in
   placement: the final revision's register-file flops spread 54 um wide per
   register (the base's 34 um), some as far west as x = 32 um, so the tree's
   leaves span up to 97 um. A register-file placement region cured the clocks
   at the tree stage but congested global routing; no fix is in the flow yet.
-- Final: the register-file clock leaves arrive 32.1 ps later than the base's,
-  against 25 ps (design review V13, run 20); at the tree stage of run 27 the
+- Final: the register-file clock leaves arrive 46.7 ps later than the base's
+  (408.5 against 361.8 ps), against 25 ps (design review V13, runs 29 and 28;
+  run 20 against run 25: 32.1 ps); at the tree stage of run 27 the
   difference is 61 ps, about 50 ps of it above the gates. Separate parity
   clock gates, the specification's fallback, have not been tried.
-- Final: the revision has not been built again with the present flow; its
-  figures, views and release verdict are run 20's. A detailed route needs
-  about 30 GB and two hours at 8 threads, so the base's and the final's routes
-  cannot run side by side on this machine.
+- Final: run 29 is the present flow's build, from run 27's global routes and
+  not from one `make signoff VARIANT=final` of a clean checkout; its
+  `signoff run --record` and `--release` have not been run. A detailed route
+  needs about 30 GB and two hours at 8 threads, so the base's and the final's
+  routes cannot run side by side on this machine.
 - The register-file slices are placed in two columns about 25 um apart, not in
   one column in bit order as a word-line structure would need, and the clock
   gates lie 17 to 38 um from the drivers of their enables.
@@ -201,4 +210,5 @@ Neither revision is signed off.
   grid), so the drop is judged on the safe side.
 - `runs/signoff.csv` holds run 28's figures for the base (`signoff run
   --record` at commit 9453a9d) and run 20's for the final revision (at commit
-  83df52b).
+  83df52b); run 29's figures are in the README, the closure record and
+  `doc/signoff/final/`, and not yet in that table.

@@ -77,7 +77,6 @@ What is open
   Separate parity clock gates are the specification's fallback, and have not
   been tried.
 - Run 29 was routed from run 27's global routes, not from one
-  ``make signoff VARIANT=final`` of a clean checkout, and its
-  ``signoff run --release`` has not been run.
+  ``make signoff VARIANT=final`` of a clean checkout.
 - The closure of the final revision starts from the base's open items:
   neither revision is signed off.

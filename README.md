@@ -57,8 +57,9 @@ traced its register-file clock misses to placement,
 stage, views and sign-off of commit ab0ce5b, whose flow is the same up to the
 ECO stage (`runs/29_final_present_flow.rst`). Run 20 (commit 167fbaf's
 placement, `runs/20_final_revision_layout.rst`) is the final revision's
-earlier build, whose `signoff run --record` row is still the one in
-`runs/signoff.csv`. Short excerpts of both sign-off runs are in
+earlier build. Both revisions' rows in `runs/signoff.csv` come from
+`signoff run --record`: the base's at commit 9453a9d (run 28) and the final's
+at commit e2f1970 (run 29). Short excerpts of both sign-off runs are in
 `doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
@@ -196,8 +197,7 @@ Neither revision is signed off.
   difference is 61 ps, about 50 ps of it above the gates. Separate parity
   clock gates, the specification's fallback, have not been tried.
 - Final: run 29 is the present flow's build, from run 27's global routes and
-  not from one `make signoff VARIANT=final` of a clean checkout; its
-  `signoff run --record` and `--release` have not been run. A detailed route
+  not from one `make signoff VARIANT=final` of a clean checkout. A detailed route
   needs about 30 GB and two hours at 8 threads, so the base's and the final's
   routes cannot run side by side on this machine.
 - The register-file slices are placed in two columns about 25 um apart, not in
@@ -209,6 +209,5 @@ Neither revision is signed off.
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
 - `runs/signoff.csv` holds run 28's figures for the base (`signoff run
-  --record` at commit 9453a9d) and run 20's for the final revision (at commit
-  83df52b); run 29's figures are in the README, the closure record and
-  `doc/signoff/final/`, and not yet in that table.
+  --record` at commit 9453a9d) and run 29's for the final revision (at commit
+  e2f1970).

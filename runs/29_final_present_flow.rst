@@ -69,3 +69,5 @@ as before (408.5 ps). The base's leaves came 14.9 ps earlier between runs 25
 and 28 (another route, and the ECO stage of commit 1a5ac94), so the V13 difference grew from 32.1 to
 46.7 ps. ``signoff run --record`` at commit e2f1970 wrote run 29's row for the final
 revision into ``runs/signoff.csv`` (SIGNOFF OPEN: slack, clocks).
+``signoff run --release`` at commit 51c1568 read SIGNOFF FAIL (failed: slack,
+clocks; 28 checks passed, the record among them).

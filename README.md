@@ -116,12 +116,13 @@ the records and the documents; commit 1a5ac94 then changed the ECO stage.
 | Base (`signoff/history_unit.toml`) | run 25 | `SIGNOFF FAIL` (failed: slack, electrical), at commit a07ebcc |
 | Base, after 1.0 | run 28 | `SIGNOFF FAIL` (failed: slack, electrical; 27 checks passed, the record among them), at commit 9453a9d, with the ECO stage of commit 1a5ac94 |
 | Final (`signoff/history_unit_final.toml`) | run 20 | `SIGNOFF FAIL` (failed: slack, clocks, record), at commit 93a9170; its record check failed because `runs/signoff.csv` had no row for the final revision until the `--record` run that followed |
+| Final, after 1.0 | run 29 | `SIGNOFF FAIL` (failed: slack, clocks; 28 checks passed, the record among them), at commit 51c1568, with the flow of commit ab0ce5b |
 
 The release bars admit no open item, so neither revision is released as
 signed off. Commit 1a5ac94, after release 1.0, changed the ECO stage's clock
 branch swaps, and run 28 is the base's build of it; the hand-off views of the
 base (`make views`) come from run 28 and those of the final revision from
-run 29 (commit ab0ce5b), whose `signoff run --release` has not been run.
+run 29 (commit ab0ce5b).
 
 ## Build and test
 

@@ -6,6 +6,10 @@
 # minutes to 41,828 violations (more than the routing stage's 31,943), so no buffer is added here.
 # Setup: cells on paths that miss the margin at the slow corner move to SLVT, while the SLVT
 # share stays under the cap below (the specification allows 32% of the standard cells).
+# The register or clock gate that ends such a path swaps as well, since its setup time is part
+# of the path (an ICGx1's enable setup at SS is 51.6 ps in LVT and 43.9 ps in SLVT), and a
+# gate's swap also brings its registers' clocks a few picoseconds earlier. On run 32's route the
+# stage then read -6.6 ps of setup at SS instead of -11.4 ps, with hold unchanged.
 # Register clocks later than the mean by more than a threshold get SLVT buffers on their branch
 # (port-register skew), ahead of the setup swaps.
 # Hold is not repaired here. A pass that slowed cells on hold paths by one flavour stopped the
@@ -88,21 +92,22 @@ proc swappable {inst} {
   return 1
 }
 
+# the register or clock gate at a path's end
+proc endpoint_swappable {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match *_ASAP7_75t_* $name] && ([string match ICG* $name] || [[$inst getMaster] isSequential])}]
+}
+
 # instances on a timing path, each with the last of its pins on the path (its output there)
 proc path_insts {path} {
   set insts {}
   set pins [dict create]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set name [string map {\\ ""} [get_full_name $pin]]
-    set slash [string last / $name]
-    if {$slash < 0} {
+    if {[$pin is_top_level_port]} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $pins $inst]} {
       lappend insts $inst
     }
@@ -244,7 +249,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     break
   }
   set candidates {}
+  set endpoints {}
   foreach path $paths {
+    lappend endpoints [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
     foreach item [path_insts $path] {
       set inst [lindex $item 0]
       if {[lsearch -exact $candidates $inst] < 0} {
@@ -256,7 +263,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   set swapped 0
   set capped 0
   foreach inst $candidates {
-    if {![swappable $inst]} {
+    if {![swappable $inst] && !([endpoint_swappable $inst] && $inst in $endpoints)} {
       continue
     }
     set to [flavour [[$inst getMaster] getName] fastest]

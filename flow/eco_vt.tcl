@@ -7,7 +7,7 @@
 # Setup: cells on paths that miss the margin at the slow corner move to SLVT, while the SLVT
 # share stays under the cap below (the specification allows 32% of the standard cells).
 # The register or clock gate that ends such a path swaps as well, since its setup time is part
-# of the path (an ICGx1's enable setup at SS is 51.6 ps in LVT and 43.9 ps in SLVT), and a
+# of the path (an ICGx1's enable setup at SS is 51.6 ps in LVT and 39.5 ps in SLVT), and a
 # gate's swap also brings its registers' clocks a few picoseconds earlier. On run 32's route the
 # stage then read -6.6 ps of setup at SS instead of -11.4 ps, with hold unchanged.
 # Register clocks later than the mean by more than a threshold get SLVT buffers on their branch

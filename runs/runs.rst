@@ -58,6 +58,7 @@ did not reach the stage that gives the figure.
    34   c44e692  place      +5.0        0.0        \-        \-        \-        \-           \-
    34   c44e692  cts        -7.3        -0.01      \-        \-        \-        \-           \-
    35   c44e692  signoff    -51.9       -13.39     +3.2      0         0       10,324       54.5%
+   37   a9fdea3  signoff    -9.2        -0.06      +1.5      0         0       9,605        51.5%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -158,3 +159,8 @@ region B's global routing did not converge and was stopped.
 Run 35 (``35_final_eco.rst``) is run 29's routed database of the final
 revision taken through the ECO stage of commit 022557e, views and sign-off;
 its row gives signoff's figures as for run 26.
+
+Run 37 (``37_eco_endpoint_swaps.rst``) is run 32's slew-repaired database
+taken through the swap session of commit 46392f6, in which the register or
+clock gate that ends a path under the margin swaps too, then views and
+sign-off; its row gives signoff's figures as for run 26.

@@ -4,29 +4,29 @@ Base revision closure
 The base revision is the history unit without register protection, frozen at
 commit a9fdea3 in a die of 127.448 x 201.517 um. Its best routed database is
 run 26's (one ``make signoff`` from a clean checkout of commit 474bfc9), taken
-through the ECO stage of commit bab9341 (a slew repair with a new route of
-two nets, then the threshold-voltage swaps), views and sign-off as runs 31
-and 32. The base revision is **not signed off**: sign-off reads
+through the slew repair of commit bab9341 (a new route of two nets, run 32)
+and the threshold-voltage swaps of commit 46392f6, views and sign-off as
+run 37. The base revision is **not signed off**: sign-off reads
 ``SIGNOFF OPEN`` with setup at SS open, and the operand read margin misses
 the specification.
 
 Signed-off figures
 ------------------
 
-Figures are signoff's at commit 65db573 on run 32's database, except where a
+Figures are signoff's at commit 46392f6 on run 37's database, except where a
 project script is named.
 
-.. table:: Base revision, run 32
+.. table:: Base revision, run 37
 
    ==================================  ==========================  ==================================
-   Figure                              Limit                       Run 32
+   Figure                              Limit                       Run 37
    ==================================  ==========================  ==================================
-   Setup at SS, TT, FF (``func``)      slack >= 0                  -12.8, +65.0, +99.1 ps
-   Failing endpoints, TNS at SS        none                        31, -0.12 ns
-   Operand outputs at SS               slack >= 0                  +21.8 ps
-   Hold at SS, TT, FF (``func``)       slack >= 0                  +26.0, +13.4, +3.9 ps
-   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +432.4 ps, +2.2 ps (FF)
-   Port-register clocks from the mean  58.8 ps at every corner     45.9, 52.0, 58.1 ps (SS, TT, FF)
+   Setup at SS, TT, FF (``func``)      slack >= 0                  -9.2, +66.9, +100.1 ps
+   Failing endpoints, TNS at SS        none                        17, -0.06 ns
+   Operand outputs at SS               slack >= 0                  +23.1 ps
+   Hold at SS, TT, FF (``func``)       slack >= 0                  +16.6, +7.2, +1.6 ps
+   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +432.4 ps, +1.5 ps (FF)
+   Port-register clocks from the mean  58.8 ps at every corner     46.1, 52.1, 58.2 ps (SS, TT, FF)
    Clock-pin slew at TT                60 ps                       46.8 ps
    Signal slew                         320 ps                      none over, worst 290.4 ps (FF)
    Capacitance                         Liberty's                   pass
@@ -34,8 +34,8 @@ project script is named.
    Power on the workload at TT         reported                    77.1 mW
    Routing, DRC, LVS                   clean                       0 violations, pass, pass
    Wire length, vias                   reported                    834.3 mm, 1,057,824
-   Operand read margin at SS           40 ps                       +21.8 ps (``make targets``)
-   SLVT share                          32%                         26.9% (``make targets``)
+   Operand read margin at SS           40 ps                       +23.1 ps (``make targets``)
+   SLVT share                          32%                         27.2% (``make targets``)
    Starting, placed utilization        48%, reported               44.1%, 51.5%
    Scan shift, four-state reset        pass                        pass, pass
    ==================================  ==========================  ==================================
@@ -54,7 +54,8 @@ register that arrives more than 35 ps after the mean (below its clock gate,
 or its leaf and the level above on the ungated tree) are swapped to SLVT,
 which changes no wire (run 25: 74.6 to 56.0 ps on the register file's
 branches; run 28: 64.1 to 58.7 ps at FF with the walk unit's leaf; run 32,
-with three levels above a late register without a gate: 58.1 ps). Slew is
+with three levels above a late register without a gate: 58.1 ps; run 37:
+58.2 ps). Slew is
 closed in the ECO stage too: every one of run 28's 40 pins was a load of one
 net, a BUFx10 of placement's repair into 117 select inputs, and a repair of
 slew and capacitance over the routed parasitics buffers it and routes only
@@ -70,23 +71,26 @@ beside its detailed route.
 What is open
 ------------
 
-- Setup misses by 12.8 ps at SS on 31 endpoints, from ``writeback_target`` through
-  the write-select decode to register gate 2's enable. The gate's clock pin is
-  among the tree's earliest sinks, since its gated subtree spans the register
-  file, so an enable decoded from an input timed at the mean arrival has the
-  least room. Seven attempts have not closed it: the repair over the global
+- Setup misses by 9.2 ps at SS on 17 endpoints, input paths from
+  ``writeback_target`` and ``writeback_write`` that start at the mean clock
+  arrival and cross the block to the crossbar's held data (the worst, over
+  three buffered wires of 52 to 59 ps each), register 5's storage and register
+  gate 2's enable. Eight attempts have not closed it: the endpoint swaps of
+  run 37 (the registers and the clock gate at the paths' ends to SLVT, from
+  -12.8 ps), and before them the repair over the global
   routes with no margin (run 19) and with margins (runs 24 and 26), designed
   word-line drivers (run 21), a clock gate per register and byte (run 22), a
   repair of setup with buffers over the routed parasitics and a new route of
   the 404 changed nets (run 30: -33.5 ps) and one by sizing alone (run 33:
   -32.3 ps over placement estimates before its route, which did not finish).
-  The ECO's swaps find the cells on these paths SLVT already.
-- The operand read margin is +21.8 ps against 40 ps.
-- The port-register skew passes by 0.7 ps at FF and hold at FF by 2.2 ps
+  Every cell left on these paths is SLVT.
+- The operand read margin is +23.1 ps against 40 ps.
+- The port-register skew passes by 0.6 ps at FF and hold at FF by 1.5 ps
   (shift mode), which leaves little room for a change that moves the tree.
 - A whole ``make signoff`` now takes about 55 minutes more than run 26's
-  3 h 55 min, for the slew repair's route; the ECO stage of commit bab9341 has
-  not yet run inside one ``make signoff`` of a clean checkout.
+  3 h 55 min, for the slew repair's route; the ECO stages of commits bab9341
+  and 46392f6 have not yet run inside one ``make signoff`` of a clean
+  checkout.
 - The register-file slices are placed in two columns about 25 um apart, and
   the clock gates lie 17 to 38 um from the drivers of their enables.
 - The ECO stage does not repair hold, and a hold pass after the setup swaps

@@ -12,13 +12,13 @@ metadata and the saved values.
 
 ![Routed history unit, base revision](doc/layout.png)
 
-The picture is the base revision's final database of run 32 (SRAM columns on
+The picture is the base revision's final database of run 37 (SRAM columns on
 the west, register file along the east edge, control between them). The final
 revision, with register parity, has the same outline, pins, macros and grid
 (`doc/layout_final.png`, run 35).
 
 Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base
-(setup at SS by 12.8 ps open) and for the final revision (setup at SS, three
+(setup at SS by 9.2 ps open) and for the final revision (setup at SS, three
 operand outputs and the clock-pin slew at TT open), and the project's own operand read margin misses in
 both. Every miss stands in `signoff/pending` with its figure and cause, and
 the closure records say what was closed and how (`doc/closure/base.rst`,
@@ -45,13 +45,13 @@ to V15 in the design review).
 
 ## Targets and results
 
-The base's figures are run 32: the routed database of run 26 (one
+The base's figures are run 37: the routed database of run 26 (one
 `make signoff NUM_CORES=8` from a clean checkout of commit 474bfc9, which
-reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) taken through the
-ECO stage, fill, views and the sign-off recipe of commit bab9341, whose ECO
-repairs slew over the routed parasitics with a new route of the changed nets
-(two) before the threshold-voltage swaps, with sign-off at commit 65db573
-(`runs/31_eco_slew.rst`). The final revision's are run 35:
+reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) with the slew
+repair and new route of two nets of commit bab9341 (run 32,
+`runs/31_eco_slew.rst`), then the threshold-voltage swaps of commit 46392f6,
+which also take the register or clock gate at the end of each failing path,
+and fill, views and the sign-off recipe (`runs/37_eco_endpoint_swaps.rst`). The final revision's are run 35:
 placed and globally routed by the flow of commit 474bfc9 (run 27, which
 traced its register-file clock misses to placement,
 `runs/27_final_clock_leaves.rst`), routed by commit ab0ce5b, whose flow is the
@@ -65,16 +65,16 @@ at commit 042df69 (run 35). Short excerpts of both sign-off runs are in
 `doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 32 | Final, run 35 | Source |
+| Target | Limit | Base, run 37 | Final, run 35 | Source |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -12.8 ps, 31 endpoints (TNS -0.12 ns) | -51.9 ps, 972 endpoints (TNS -13.39 ns) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +65.0, +99.1 ps | +33.2, +69.2 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +21.8 ps | -10.8 ps, 3 of 344 | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +26.0, +13.4, +3.9 ps | +25.8, +13.1, +3.2 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +432.4 ps, hold +10.3, +8.1, +2.2 ps | setup +320.6 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +21.8 ps | -10.8 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 32: 362.2 ps) | +46.7 ps (408.5 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 45.9, 52.0, 58.1 ps at SS, TT, FF | 36.8, 29.5, 28.3 ps | signoff clocks |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -9.2 ps, 17 endpoints (TNS -0.06 ns) | -51.9 ps, 972 endpoints (TNS -13.39 ns) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +66.9, +100.1 ps | +33.2, +69.2 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +23.1 ps | -10.8 ps, 3 of 344 | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +16.6, +7.2, +1.6 ps | +25.8, +13.1, +3.2 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +320.6 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +23.1 ps | -10.8 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +46.7 ps (408.5 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 46.1, 52.1, 58.2 ps at SS, TT, FF | 36.8, 29.5, 28.3 ps | signoff clocks |
 | Clock-pin slew at TT | <= 60 ps | 46.8 ps | 83.2 ps, 111 pins over | signoff clocks |
 | Signal slew | Liberty's (320 ps) | pass, worst 290.4 ps at FF | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | signoff electrical |
@@ -87,7 +87,7 @@ signoff times the whole block flat, with the SRAMs by their Liberty.
 | Power on the workload at TT | reported | 77.1 mW | 78.5 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
 | Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 4 | 4.0, 5, 4 | signoff goals |
-| SLVT share | <= 32% of cells | 26.9% | 30.5% | `make targets` |
+| SLVT share | <= 32% of cells | 27.2% | 30.5% | `make targets` |
 | Starting utilization | <= 48% | 44.1% | 47.2% | `make utilization` |
 | Placed utilization, cells | reported | 51.5%, 66,985 | 54.5%, 70,749 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff coverage |
@@ -97,7 +97,12 @@ signoff times the whole block flat, with the SRAMs by their Liberty.
 | Four-state reset | no unknown control output | pass | pass | `scripts/check_four_state.sh` |
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` | `SIGNOFF OPEN` | signoff |
 
-The base's figures against run 28 (the same route): the slew repair of the
+The base's figures against run 32 (the same wires): the swaps of the
+registers and the clock gate that end the failing paths took setup at SS from
+-12.8 to -9.2 ps and the failing endpoints from 31 to 17, and the operand read
+margin from +21.8 to +23.1 ps; the faster registers shortened the scan paths
+that they launch, so hold at FF fell from +3.9 to +1.6 ps
+(`runs/37_eco_endpoint_swaps.rst`). Against run 28 (the same route), the slew repair of the
 ECO stage removed the 40 slew pins and its extra tree level for late
 registers without a gate kept the port-register skew at FF under its limit
 (58.7 to 58.1 ps), while setup at SS went from -16.8 to -12.8 ps and the
@@ -115,7 +120,7 @@ figures against the base's, row by row, are in its closure record, written by
 Release 1.0 is commit 93a9170: the base RTL of a9fdea3, the final revision's
 patches, the flow, the checks and the sign-off configurations of runs 20 and
 25. The commits that followed it up to 474bfc9 changed only the pending rows,
-the records and the documents; commits 1a5ac94, bab9341 and 022557e then
+the records and the documents; commits 1a5ac94, bab9341, 022557e and 46392f6 then
 changed the ECO stage. `signoff run --release` was run on each configuration on those builds.
 
 | Revision | Build | Release verdict |
@@ -130,11 +135,11 @@ The release bars admit no open item, so neither revision is released as
 signed off. Commit 1a5ac94, after release 1.0, changed the ECO stage's clock
 branch swaps; commit bab9341 added the slew repair with a new route of the
 changed nets and a third tree level for late registers without a gate, and
-commit 022557e runs that repair only where a pin is over its limit. Run 32 is
-the base's build of commit bab9341 (its slew repair ran, since 40 pins were
-over, so commit 022557e changes nothing on it), and the hand-off views of the
-base (`make views`) come from run 32 and those of the final revision from
-run 35 (commit 022557e).
+commit 022557e runs that repair only where a pin is over its limit, and
+commit 46392f6 lets the swaps take the register or clock gate at the end of a
+failing path. Run 37 is the base's build of commit 46392f6 on run 32's
+slew-repaired route, and the hand-off views of the base (`make views`) come
+from run 37 and those of the final revision from run 35 (commit 022557e).
 
 ## Build and test
 
@@ -181,20 +186,22 @@ no `tests/fixtures/`.
 
 Neither revision is signed off.
 
-- Base: setup misses by 12.8 ps at SS on 31 endpoints (run 32), from
-  `writeback_target` through the write-select decode to register gate 2's
-  enable, whose clock pin is among the tree's earliest sinks. The repair over
-  the global routes (runs 19, 24 and 26), designed word-line drivers (run 21),
-  a clock gate per register and byte (run 22), a repair with buffers over the
-  routed parasitics (run 30: -33.5 ps after the new route) and one by sizing
-  alone (run 33: -32.3 ps before its route) have not closed it; the ECO's
-  swaps find these cells SLVT already.
-- Base: the operand read margin is +21.8 ps against 40 ps (run 32), and the
-  port-register skew passes by 0.7 ps at FF and hold at FF by 2.2 ps.
-- Base: the ECO stage of commit bab9341 has run on run 26's route (runs 31
-  and 32), not inside one `make signoff` of a clean checkout. Its slew
-  repair's route of two nets takes 52 minutes and 34 GB, so a whole
-  `make signoff` would take about 4 h 50 min against the 4.5 hours aimed at.
+- Base: setup misses by 9.2 ps at SS on 17 endpoints (run 37), input paths
+  from `writeback_target` and `writeback_write` across the block to the
+  crossbar's held data, register 5's storage and register gate 2's enable.
+  Every cell left on them, the endpoint registers and gate included, is SLVT.
+  The repair over the global routes (runs 19, 24 and 26), designed word-line
+  drivers (run 21), a clock gate per register and byte (run 22), a repair with
+  buffers over the routed parasitics (run 30: -33.5 ps after the new route),
+  one by sizing alone (run 33: -32.3 ps before its route) and the endpoint
+  swaps (run 37) have not closed it.
+- Base: the operand read margin is +23.1 ps against 40 ps (run 37), and the
+  port-register skew passes by 0.6 ps at FF and hold at FF by 1.5 ps.
+- Base: the ECO stages of commits bab9341 and 46392f6 have run on run 26's
+  route (runs 31, 32 and 37), not inside one `make signoff` of a clean
+  checkout. The slew repair's route of two nets takes 52 minutes and 34 GB, so
+  a whole `make signoff` would take about 4 h 50 min against the 4.5 hours
+  aimed at.
 - Final: setup misses by 51.9 ps on 972 endpoints at SS, three operand outputs by
   up to 10.8 ps, and the operand read margin is -10.8 ps (run 35). The clock-pin
   slew at TT is 83.2 ps against 60 ps on 111 clock pins, and hold passes by

@@ -9,7 +9,8 @@ drop was moved to a registered flag (cases T15 to T20). The model of the bump
 pads in the IR analysis was reviewed in the same way (cases U1 to U6). The
 final revision's specification was then reviewed by a reviewer who saw only the
 statement of work and the changed specification (cases V1 to V14), and its
-bench found one more (V15). Each finding below was shown with a concrete
+bench found one more (V15). The parity slices' own clock gates were reviewed
+the same way (cases W1 to W8). Each finding below was shown with a concrete
 failing case. The fixes are part of the
 specification.
 
@@ -200,6 +201,48 @@ specification.
                    raised machine_check with no error.
    ====  ========  ===========================================================  ===========================================================  ==========================================================
 
+Parity clock gates
+------------------
+
+The final revision's first tree missed V13's limit (run 35), so the parity
+slices took the fallback that V13 names: 32 clock gates of their own. The
+review of that change found the cases below. The bench, coverage and mutants
+of the final revision pass with the change (``signoff run`` with ``--only
+lock,design,bench,coverage,mutants``: bench 16 of 16, coverage 3 of 3, mutants
+2 of 2), and its layout was taken to global routing as run 38.
+
+.. table:: Findings on the parity clock gates
+
+   ====  ========  ===========================================================  ===========================================================  ==========================================================
+   Case  Severity  Finding and failing case                                     Fix                                                          Covered by
+   ====  ========  ===========================================================  ===========================================================  ==========================================================
+   W1    serious   The text did not say where a parity gate takes its clock.    The parity gates take the same two delay stages as the       run 38 at the tree stage: parity clocks 408.3 ps mean at
+                   Without the data gate's two delay stages, its clock pin      data gates (``flow/clock_taps.tcl`` finds both kinds), and   SS against 404.1 ps for the data slices over placement
+                   comes about 41 ps earlier on the same enable, so a           the specification says so. Their subtrees route without      estimates; the enables' setup at global routing is in the
+                   writeback could meet the data gate and miss the parity       the tree's non-default rule.                                 flow's repair (-41.4 ps worst after it, not an enable).
+                   gate, writing data without its parity and raising                                                                         Signoff on a routed final revision with these gates has
+                   ``machine_check`` on the next checked read.                                                                               not been run
+   W2    minor     With parity leaves earlier than the data leaves, a capture   As W1: the parity leaves arrive with the data leaves. Hold   run 38 at the tree stage (parity 4.2 ps after the data
+                   at the writing edge could take the new parity with the old   is repaired by the flow at every stage.                      on average); sign-off hold on a routed database with the
+                   data and log a false error.                                                                                               gates is open
+   W3    minor     The gating setup budget of about 475 ps does not follow      Not changed. The budget stays an estimate, and the           open; the enables are timed by the flow's repair at every
+                   from the tree figures; by the document's own numbers it is   enables' setup is judged by timing at each stage.            stage and by signoff
+                   55 to 95 ps less.
+   W4    minor     Synthesis could merge the two gates of a register, which     The gate is a kept cell instance; the flow's tree stage      the synthesized netlist has 81 clock gates (32 data, 32
+                   have the same inputs, and equivalence would still pass.      stops unless the final revision has exactly 32 parity        parity, 17 others); the tree stage's count stops on run
+                                                                                gates (``flow/clock_taps.tcl``).                             27's placed final netlist, which has none
+   W5    minor     The 46.7 ps was not split between the gates' clock pins      Not changed: no per-branch bound is set.                     run 38 at the tree stage: register-file branches at 383.4
+                   and the subtrees, and a mean limit lets one branch run                                                                    to 400.9 ps against the base's 380.3 to 402.9 ps (run 26)
+                   later.
+   W6    note      The area estimate leaves out the parity subtrees' clock      "Just over the limit" for the rejected read-index design.    make utilization: 47.0% for the final revision with the
+                   cells, and the rejected design's 945 um2 is just over the                                                                 gates
+                   limit, not at it.
+   W7    note      Several sentences still described shared gates, and the      The units table, the write rule and the wiring figures       read in the specification
+                   router's share of the column is 54%, not 48%.                are corrected.
+   W8    note      Scan paths between parity and data flops cross two clock     Hold in ``shift`` is repaired by the flow like any other.    open until a routed final revision with the gates is
+                   latencies and may need hold buffers.                                                                                      signed off; the scan shift check runs on it then
+   ====  ========  ===========================================================  ===========================================================  ==========================================================
+
 Findings in the project's own checks
 ------------------------------------
 
@@ -218,5 +261,6 @@ was taken to sign-off, and both are fixed.
   name of its own.
 
 V13's check fails on run 20: the final revision's register-file clock leaves
-arrive 32.1 ps later than the base's (run 25) against 25 ps. It stays a listed
-miss.
+arrive 32.1 ps later than the base's (run 25) against 25 ps, and on run 35
+46.7 ps later than run 28's. It stays a listed miss until a routed final
+revision with the parity gates is checked.

@@ -735,9 +735,9 @@ ring registers is given in the interface specification (Final revision).
    ====================  ======================================================================
    Unit                  Change in the final revision
    ====================  ======================================================================
-   ``register_file``     eight parity slices, four ``parity_generator`` instances (one per
-                         write port), ``written_bits`` (32 written bits, their set terms and
-                         lookups), read valid flags and read index
+   ``register_file``     eight parity slices, 32 parity clock gates, four ``parity_generator``
+                         instances (one per write port), ``written_bits`` (32 written bits,
+                         their set terms and lookups), read valid flags and read index
    ``capture_crossbar``  eight old parity bits, a check qualified flag and the target register
                          with each capture register
    ``byte_check``        new unit, byte checks and check registers of four ports, instanced as
@@ -759,8 +759,10 @@ placed in the column left free after byte k (Floorplan). A parity slice is a
 data slice whose write data are parity bits. It has the same storage and write
 selects, four operand read trees driven by byte k's copy of the one-hot select
 registers and four capture read trees driven by the writeback target lines.
-Its flops are clocked by the same 32 register clock gates as the data, so each
-gate drives 72 flops instead of 64.
+Its flops are clocked by 32 parity clock gates (``parity_gate``), one for each
+register. A parity gate is an ICGx1 like the register's data gate, with the
+same enable net and ``scan_enable`` as its test enable. It drives the
+register's eight parity flops, and the data gate keeps its 64 (Timing).
 
 Each write port has a parity generator for each byte, 32 in all, each a tree
 of seven XOR2 cells and one XOR2 with the byte's bit of the inject mask. A
@@ -772,7 +774,8 @@ The mask is for test and is zero in normal operation. The parity slices use the
 data slices' write selects, so the data and the parity of a register always
 come from the same port at the same edge. When two ports write one register at
 one edge, the data and parity of the highest-numbered writing port are taken
-together, and a clock gate that stays closed changes neither.
+together. A register's data gate and parity gate share one enable, so they open
+or stay closed together, and a closed register changes neither.
 
 The capture SRAMs hold 64-bit values, so parity is not saved with an old value,
 and a restore generates parity again from the restored value. The old value is
@@ -975,8 +978,9 @@ its reset carries a zero mask.
 In shift the added flops take scan data, so the written bits, the check
 registers, the error report unit, the log, the inject mask and
 ``machine_check`` hold scan data, and ``machine_check`` follows its chain like
-the other registered outputs. The check registers have no clock gate, so this
-revision adds none for ``scan_enable`` to open.
+the other registered outputs. The check registers have no clock gate. The
+parity gates take ``scan_enable`` as their test enable like the data gates, so
+shift opens them together.
 
 Timing
 ~~~~~~
@@ -992,7 +996,8 @@ Timing
                                                                          line, nine more loads (eight parity capture
                                                                          trees, the written-bit set term and lookup)
                                                                          on each target line, about an eighth more
-                                                                         load, about 5 ps for each buffer stage
+                                                                         load, about 5 ps for each buffer stage, and
+                                                                         the parity gate on each register's enable
    ``operand_select`` to read index          about 350 ps, as the        one flop input on each select pin
                                              one-hot selects
    select register to ``operand_data``       376 ps, about 358 ps        a ninth slice on each select line, 1.0 fF of
@@ -1000,8 +1005,7 @@ Timing
                                                                          about 3 ps through its BUFx2
    register-file flop to ``operand_data``    376 ps less the register    one XOR2 input and about 1.3 um of wire,
                                              leaves' lateness            about 1.1 fF on each output net, 1 to 4 ps
-                                                                         by its driver (BUFx4 or OR4x1), and gated
-                                                                         subtrees of 72 flops instead of 64
+                                                                         by its driver (BUFx4 or OR4x1)
    read data to operand check registers      1,141 ps less setup         byte check trees
    capture registers to check registers      1,141 ps less setup         byte check trees
    check registers to the log edge           1,141 ps less setup         error terms, first-error choice, count adder,
@@ -1014,14 +1018,25 @@ the platform's 0.173 fF/um. The base keeps at least 40 ps of setup slack at SS
 on the operand outputs for these checks (Timing budgets). In the final revision
 the operand outputs must meet setup at SS with no reserve left. The reads
 launched by the select registers lose about 7 ps. The reads launched by the
-register-file flops lose up to 4 ps at the output net and whatever the larger
-gated subtrees add to the register leaves' arrival. The register-file leaves
+register-file flops lose up to 4 ps at the output net and whatever the final
+revision's tree adds to the register leaves' arrival. The register-file leaves
 of the final revision's tree may therefore arrive at most 25 ps later at SS
-than the base's, taken as the mean over the 32 gated branches. If the first
-tree misses that, the parity slices get 32 clock gates of their own, each
-enabled by the same net as its register's data gate, so the data subtrees keep
-their 64 flops. That adds 32 ICGx1 (8.4 um2) and 0.4 fF on each enable, on the
-gating setup path of about 475 ps.
+than the base's, taken as the mean over the data slices' clock pins (design
+review finding V13). The first tree of the final revision clocked the parity
+slices from the data gates, 72 flops on each gate, and its leaves came 46.7 ps
+later than the base's (run 35 against run 28). The parity slices therefore
+have 32 clock gates of their own, each enabled by the same net as its
+register's data gate, so the data subtrees keep their 64 flops. That adds
+32 ICGx1 (8.4 um2) and 0.4 fF on each enable, on the gating setup path of
+about 475 ps. Each parity gate takes the same two delay stages ahead of its
+clock pin as its register's data gate, so both gates sample their shared
+enable at the same time and the parity leaves arrive with the data leaves,
+not ahead of them. Their subtrees route at the default width and spacing: the
+64 gates stand together at the array's middle, and with the tree's
+non-default rule on every gated trunk global routing did not converge around
+them. At the tree stage of run 38 the data slices' clocks averaged 404.1 ps at
+SS over placement estimates against the base's 385.5 ps (run 26), and the
+parity slices' 408.3 ps.
 
 The write select and target lines feed the paths that miss setup by 226 ps at
 SS in runs 16 and 17, so the repair of the final revision must absorb their
@@ -1032,16 +1047,21 @@ Floorplan and area
 ~~~~~~~~~~~~~~~~~~
 
 The parity slice of byte k is placed in the column left free after byte k, so
-its write data, clock and select wires stay beside the byte (Floorplan). The
-read valid flags and read index sit beside the one-hot select registers, the
-capture parity and check beside the capture registers, and the error report
-unit beside the ``machine_check`` pin. The written bits sit at the vertical
-middle of the register file beside the read index, where the target lines pass.
-The ring side of the log and the inject mask register are part of the ring node
-in the south strip, and the third reset synchronizer sits with the other two.
-``machine_check`` keeps the pin that the base places for it on the north edge
-on M5, between ``flush_request_meta[63]`` and ``operand_select_valid[0]``
-(``doc/pin_order.csv``). No other pin, macro or strap moves.
+it shares the byte's select wires and its write data stay beside it (Floorplan). Each
+parity clock reaches one flop in each of the eight parity slices and runs the
+full height of the array beside the register clocks. The register file then has
+320 full-height nets, which take 40% of the free M5 and M7 tracks of a 25 um
+column, 54% of what the global router counts, and about 10 um of its width
+(Register-file wiring). The read valid flags and read index sit beside
+the one-hot select registers, the capture parity and check beside the capture
+registers, and the error report unit beside the ``machine_check`` pin. The
+written bits sit at the vertical middle of the register file beside the read
+index, where the target lines pass. The ring side of the log and the inject
+mask register are part of the ring node in the south strip, and the third reset
+synchronizer sits with the other two. ``machine_check`` keeps the pin that the
+base places for it on the north edge on M5, between ``flush_request_meta[63]``
+and ``operand_select_valid[0]`` (``doc/pin_order.csv``). No other pin, macro or
+strap moves.
 
 Starting utilization is measured by ``make utilization``
 (``scripts/starting_utilization.py``) on the flow's flat synthesized netlist.
@@ -1058,6 +1078,7 @@ to about 800 um2, to keep 15% of that in reserve.
    Group                                                     Flops  Other cells  Area (um2)
    ========================================================  =====  ===========  ==========
    parity slices, with their share of line buffers           256    2,526        374
+   parity clock gates                                        0      32           8
    parity generators and inject (4 ports x 8 bytes)          0      256          41
    written bits, set terms, lookups                          32     504          64
    read valid flags and read index                           24     20           10
@@ -1067,7 +1088,7 @@ to about 800 um2, to keep 15% of that in reserve.
    error report unit, ``machine_check``, reset synchronizer  58     185          42
    ring node logs, inject mask, mode word, synchronizers     78     170          42
    fanout buffers of the rows after the first (9%)           0      409          30
-   total                                                     616    about 4,600  about 735
+   total                                                     616    about 4,600  about 745
    ========================================================  =====  ===========  ==========
 
 The parity slices are measured in the base's flat netlist, where a data slice
@@ -1079,21 +1100,22 @@ structures above in the cells that the flow's synthesis uses, at their LEF
 areas (DFFHQNx1 0.292 um2, XOR2x2 0.160 um2, AO22x1 0.131 um2, two-input gates
 0.087 um2), and add fanout buffers at the base's share of 9% of cell area.
 
-The estimate adds about 735 um2 and 5,200 cells (8.8% of the base's 59,439),
-so the final revision starts at about 47.1% (11,464 um2), 210 um2 under the
-limit. The estimate can grow by about 28% before it reaches the limit. Reading
+The estimate adds about 745 um2 and 5,200 cells (8.8% of the base's 59,439),
+so the final revision starts at about 47.2% (11,473 um2), 200 um2 under the
+limit. The estimate can grow by about 27% before it reaches the limit. Reading
 the parity through a registered index with a 32-to-1 multiplexer for each port
 in each parity slice, and registering the 64 data and 8 parity bits of each
 read for its check under four clock gates, would add about 200 um2 more (about
-935 um2 in all, 10 um2 under the limit). The parity slices therefore use the
+945 um2 in all, just over the limit). The parity slices therefore use the
 data slices' one-hot lines, and the check registers hold byte results. Their
 cost on the operand output path is given under Timing.
 
-The added flops join the chains, so the seven core chains grow from 1,009
-flops each (run 16) to about 1,087, chain 7 grows from 280 to about 350, and a
-full shift takes about 11 us. ``clk`` then drives about 7,650 flops and the
-base's 49 clock gates. With the base's ratio of placed to synthesized cell area
-(9,305 um2 in run 16 against 7,922 um2) and run 08's taps and SRAMs (115 and
-2,809 um2), the final revision would place at about 54% of the core. The added
-cells start in LVT, and repair moves to SLVT only what timing needs. These
-figures are estimates until the first synthesis of the final revision.
+The added flops join the chains, so the seven core chains grow from 1,009 flops
+each (run 16) to about 1,087, chain 7 grows from 280 to about 350, and a full
+shift takes about 11 us. ``clk`` then drives about 7,650 flops and 81 clock
+gates, the base's 49 and the 32 parity gates. With the base's ratio of placed
+to synthesized cell area (9,305 um2 in run 16 against 7,922 um2) and run 08's
+taps and SRAMs (115 and 2,809 um2), the final revision would place at about 54%
+of the core. The added cells start in LVT, and repair moves to SLVT only what
+timing needs. These figures are estimates until the first synthesis of the
+final revision.

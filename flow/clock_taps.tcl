@@ -239,15 +239,25 @@ proc gated_sinks {gate} {
   return $found
 }
 
+# the final revision's parity slices have gates of their own on the same enables, which take
+# the same delay stages; synthesis must keep them apart from the data gates
 proc register_gates {} {
   set gates {}
+  set parity 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {registers.register_gate*} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match {registers.register_gate*} [$inst getName]]} {
       lappend gates $inst
+    } elseif {[string match {registers.parity_gate*} [$inst getName]]} {
+      lappend gates $inst
+      incr parity
     }
   }
-  if {[llength $gates] != 32} {
-    error "clock taps: [llength $gates] register clock gates found, 32 expected"
+  set expected [expr {$::env(FLOW_VARIANT) eq "final" ? 32 : 0}]
+  if {[llength $gates] - $parity != 32 || $parity != $expected} {
+    error "clock taps: [expr {[llength $gates] - $parity}] register and $parity parity clock gates found, 32 and $expected expected"
   }
   return $gates
 }
@@ -284,4 +294,43 @@ proc delay_register_gates {cell {stages 1}} {
   }
   global_connect
   report_register_gates "after the gate delays"
+}
+
+# parity subtrees without the tree's non-default rule
+# the final revision's 64 register-file gates sit together at the array's middle, and with the
+# rule on both gates' trunks global routing did not converge around them (run 38). A parity
+# gate drives eight flops, so its subtree routes at the default width and spacing
+proc parity_tree_nets {} {
+  set nets {}
+  foreach gate [register_gates] {
+    if {![string match {registers.parity_gate*} [$gate getName]]} {
+      continue
+    }
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clear_parity_rules {} {
+  set count 0
+  foreach net [parity_tree_nets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "clock taps: non-default rule taken off $count parity clock nets"
 }

@@ -7,6 +7,7 @@ source $::env(HISTORY_UNIT_FLOW)/clock_taps.tcl
 set ::clock_tree_built 1
 source $::env(HISTORY_UNIT_SDC)
 delay_register_gates BUFx2_ASAP7_75t_L 2
+clear_parity_rules
 sram_clock_taps
 source $::env(HISTORY_UNIT_SDC)
 

@@ -479,7 +479,7 @@ index 0000000..aceb841
 +
 +endmodule
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index c240163..87db54b 100644
+index c240163..ba534d7 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -5,14 +5,21 @@ module register_file (
@@ -505,8 +505,11 @@ index c240163..87db54b 100644
  );
  
    logic [3:0]            writeback_request;
-@@ -34,6 +41,10 @@ module register_file (
+@@ -32,8 +39,13 @@ module register_file (
+   logic [31:0]           restore_early;
+   logic [31:0]           register_write;
    logic [31:0]           register_clock;
++  logic [31:0]           parity_clock;
    logic [3:0][31:0]      select_line;
    logic [7:0][3:0][31:0] operand_line;
 +  logic [31:0]           write_parity;
@@ -516,7 +519,26 @@ index c240163..87db54b 100644
  
    // a restore uses its port only in a cycle without writebacks
    assign writeback_request = writeback_valid & writeback_write;
-@@ -103,9 +114,9 @@ module register_file (
+@@ -95,6 +107,18 @@ module register_file (
+     );
+   end
+ 
++  // parity clock gates
++  // the parity slices take gates of their own on the same enables, so that
++  // each data gate keeps its 64 flops
++  for (genvar index = 0; index < 32; index++) begin : parity_gate
++    clock_gate gate (
++      .clk         (clk),
++      .enable      (register_write[index]),
++      .test_enable (scan_enable),
++      .gated_clk   (parity_clock[index])
++    );
++  end
++
+   // operand select decode
+   for (genvar port = 0; port < 4; port++) begin : select_decode
+     for (genvar index = 0; index < 32; index++) begin : target
+@@ -103,9 +127,9 @@ module register_file (
    end
  
    // operand select registers
@@ -529,7 +551,7 @@ index c240163..87db54b 100644
    for (genvar copy = 0; copy < 8; copy++) begin : operand_select
      logic [3:0][31:0] line;
  
-@@ -144,6 +155,71 @@ module register_file (
+@@ -144,6 +168,71 @@ module register_file (
      end
    end
  
@@ -562,13 +584,13 @@ index c240163..87db54b 100644
 +    );
 +  end
 +
-+  // parity slices, one after each byte, on the data slices' selects and clocks
++  // parity slices, one after each byte, on the data slices' selects
 +  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : parity_slice
 +    logic [3:0] slice_capture;
 +    logic [3:0] slice_operand;
 +
 +    register_file_slice bit_slice (
-+      .register_clock (register_clock),
++      .register_clock (parity_clock),
 +      .write_line     (write_line),
 +      .write_data     ({write_parity[24 + byte_index], write_parity[16 + byte_index], write_parity[8 + byte_index], write_parity[byte_index]}),
 +      .capture_line   (target_line),

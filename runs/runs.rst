@@ -58,7 +58,10 @@ did not reach the stage that gives the figure.
    34   c44e692  place      +5.0        0.0        \-        \-        \-        \-           \-
    34   c44e692  cts        -7.3        -0.01      \-        \-        \-        \-           \-
    35   c44e692  signoff    -51.9       -13.39     +3.2      0         0       10,324       54.5%
+   36   a9fdea3  grt        -26.9       -2.94      +6.0      0         \-        \-           \-
    37   a9fdea3  signoff    -9.2        -0.06      +1.5      0         0       9,605        51.5%
+   38   573b8fd  cts        -17.1       -0.04      \-        \-        \-        \-           \-
+   38   573b8fd  grt        -41.4       -0.51      +2.2      0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -160,7 +163,17 @@ Run 35 (``35_final_eco.rst``) is run 29's routed database of the final
 revision taken through the ECO stage of commit 022557e, views and sign-off;
 its row gives signoff's figures as for run 26.
 
+Run 36 (``36_clean_signoff_stopped.rst``) is a whole ``make signoff`` of
+commit c2815cb, stopped in its detailed route; its ``grt`` row equals run
+26's, as does every figure it reached.
+
 Run 37 (``37_eco_endpoint_swaps.rst``) is run 32's slew-repaired database
 taken through the swap session of commit 46392f6, in which the register or
 clock gate that ends a path under the margin swaps too, then views and
 sign-off; its row gives signoff's figures as for run 26.
+
+Run 38 (``38_final_parity_gates.rst``) is the final revision with the
+parity clock gates of commit 573b8fd, taken to global routing; its ``cts`` row
+is the tree stage's repair (TNS over the failing endpoints) and its ``grt``
+row is after the repair at global routing, of the attempt without the tree's
+non-default rule on the parity subtrees.

@@ -11,7 +11,8 @@ commit 474bfc9 (run 27), then the detailed route of commit ab0ce5b, whose
 flow is the same up to the ECO stage. Run 35 took that routed database
 through the ECO stage, views and sign-off of commit 022557e. Run 20
 (placed at commit 167fbaf, signed off at commit 83df52b) is its earlier
-build. The final revision is **not signed off**: setup at SS, two operand
+build. Since commit 573b8fd the patch gives the parity slices clock gates of
+their own, which run 38 took to global routing only. The final revision is **not signed off**: setup at SS, two operand
 outputs and the clock-pin slew at TT miss, and the register-file clock leaves
 are later than the specification allows.
 
@@ -81,8 +82,12 @@ What is open
   gate drives 72 flops where the base's drives 64. At the tree stage of run 27
   the difference is 61 ps: about 50 ps above the gates, where the final's tree
   passes one balance buffer level more, and the rest in the long leaves.
-  Separate parity clock gates are the specification's fallback, and have not
-  been tried.
+  The specification's fallback, separate parity clock gates, is in the patch
+  since commit 573b8fd. At the tree stage of run 38 it brought the leaves to
+  18.6 ps after the base's and the storage-clock slew to the base's, and
+  setup after the repair at global routing to -41.4 ps (TNS -0.51 ns). That
+  revision has not been routed, so the figures of this record are still
+  run 35's, with one gate for data and parity.
 - Run 35 is run 29's route, from run 27's global routes, not one
   ``make signoff VARIANT=final`` of a clean checkout.
 - The closure of the final revision starts from the base's open items:

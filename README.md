@@ -15,7 +15,8 @@ metadata and the saved values.
 The picture is the base revision's final database of run 37 (SRAM columns on
 the west, register file along the east edge, control between them). The final
 revision, with register parity, has the same outline, pins, macros and grid
-(`doc/layout_final.png`, run 35).
+(`doc/layout_final.png`, run 35, before the parity slices got clock gates
+of their own).
 
 Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base
 (setup at SS by 9.2 ps open) and for the final revision (setup at SS, three
@@ -215,8 +216,14 @@ Neither revision is signed off.
 - Final: the register-file clock leaves arrive 46.7 ps later than the base's
   (408.5 against 361.8 ps), against 25 ps (design review V13, runs 35 and 28;
   run 20 against run 25: 32.1 ps); at the tree stage of run 27 the
-  difference is 61 ps, about 50 ps of it above the gates. Separate parity
-  clock gates, the specification's fallback, have not been tried.
+  difference is 61 ps, about 50 ps of it above the gates. The
+  specification's fallback, separate parity clock gates, is now in the final
+  revision's patch (commit 573b8fd): at the tree stage of run 38 the leaves
+  come 18.6 ps after the base's and the storage-clock slew is the base's
+  (34.9 against 34.4 ps at SS), and after the repair at global routing setup
+  is -41.4 ps with a TNS of -0.51 ns (run 27: -51.9 ps, -13.24 ns). That
+  revision has not been routed yet, so the final's routed figures above are
+  still run 35's, with shared gates (`runs/38_final_parity_gates.rst`).
 - Final: run 35 is the present flow's build, from run 29's route of run 27's
   global routes, not from one `make signoff VARIANT=final` of a clean checkout.
   Its `signoff run --release` has not been run; the release table keeps run

@@ -215,8 +215,9 @@ proc sram_clock_taps {} {
 # gate and its registers later together: the enable and the registers' captures gain, and the
 # operand reads, 85 ps above their 40 ps margin, give up as much. One BUFx2 stage (22 ps)
 # left the enables 9 ps short, two (41 ps) met setup (run 08).
-proc gated_sinks {gate} {
-  set found {}
+proc gated_tree {gate} {
+  set nets {}
+  set sinks {}
   set pending [list [[$gate findITerm GCLK] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending end]
@@ -224,6 +225,7 @@ proc gated_sinks {gate} {
     if {$net eq "NULL"} {
       continue
     }
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -232,11 +234,15 @@ proc gated_sinks {gate} {
       if {[regexp {^(BUF|HB|CKINV|INV)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[[$inst getMaster] isSequential]} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
-  return $found
+  return [list $nets $sinks]
+}
+
+proc gated_sinks {gate} {
+  return [lindex [gated_tree $gate] 1]
 }
 
 # the final revision's parity slices have gates of their own on the same enables, which take
@@ -303,22 +309,8 @@ proc delay_register_gates {cell {stages 1}} {
 proc parity_tree_nets {} {
   set nets {}
   foreach gate [register_gates] {
-    if {![string match {registers.parity_gate*} [$gate getName]]} {
-      continue
-    }
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $pending]} {
-      set net [lindex $pending end]
-      set pending [lrange $pending 0 end-1]
-      if {$net eq "NULL"} {
-        continue
-      }
-      lappend nets $net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend pending [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
+    if {[string match {registers.parity_gate*} [$gate getName]]} {
+      lappend nets {*}[lindex [gated_tree $gate] 0]
     }
   }
   return $nets

@@ -10,12 +10,12 @@ history_unit-base,die_area_um2,25682.9
 history_unit-base,excepted_endpoints,7558
 history_unit-base,exceptions,14
 history_unit-base,first_restore_cycles,5
-history_unit-base,hold_slack_ns,0.002229
+history_unit-base,hold_slack_ns,0.001504
 history_unit-base,max_delays_ns,1.176
 history_unit-base,period_ns,1.176
-history_unit-base,power_mw,77.1067
+history_unit-base,power_mw,77.1344
 history_unit-base,retire_rate,4
-history_unit-base,setup_slack_ns,-0.012756
+history_unit-base,setup_slack_ns,-0.009202
 history_unit-base,synth_cells,59439
 history_unit-base,timed_endpoints,32030
 history_unit-base,walk_overhead_cycles,4

@@ -13,7 +13,7 @@ the specification.
 Signed-off figures
 ------------------
 
-Figures are signoff's at commit 46392f6 on run 37's database, except where a
+Figures are signoff's at commit 7b54a59 (``signoff run --record``) on run 37's database, except where a
 project script is named.
 
 .. table:: Base revision, run 37

@@ -61,7 +61,7 @@ taken through the ECO stage, views and sign-off of commit 022557e
 (`runs/35_final_eco.rst`). Run 20 (commit 167fbaf's
 placement, `runs/20_final_revision_layout.rst`) is the final revision's
 earlier build. Both revisions' rows in `runs/signoff.csv` come from
-`signoff run --record`: the base's at commit 5e86ffe (run 32) and the final's
+`signoff run --record`: the base's at commit 7b54a59 (run 37) and the final's
 at commit 042df69 (run 35). Short excerpts of both sign-off runs are in
 `doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
@@ -238,6 +238,6 @@ Neither revision is signed off.
 - signoff's IR and power checks count each SRAM at its Liberty power on the
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
-- `runs/signoff.csv` holds run 32's figures for the base (`signoff run
-  --record` at commit 5e86ffe) and run 35's for the final revision (at commit
+- `runs/signoff.csv` holds run 37's figures for the base (`signoff run
+  --record` at commit 7b54a59) and run 35's for the final revision (at commit
   042df69).

@@ -19,7 +19,7 @@ are later than the specification allows.
 The final revision against the base
 -----------------------------------
 
-The base's figures are run 32's (signoff at commit 65db573) and the final
+The base's figures are run 37's (signoff at commit 7b54a59) and the final
 revision's run 35's (signoff at commit 022557e), with ``make targets`` and
 ``make utilization`` of the same builds. The
 table is written by ``make revisions`` (``scripts/compare_revisions.py``).

@@ -114,7 +114,7 @@ taken the port-register skew at FF from 64.1 to 58.7 ps (at SS from 64.5 to
 (run 19's route), the repair margins of commit c86b881 took setup at SS from
 -34.6 to -15.2 ps and the slew misses from 78 to 40 pins. The final revision's
 figures against the base's, row by row, are in its closure record, written by
-`make revisions` from runs 35 and 32.
+`make revisions` from runs 35 and 37.
 
 ## Release 1.0
 

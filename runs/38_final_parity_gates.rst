@@ -83,9 +83,12 @@ repair is a select path into ``registers.operand_line[23]``.
 What was not done
 -----------------
 
-The detailed route, ECO stage and sign-off of this revision were not run: a
-detailed route takes about two hours and 34 GB, which did not fit beside the
-base's runs in this session. V13 is therefore judged at the tree stage only,
+The detailed route, ECO stage and sign-off of this revision were not run to
+the end. A detailed route at 10 threads started on this global route at
+21:50, beside the base's release run and a check of ``make ci``; it was
+given to the out-of-memory killer first on purpose, and the kernel stopped it
+at 22:18 in its first pass, at 27.9 GB. There was no time left to run it
+again. V13 is therefore judged at the tree stage only,
 and the final revision's routed figures are still run 35's, with shared
 gates. The enables' setup against the parity gates, hold at the writing edge
 and hold on the scan paths between parity and data flops (design review W1,

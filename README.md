@@ -129,6 +129,7 @@ changed the ECO stage. `signoff run --release` was run on each configuration on 
 | Base (`signoff/history_unit.toml`) | run 25 | `SIGNOFF FAIL` (failed: slack, electrical), at commit a07ebcc |
 | Base, after 1.0 | run 28 | `SIGNOFF FAIL` (failed: slack, electrical; 27 checks passed, the record among them), at commit 9453a9d, with the ECO stage of commit 1a5ac94 |
 | Base, after 1.0 | run 32 | `SIGNOFF FAIL` (failed: slack; 28 checks passed, the record among them), at commit ffcefc5, with the ECO stage of commit bab9341 |
+| Base, after 1.0 | run 37 | `SIGNOFF FAIL` (failed: slack; 28 checks passed, the record among them), at commit f9a5381, with the ECO stage of commit 46392f6 |
 | Final (`signoff/history_unit_final.toml`) | run 20 | `SIGNOFF FAIL` (failed: slack, clocks, record), at commit 93a9170; its record check failed because `runs/signoff.csv` had no row for the final revision until the `--record` run that followed |
 | Final, after 1.0 | run 29 | `SIGNOFF FAIL` (failed: slack, clocks; 28 checks passed, the record among them), at commit 51c1568, with the flow of commit ab0ce5b |
 

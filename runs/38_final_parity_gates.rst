@@ -87,8 +87,11 @@ The detailed route, ECO stage and sign-off of this revision were not run to
 the end. A detailed route at 10 threads started on this global route at
 21:50, beside the base's release run and a check of ``make ci``; it was
 given to the out-of-memory killer first on purpose, and the kernel stopped it
-at 22:18 in its first pass, at 27.9 GB. There was no time left to run it
-again. V13 is therefore judged at the tree stage only,
+at 22:18 in its first pass, at 27.9 GB. A second detailed route at 12
+threads, started at 22:19 with nothing heavy beside it, ended with no
+violation in 1 h 52 min at a 33.9 GB peak
+(``[INFO DRT-0199] Number of violations = 0.``). Its ECO stage, views and
+sign-off were not run. V13 is therefore judged at the tree stage only,
 and the final revision's routed figures are still run 35's, with shared
 gates. The enables' setup against the parity gates, hold at the writing edge
 and hold on the scan paths between parity and data flops (design review W1,

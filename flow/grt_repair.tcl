@@ -44,16 +44,46 @@ grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
 # setup with a margin of 15 ps on every endpoint, which the detailed route takes up (run 19:
 # -26.4 ps here, -43.9 ps over the routed parasitics), and the operand outputs held a further
 # 25 ps short of their budget, so that they still aim at their 40 ps margin; then hold at the
-# flow's margin
-estimate_parasitics -global_routing
-set core [at_mean_arrival clk]
-set_output_delay {*}$core -max 790 [get_ports operand_data*]
-set ::env(SETUP_SLACK_MARGIN) 15
-repair_timing_helper -setup
-unset ::env(SETUP_SLACK_MARGIN)
-set_output_delay {*}$core -max 765 [get_ports operand_data*]
-repair_timing_helper -hold
-grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
+# flow's margin, and the legaliser with an incremental route of the changed nets
+proc grt_repair_timing_pass {} {
+  estimate_parasitics -global_routing
+  set core [at_mean_arrival clk]
+  set_output_delay {*}$core -max 790 [get_ports operand_data*]
+  set ::env(SETUP_SLACK_MARGIN) 15
+  repair_timing_helper -setup
+  unset ::env(SETUP_SLACK_MARGIN)
+  set_output_delay {*}$core -max 765 [get_ports operand_data*]
+  repair_timing_helper -hold
+  grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
+}
+
+proc grt_worst_setup {} {
+  estimate_parasitics -global_routing
+  return [sta::worst_slack_cmd max]
+}
+
+# The repair judges each buffer it adds at the place it first gives it. The hold buffers, the
+# legaliser, which moves cells out of the crowded rows beside the register file (up to 32.2 um
+# in run 39), and the incremental route of the changed nets then cost setup: in run 39 the
+# repair ended at -12.9 ps by its own count and the stage read -26.9 ps after legalising. Each
+# further pass repairs setup and hold again over the routes the legaliser left, and legalises
+# again; the passes stop when setup is met or a pass gains less than 2 ps, after three in all.
+# On run 39's database, in a session of their own (run 40), they took setup from -20.3 to -4.7
+# and then -0.7 ps over the global routes, with hold at +10.0 ps.
+grt_repair_timing_pass
+foreach pass {2 3} {
+  set before [grt_worst_setup]
+  if {$before >= 0} {
+    break
+  }
+  grt_repair_timing_pass
+  set after [grt_worst_setup]
+  puts [format "grt repair: pass %d, setup from %.1f to %.1f ps" $pass [expr {$before * 1e12}] \
+    [expr {$after * 1e12}]]
+  if {$after - $before < 2e-12} {
+    break
+  }
+}
 
 # supplies of the cells that the repair added
 global_connect

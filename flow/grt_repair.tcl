@@ -8,6 +8,11 @@
 # from guides that hold the repaired netlist. On run 14's tree (run 18) the stage went from
 # -228.0 to -13.4 ps of setup and from -17.6 to +6.6 ps of hold over the global routes, with
 # no slew or capacitance violation left, in 31 minutes at 4 threads.
+# Further passes of the setup and hold repair after the legaliser were tried and are not kept:
+# they took the stage from -26.9 to -8.0 and +4.9 ps over the global routes (run 41), but a
+# database repaired that way (run 40) ended at -20.3 ps after its detailed route and the ECO
+# stage, against run 37's -9.2 ps from the stage as it is, and a third pass took the final
+# revision from -23.8 back to -40.4 ps (run 42).
 set ::clock_tree_built 1
 source $::env(HISTORY_UNIT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -44,46 +49,16 @@ grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
 # setup with a margin of 15 ps on every endpoint, which the detailed route takes up (run 19:
 # -26.4 ps here, -43.9 ps over the routed parasitics), and the operand outputs held a further
 # 25 ps short of their budget, so that they still aim at their 40 ps margin; then hold at the
-# flow's margin, and the legaliser with an incremental route of the changed nets
-proc grt_repair_timing_pass {} {
-  estimate_parasitics -global_routing
-  set core [at_mean_arrival clk]
-  set_output_delay {*}$core -max 790 [get_ports operand_data*]
-  set ::env(SETUP_SLACK_MARGIN) 15
-  repair_timing_helper -setup
-  unset ::env(SETUP_SLACK_MARGIN)
-  set_output_delay {*}$core -max 765 [get_ports operand_data*]
-  repair_timing_helper -hold
-  grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
-}
-
-proc grt_worst_setup {} {
-  estimate_parasitics -global_routing
-  return [sta::worst_slack_cmd max]
-}
-
-# The repair judges each buffer it adds at the place it first gives it. The hold buffers, the
-# legaliser, which moves cells out of the crowded rows beside the register file (up to 32.2 um
-# in run 39), and the incremental route of the changed nets then cost setup: in run 39 the
-# repair ended at -12.9 ps by its own count and the stage read -26.9 ps after legalising. Each
-# further pass repairs setup and hold again over the routes the legaliser left, and legalises
-# again; the passes stop when setup is met or a pass gains less than 2 ps, after three in all.
-# On run 39's database, in a session of their own (run 40), they took setup from -20.3 to -4.7
-# and then -0.7 ps over the global routes, with hold at +10.0 ps.
-grt_repair_timing_pass
-foreach pass {2 3} {
-  set before [grt_worst_setup]
-  if {$before >= 0} {
-    break
-  }
-  grt_repair_timing_pass
-  set after [grt_worst_setup]
-  puts [format "grt repair: pass %d, setup from %.1f to %.1f ps" $pass [expr {$before * 1e12}] \
-    [expr {$after * 1e12}]]
-  if {$after - $before < 2e-12} {
-    break
-  }
-}
+# flow's margin
+estimate_parasitics -global_routing
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -max 790 [get_ports operand_data*]
+set ::env(SETUP_SLACK_MARGIN) 15
+repair_timing_helper -setup
+unset ::env(SETUP_SLACK_MARGIN)
+set_output_delay {*}$core -max 765 [get_ports operand_data*]
+repair_timing_helper -hold
+grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
 
 # supplies of the cells that the repair added
 global_connect

@@ -62,6 +62,12 @@ did not reach the stage that gives the figure.
    37   a9fdea3  signoff    -9.2        -0.06      +1.5      0         0       9,605        51.5%
    38   573b8fd  cts        -17.1       -0.04      \-        \-        \-        \-           \-
    38   573b8fd  grt        -41.4       -0.51      +2.2      0         \-        \-           \-
+   39   a9fdea3  grt        -26.9       -2.94      +6.0      0         \-        \-           \-
+   39   573b8fd  grt        -41.4       -0.51      +2.2      0         \-        \-           \-
+   40   a9fdea3  grt        -0.7        -0.00      +10.0     \-        \-        \-           \-
+   40   a9fdea3  eco        -20.3       -0.10      +0.2      \-        0         \-           \-
+   41   a9fdea3  grt        +4.9        0.0        +10.0     \-        \-        \-           \-
+   42   573b8fd  grt        -40.4       -0.74      +10.0     \-        \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -177,3 +183,14 @@ parity clock gates of commit 573b8fd, taken to global routing; its ``cts`` row
 is the tree stage's repair (TNS over the failing endpoints) and its ``grt``
 row is after the repair at global routing, of the attempt without the tree's
 non-default rule on the parity subtrees.
+
+Run 39 (``39_clean_signoff_stopped.rst``) is a whole ``make signoff`` of
+commit b769a8a (base row), stopped in its detailed route, and the final
+revision's ``make grt`` beside it (final row); both repeat runs 26 and 38.
+Runs 40 to 42 (``40_grt_repair_passes.rst``) are further passes of the
+repair at global routing: run 40 on run 39's saved database in a session of
+its own, then routed and taken through the ECO stage (its ``eco`` row is
+after the swaps, over the stage's own extraction); runs 41 and 42 with the
+passes inside the stage (commit 9436e4e), on run 39's trees. Their overflow
+column is empty because the incremental routes of the passes print no
+overflow figure; none wrote a congestion report.

@@ -196,14 +196,20 @@ Neither revision is signed off.
   drivers (run 21), a clock gate per register and byte (run 22), a repair with
   buffers over the routed parasitics (run 30: -33.5 ps after the new route),
   one by sizing alone (run 33: -32.3 ps before its route) and the endpoint
-  swaps (run 37) have not closed it.
+  swaps (run 37) have not closed it. Further repair passes after the
+  global-routing stage's legaliser met setup over the global routes (runs 40
+  and 41: -0.7 and +4.9 ps, from -26.9 ps), but run 40's routed database ended
+  at -20.3 ps after the ECO stage, so the flow does not keep them
+  (`runs/40_grt_repair_passes.rst`).
 - Base: the operand read margin is +23.1 ps against 40 ps (run 37), and the
   port-register skew passes by 0.6 ps at FF and hold at FF by 1.5 ps.
 - Base: the ECO stages of commits bab9341 and 46392f6 have run on run 26's
   route (runs 31, 32 and 37), not inside one `make signoff` of a clean
   checkout. The slew repair's route of two nets takes 52 minutes and 34 GB, so
   a whole `make signoff` would take about 4 h 50 min against the 4.5 hours
-  aimed at.
+  aimed at. Run 39, a `make signoff` of commit b769a8a, repeated runs 26 and
+  36 up to global routing and was stopped in its detailed route for run 40
+  (`runs/39_clean_signoff_stopped.rst`).
 - Final: setup misses by 51.9 ps on 972 endpoints at SS, three operand outputs by
   up to 10.8 ps, and the operand read margin is -10.8 ps (run 35). The clock-pin
   slew at TT is 83.2 ps against 60 ps on 111 clock pins, and hold passes by
@@ -223,14 +229,26 @@ Neither revision is signed off.
   come 18.6 ps after the base's and the storage-clock slew is the base's
   (34.9 against 34.4 ps at SS), and after the repair at global routing setup
   is -41.4 ps with a TNS of -0.51 ns (run 27: -51.9 ps, -13.24 ns). That
-  revision has not been routed yet, so the final's routed figures above are
-  still run 35's, with shared gates (`runs/38_final_parity_gates.rst`).
+  revision's route of run 38 was lost with its working folder before its ECO
+  stage and sign-off ran, so the final's routed figures above are still run
+  35's, with shared gates (`runs/38_final_parity_gates.rst`). Run 39 rebuilt
+  its tree and global routes from a clean clone, with the same figures; they
+  have not been routed again. The final revision's sign-off needs the base's
+  final database in the same checkout, and each revision's whole
+  `make signoff` takes close to five hours, so a run of both takes close to
+  ten.
 - Final: run 35 is the present flow's build, from run 29's route of run 27's
   global routes, not from one `make signoff VARIANT=final` of a clean checkout.
   Its `signoff run --release` has not been run; the release table keeps run
   29's. A detailed route
   needs about 30 GB and two hours at 8 threads, so the base's and the final's
   routes cannot run side by side on this machine.
+- The gate-level simulation of run 40's netlist (not kept) failed in all
+  twelve tests from the seed-2 initial state, each with a flush request
+  naming tag 12e in cycle 0, while the all-ones and seed-1 states, the
+  equivalence check and the four-state check passed
+  (`runs/40_grt_repair_passes.rst`). Run 37's netlist passes the same check.
+  The cause has not been found.
 - The register-file slices are placed in two columns about 25 um apart, not in
   one column in bit order as a word-line structure would need, and the clock
   gates lie 17 to 38 um from the drivers of their enables.

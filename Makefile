@@ -70,9 +70,12 @@ route: $(SOURCES)
 
 # ECO on the routed database, in two steps, each over the parasitics extracted in a session of
 # its own (flow/eco_extract.tcl) from the database it edits:
-# - slew and capacitance (flow/eco_slew.tcl): buffers on the nets whose routed wires are too slow,
-#   with a new route of the changed nets only; it reads 5_route_pre_eco.odb, a copy of the routed
-#   original, and writes 5_4_eco_slew.odb;
+# - the router's check of the routed original (flow/eco_route_check.tcl), which lists the nets
+#   of the end-of-line spacing markers between nets in 5_4_eco_reroute.txt;
+# - slew, capacitance and hold (flow/eco_slew.tcl): buffers on the nets whose routed wires are too
+#   slow, and hold buffers where an endpoint misses hold, with a new route of the changed nets and
+#   of the listed ones only; it reads 5_route_pre_eco.odb, a copy of the routed original, and
+#   writes 5_4_eco_slew.odb;
 # - setup (flow/eco_vt.tcl): threshold-voltage swaps only, which change no wire; it writes
 #   5_route.odb, which the final stage then takes
 # (5_4_eco.done stands for the stage, so that it runs once for each routed database)
@@ -82,6 +85,7 @@ eco: route
 $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_route_pre_eco.odb $(RESULTS)/5_route_pre_eco.sdc
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_4_eco_route_check
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_extract \
 		ECO_EXTRACT_STEM=5_4_eco_slew

@@ -1,4 +1,5 @@
-# Slew and capacitance ECO on the routed database, with a new route of the changed nets only
+# Slew, capacitance, hold and router-marker ECO on the routed database, with a new route of the
+# changed nets only
 # The threshold-voltage swaps of flow/eco_vt.tcl change no wire, so they cannot repair a net
 # whose routed wire is too slow for its driver. Run 28 left 40 pins over the 320 ps slew limit
 # at SS, every one a load of one net: a BUFx10 that placement's repair added into 117 select
@@ -11,8 +12,17 @@
 # their footprint and place are locked while the legaliser places the new ones; only the nets
 # whose pins changed lose their wires and are routed again, with the global router opened for
 # incremental routing before the first edit, and the detailed router keeps every other wire.
+# Hold: the final revision's route of run 45 signed off with one hold miss at FF, -1.8 ps on a
+# scan connection (walk.restore_data[70] QN to walk.restore_data[0] SI, whose capture clock comes
+# 58 ps after the launch), the same figure as over the flow's extraction; every other endpoint
+# had 10 ps or more. The swaps below only make cells faster and the tree's and global routing's
+# repairs judge hold over estimates, so where an endpoint misses hold over the extracted
+# parasitics, this session repairs hold to the flow's margin (HOLD_SLACK_MARGIN) with buffers
+# off the clock network.
+# Router markers: the nets that flow/eco_route_check.tcl lists (5_4_eco_reroute.txt) lose their
+# wires and are routed again with the others.
 # It reads 5_route_pre_eco.odb with the parasitics that flow/eco_extract.tcl extracted from it,
-# and writes 5_4_eco_slew.odb (the routed database as it is when no pin is over a limit).
+# and writes 5_4_eco_slew.odb (the routed database as it is when nothing is to be repaired).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 set block [ord::get_db_block]
@@ -38,7 +48,28 @@ eco_report "before repair (extracted parasitics)"
 set slew_count [sta::max_slew_violation_count]
 set cap_count [sta::max_capacitance_violation_count]
 puts "eco_slew: $slew_count pins over the slew limit, $cap_count over the capacitance limit"
-if {$slew_count + $cap_count == 0} {
+set hold_worst [sta::worst_slack -min]
+set hold_repair [expr {$hold_worst < 0}]
+puts [format "eco_slew: worst hold slack %.1f ps%s" $hold_worst [expr {$hold_repair ? ", to be repaired" : ""}]]
+set reroute_file $::env(RESULTS_DIR)/5_4_eco_reroute.txt
+if {![file exists $reroute_file]} {
+  error "eco_slew: no $reroute_file from flow/eco_route_check.tcl"
+}
+set reroute {}
+set in [open $reroute_file]
+while {[gets $in name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco_slew: no net $name in the database"
+  }
+  lappend reroute $net
+}
+close $in
+puts "eco_slew: [llength $reroute] nets with router markers to route again"
+if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0} {
   puts "eco_slew: nothing to repair; the routed database is kept as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slew.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_slew.sdc
@@ -99,7 +130,37 @@ puts "eco_slew: [llength $held] cells on clock nets held"
 
 # slew and capacitance with 10% margins: over extracted parasitics the margin covers only the
 # new wires of the repaired nets (over the global routes, the 30% margin left run 28's 40 pins)
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$slew_count + $cap_count > 0} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+# the hold buffers go on the data pins of registers, which the resizer does not buffer while the
+# register is held (RSZ-3009 on walk.restore_data[70]'s QN, run 49's first attempt); for this
+# repair the registers are released and the clock nets held instead, and the check of the
+# changed nets below stops the session if a clock net's pins changed all the same
+if {$hold_repair} {
+  set released {}
+  foreach inst $held {
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend clock_nets $net
+    }
+  }
+  puts "eco_slew: hold repair with [llength $released] registers released and [llength $clock_nets] clock nets held"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $released {
+    $inst setDoNotTouch 1
+  }
+}
 
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -123,6 +184,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 eco_report "after repair (extracted parasitics; placement estimates on the changed nets)"
+set marker_nets [lmap net $reroute {$net getName}]
 
 set added 0
 set resized 0
@@ -140,8 +202,9 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    if {[$net getSigType] eq "CLOCK"} {
+  set marker [expr {$name in $marker_nets}]
+  if {$marker || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    if {[$net getSigType] eq "CLOCK" && !$marker} {
       error "eco_slew: clock net $name changed"
     }
     lappend changed $name

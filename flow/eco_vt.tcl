@@ -14,7 +14,8 @@
 # (port-register skew), ahead of the setup swaps.
 # Hold is not repaired here. A pass that slowed cells on hold paths by one flavour stopped the
 # session in run 16 (an assertion in sta::Path::prevArc, expanding a hold path found after the
-# setup swaps), so the stage swaps for setup only and hold stays as routed.
+# setup swaps), so this session swaps for setup only; where an endpoint misses hold over the
+# extraction, flow/eco_slew.tcl repairs it with buffers before the swaps.
 # It reads 5_4_eco_slew.odb, the routed database after the slew repair (flow/eco_slew.tcl), with
 # the parasitics that flow/eco_extract.tcl extracted from it, and writes 5_route.odb, which the
 # final stage then takes.

@@ -73,6 +73,11 @@ did not reach the stage that gives the figure.
    44   a9fdea3  signoff    -17.9       -0.12      +2.9      0         0         9,386        50.6%
    45   573b8fd  grt        -5.0        -0.01      -0.5      0         \-        \-           \-
    45   573b8fd  eco        -19.5       -0.22      -1.8      \-        0         \-           \-
+   46   573b8fd  signoff    -21.0       -0.27      -1.8      0         2         10,228       54.1%
+   47   a9fdea3  grt        -42.0       -4.40      +1.7      0         \-        \-           \-
+   48   573b8fd  grt        -7.9        -0.03      +2.4      0         \-        \-           \-
+   49   573b8fd  eco        -19.3       -0.22      +3.5      \-        0         \-           \-
+   49   573b8fd  signoff    -21.9       -0.31      +3.5      0         0         10,236       54.1%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -211,3 +216,14 @@ threads), routed at 12 threads, then the ECO stage, views and sign-off; its
 is the final revision's run 39 tree through the same global-routing stage,
 then routed at 14 threads and taken through the ECO stage (its ``eco`` row as
 run 44's); its views and sign-off were not run.
+
+Run 46 (``46_final_signoff_and_eco.rst``) is run 45's routed final database
+through views and sign-off at commit d9e503b; its row gives signoff's figures
+as for run 26 (hold at FF, the one corner that misses). Runs 47 and 48 (same
+record) are run 39's base and final trees through the global-routing stage
+with the stage's repair over wire RC fitted to the extraction; their ``grt``
+rows are over that fitted estimate, not the kit's; run 47 was not routed, and
+run 48's route was stopped with 4 violations left.
+Run 49 (same record) is run 45's routed final database through the ECO stage
+of commit 0fc5924 (the router's check, and hold repair with a new route of
+the changed nets), views and sign-off.

@@ -52,45 +52,45 @@ reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) with the slew
 repair and new route of two nets of commit bab9341 (run 32,
 `runs/31_eco_slew.rst`), then the threshold-voltage swaps of commit 46392f6,
 which also take the register or clock gate at the end of each failing path,
-and fill, views and the sign-off recipe (`runs/37_eco_endpoint_swaps.rst`). The final revision's are run 35:
-placed and globally routed by the flow of commit 474bfc9 (run 27, which
-traced its register-file clock misses to placement,
-`runs/27_final_clock_leaves.rst`), routed by commit ab0ce5b, whose flow is the
-same up to the ECO stage (run 29, `runs/29_final_present_flow.rst`), then
-taken through the ECO stage, views and sign-off of commit 022557e
-(`runs/35_final_eco.rst`). Run 20 (commit 167fbaf's
-placement, `runs/20_final_revision_layout.rst`) is the final revision's
-earlier build. Both revisions' rows in `runs/signoff.csv` come from
-`signoff run --record`: the base's at commit 7b54a59 (run 37) and the final's
-at commit 042df69 (run 35). Short excerpts of both sign-off runs are in
+and fill, views and the sign-off recipe (`runs/37_eco_endpoint_swaps.rst`). The final revision's are run 49:
+its tree with the parity slices on clock gates of their own (commit 573b8fd,
+rebuilt from a clean clone in run 39), globally routed with resistance-aware
+layer costs and routed at 14 threads (run 45,
+`runs/44_resistance_aware_routing.rst`), then taken through the ECO stage of
+commit 0fc5924, which repaired hold and routed again the nets of one router
+marker, views and sign-off (`runs/46_final_signoff_and_eco.rst`). Run 35
+(`runs/35_final_eco.rst`, shared clock gates and the stock global route) is
+the final revision's earlier build. Both revisions' rows in `runs/signoff.csv`
+come from `signoff run --record`: the base's at commit 7b54a59 (run 37) and the
+final's with the flow of commit 0fc5924 (run 49). Short excerpts of both sign-off runs are in
 `doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 37 | Final, run 35 | Source |
+| Target | Limit | Base, run 37 | Final, run 49 | Source |
 |---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -9.2 ps, 17 endpoints (TNS -0.06 ns) | -51.9 ps, 972 endpoints (TNS -13.39 ns) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +66.9, +100.1 ps | +33.2, +69.2 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +23.1 ps | -10.8 ps, 3 of 344 | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +16.6, +7.2, +1.6 ps | +25.8, +13.1, +3.2 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +320.6 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +23.1 ps | -10.8 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +46.7 ps (408.5 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 46.1, 52.1, 58.2 ps at SS, TT, FF | 36.8, 29.5, 28.3 ps | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 46.8 ps | 83.2 ps, 111 pins over | signoff clocks |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -9.2 ps, 17 endpoints (TNS -0.06 ns) | -21.9 ps, 36 endpoints (TNS -0.31 ns) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +66.9, +100.1 ps | +76.4, +115.8 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +23.1 ps | +23.6 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +16.6, +7.2, +1.6 ps | +16.5, +8.7, +3.5 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +419.8 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +23.1 ps | +23.6 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +3.6 ps (369.2 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.9, 39.9, 38.2 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 46.8 ps | 36.4 ps | signoff clocks |
 | Signal slew | Liberty's (320 ps) | pass, worst 290.4 ps at FF | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | signoff electrical |
-| Static IR drop, VDD and VSS | <= 3% | 1.89%, 1.94% | 2.03%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 834.3 mm | 0; 966.3 mm | signoff routing |
+| Static IR drop, VDD and VSS | <= 3% | 1.89%, 1.94% | 1.96%, 1.95% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 834.3 mm | 0; 889.6 mm | signoff routing |
 | DRC, LVS | clean | both pass | both pass | signoff drc, lvs |
 | Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical | signoff frozen, `make pin_order` |
-| Macros and grid against the base | identical | reference | identical (run 35's placement, from run 27) | `make frozen_floorplan` |
+| Macros and grid against the base | identical | reference | identical | `make frozen_floorplan` |
 | Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.1 mW | 78.5 mW | signoff power |
+| Power on the workload at TT | reported | 77.1 mW | 78.8 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
 | Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 4 | 4.0, 5, 4 | signoff goals |
-| SLVT share | <= 32% of cells | 27.2% | 30.5% | `make targets` |
-| Starting utilization | <= 48% | 44.1% | 47.2% | `make utilization` |
-| Placed utilization, cells | reported | 51.5%, 66,985 | 54.5%, 70,749 | signoff placement |
+| SLVT share | <= 32% of cells | 27.2% | 28.7% | `make targets` |
+| Starting utilization | <= 48% | 44.1% | 47.0% | `make utilization` |
+| Placed utilization, cells | reported | 51.5%, 66,985 | 54.1%, 69,929 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,087, 350 ring flops) | `scripts/check_scan_shift.sh` |
@@ -114,7 +114,7 @@ taken the port-register skew at FF from 64.1 to 58.7 ps (at SS from 64.5 to
 (run 19's route), the repair margins of commit c86b881 took setup at SS from
 -34.6 to -15.2 ps and the slew misses from 78 to 40 pins. The final revision's
 figures against the base's, row by row, are in its closure record, written by
-`make revisions` from runs 35 and 37.
+`make revisions` from runs 35 and 37. That record has not been written again for run 49.
 
 ## Release 1.0
 
@@ -156,7 +156,7 @@ KLayout, Verilator and Icarus Verilog.
 | `VARIANT=final` | Any target below for the final revision: `make final_sources VARIANT=final` applies `eco/final/*.patch` to a copy of `rtl/`, `tb/` and `model/` under `build/final/src`, and the flow's results go to `build/flow/results/asap7/history_unit/final`. `make frozen_floorplan VARIANT=final` compares its macros and VDD/VSS grid with the base's placed database (`scripts/compare_floorplan.py`), and `make frozen_floorplan_bad_input VARIANT=final` moves a macro and expects it to fail. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (for the final revision, the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), and detailed routing, each from the saved database of the one before. |
-| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: a repair of slew and capacitance (`flow/eco_slew.tcl`, 10% margins, clock cells held) with a new route of only the nets it changed, then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
+| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones, then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written by `flow/timing_view.tcl` in a session of its own corner, from the functional constraints without the ports' driving cell), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views/base` or `build/views/final`. |
 | `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |
@@ -217,53 +217,42 @@ Neither revision is signed off.
   (`runs/39_clean_signoff_stopped.rst`); run 43, of commit 02d96f1, repeated
   run 39's databases byte for byte up to the tree and was stopped in its
   global routing for run 44.
-- Final: with resistance-aware global routing (`flow/config.mk`, since run 45), the
-  run 39 tree routed and taken through the ECO stage reads -19.5 ps of setup
-  and -1.8 ps of hold over the flow's extraction (run 45,
-  `runs/44_resistance_aware_routing.rst`); the ECO stage does not repair hold,
-  and the views and sign-off of that database have not been run. The figures
-  below and in the table are still run 35's.
-- Final: setup misses by 51.9 ps on 972 endpoints at SS, three operand outputs by
-  up to 10.8 ps, and the operand read margin is -10.8 ps (run 35). The clock-pin
-  slew at TT is 83.2 ps against 60 ps on 111 clock pins, and hold passes by
-  3.2 ps at FF. Run 27 found the cause of the clock misses in
-  placement: the final revision's register-file flops spread 54 um wide per
-  register (the base's 34 um), some as far west as x = 32 um, so the tree's
-  leaves span up to 97 um. A register-file placement region cured the clocks
-  at the tree stage but congested global routing, and the two regions tried
-  in run 34 did no better (`runs/34_final_register_file_regions.rst`); no fix
-  is in the flow yet.
-- Final: the register-file clock leaves arrive 46.7 ps later than the base's
-  (408.5 against 361.8 ps), against 25 ps (design review V13, runs 35 and 28;
-  run 20 against run 25: 32.1 ps); at the tree stage of run 27 the
-  difference is 61 ps, about 50 ps of it above the gates. The
-  specification's fallback, separate parity clock gates, is now in the final
-  revision's patch (commit 573b8fd): at the tree stage of run 38 the leaves
-  come 18.6 ps after the base's and the storage-clock slew is the base's
-  (34.9 against 34.4 ps at SS), and after the repair at global routing setup
-  is -41.4 ps with a TNS of -0.51 ns (run 27: -51.9 ps, -13.24 ns). That
-  revision's route of run 38 was lost with its working folder before its ECO
-  stage and sign-off ran, so the final's routed figures above are still run
-  35's, with shared gates (`runs/38_final_parity_gates.rst`). Run 39 rebuilt
-  its tree and global routes from a clean clone, with the same figures; they
-  have not been routed again. The final revision's sign-off needs the base's
-  final database in the same checkout, and each revision's whole
-  `make signoff` takes close to five hours, so a run of both takes close to
-  ten.
-- Final: run 35 is the present flow's build, from run 29's route of run 27's
-  global routes, not from one `make signoff VARIANT=final` of a clean checkout.
-  Its `signoff run --release` has not been run; the release table keeps run
-  29's. A detailed route
-  needs about 30 GB and two hours at 8 threads, so the base's and the final's
-  routes cannot run side by side on this machine.
+- Final: setup misses by 21.9 ps on 36 endpoints (TNS -0.31 ns) at SS (run 49). Run 49 is
+  the final revision's run 39 tree (parity slices on clock gates of their
+  own, commit 573b8fd) with resistance-aware global routing (run 45), routed at
+  14 threads, then the ECO stage of this flow, which repaired one hold miss at
+  FF (-1.8 ps on a scan connection in run 46, the same route's sign-off) with
+  98 buffers and routed again the two nets of an M4 end-of-line spacing marker
+  that sign-off found there, then views and sign-off
+  (`runs/46_final_signoff_and_eco.rst`). Against run 35 (shared gates, stock
+  global route: -51.9 ps on 972 endpoints, TNS -13.39 ns), the operand
+  outputs, the clock-pin slew (36.4 ps at TT) and the register-file clock
+  leaves (+3.6 ps against the base's mean, limit 25 ps) now pass, and the
+  operand read margin is +23.6 ps against 40 ps. Repaired over wire RC fitted
+  to the extraction, the same tree's global routes read -7.9 ps against run
+  45's -36.4 ps over that estimate (run 48); that database was not taken
+  through the ECO stage and sign-off, and the flow does not use the fitted
+  figures.
+- Final: run 49 is not one `make signoff VARIANT=final` of a clean checkout:
+  its route is run 45's, made in a clone at 14 threads, and its sign-off
+  checkout held run 44's base final database for the comparison of outline,
+  pins and grid. Its `signoff run --release` has not been run; the release
+  table keeps run 29's. A detailed route needs about 30 GB and 1 h 26 min at
+  14 threads, and the ECO stage's new route of changed nets as long again, so
+  the base's and the final's routes cannot run side by side on this machine,
+  and a run of both revisions' `make signoff` takes close to ten hours.
 - The register-file slices are placed in two columns about 25 um apart, not in
   one column in bit order as a word-line structure would need, and the clock
   gates lie 17 to 38 um from the drivers of their enables.
-- The ECO stage does not repair hold; a pass after the setup swaps stopped
-  OpenSTA (`sta::Path::prevArc`) in run 16. Hold passes without it.
+- The ECO stage repairs hold with buffers before the swaps, where an endpoint
+  misses hold over the extraction; a pass of threshold-voltage swaps for hold
+  after the setup swaps stopped OpenSTA (`sta::Path::prevArc`) in run 16 and is
+  not used. Its router check takes only end-of-line spacing markers between
+  two nets, the kind that sign-off found in run 46; the checker reports many
+  markers of other kinds out of context, which sign-off does not find.
 - signoff's IR and power checks count each SRAM at its Liberty power on the
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
 - `runs/signoff.csv` holds run 37's figures for the base (`signoff run
-  --record` at commit 7b54a59) and run 35's for the final revision (at commit
-  042df69).
+  --record` at commit 7b54a59) and run 49's for the final revision (with the
+  flow of commit 0fc5924).

@@ -15,8 +15,8 @@ metadata and the saved values.
 The picture is the base revision's final database of run 37 (SRAM columns on
 the west, register file along the east edge, control between them). The final
 revision, with register parity, has the same outline, pins, macros and grid
-(`doc/layout_final.png`, run 35, before the parity slices got clock gates
-of their own).
+(`doc/layout_final.png`, run 49, with the parity slices on clock gates of
+their own).
 
 Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base
 (setup at SS by 9.2 ps open) and for the final revision (setup at SS, three
@@ -141,7 +141,7 @@ commit 022557e runs that repair only where a pin is over its limit, and
 commit 46392f6 lets the swaps take the register or clock gate at the end of a
 failing path. Run 37 is the base's build of commit 46392f6 on run 32's
 slew-repaired route, and the hand-off views of the base (`make views`) come
-from run 37 and those of the final revision from run 35 (commit 022557e).
+from run 37 and those of the final revision from run 49 (commit 0fc5924).
 
 ## Build and test
 

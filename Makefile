@@ -75,7 +75,9 @@ route: $(SOURCES)
 # - slew, capacitance and hold (flow/eco_slew.tcl): buffers on the nets whose routed wires are too
 #   slow, and hold buffers where an endpoint misses hold, with a new route of the changed nets and
 #   of the listed ones only; it reads 5_route_pre_eco.odb, a copy of the routed original, and
-#   writes 5_4_eco_slew.odb;
+#   writes 5_4_eco_slew.odb; where the new route stops on pins without an access point
+#   (DRT-1231), the session lists their nets in 5_4_eco_access.new and runs again with them
+#   (5_4_eco_access.txt), up to three attempts;
 # - setup (flow/eco_vt.tcl): threshold-voltage swaps only, which change no wire; it writes
 #   5_route.odb, which the final stage then takes
 # (5_4_eco.done stands for the stage, so that it runs once for each routed database)
@@ -86,7 +88,13 @@ $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_route_pre_eco.odb $(RESULTS)/5_route_pre_eco.sdc
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_4_eco_route_check
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
+	rm -f $(RESULTS)/5_4_eco_access.txt $(RESULTS)/5_4_eco_access.new
+	for attempt in 1 2 3; do \
+		if $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew; then break; fi; \
+		test $$attempt -lt 3 -a -s $(RESULTS)/5_4_eco_access.new || exit 1; \
+		cat $(RESULTS)/5_4_eco_access.new >> $(RESULTS)/5_4_eco_access.txt; \
+		rm $(RESULTS)/5_4_eco_access.new; \
+	done
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_slew_extract \
 		ECO_EXTRACT_STEM=5_4_eco_slew
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -21,6 +21,11 @@
 # off the clock network.
 # Router markers: the nets that flow/eco_route_check.tcl lists (5_4_eco_reroute.txt) lose their
 # wires and are routed again with the others.
+# Pins without an access point: on run 48's route the new route of 351 changed nets stopped 15
+# minutes in with DRT-1231 on a flop's scan-enable pin (capture_check.byte_fail[10] SE) whose net
+# the repair had not changed, beside a new hold buffer. The session then lists the nets of every
+# such pin in 5_4_eco_access.new and stops; the Makefile adds them to 5_4_eco_access.txt and runs
+# the session again, which takes their wires out with the others (up to three attempts).
 # It reads 5_route_pre_eco.odb with the parasitics that flow/eco_extract.tcl extracted from it,
 # and writes 5_4_eco_slew.odb (the routed database as it is when nothing is to be repaired).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -69,6 +74,21 @@ while {[gets $in name] >= 0} {
 }
 close $in
 puts "eco_slew: [llength $reroute] nets with router markers to route again"
+# nets of pins that an earlier attempt's route found without an access point
+set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set in [open $access_file]
+  while {[gets $in name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_slew: no net $name in the database ($access_file)"
+    }
+    lappend access_nets $name
+  }
+  close $in
+}
+puts "eco_slew: [llength $access_nets] nets of pins without an access point to route again: $access_nets"
 if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0} {
   puts "eco_slew: nothing to repair; the routed database is kept as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slew.odb
@@ -184,7 +204,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 eco_report "after repair (extracted parasitics; placement estimates on the changed nets)"
-set marker_nets [lmap net $reroute {$net getName}]
+set marker_nets [concat [lmap net $reroute {$net getName}] $access_nets]
 
 set added 0
 set resized 0
@@ -196,6 +216,51 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+# the nets of the pins that the router's messages name without an access point (DRT-1231)
+proc eco_access_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_slew: no instance for the pin $pin of DRT-1231"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_slew: no net on the pin $pin of DRT-1231"
+    }
+    lappend nets [[$iterm getNet] getName]
+  }
+  return [lsort -unique $nets]
+}
+
+# the detailed router, with its messages copied to a file; where it stops on pins without an
+# access point, their nets go to 5_4_eco_access.new for the next attempt
+proc eco_detailed_route {route_args} {
+  set log $::env(REPORTS_DIR)/5_4_eco_slew_route.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  set in [open $log]
+  set nets [eco_access_nets [read $in]]
+  close $in
+  if {[llength $nets] == 0} {
+    error "eco_slew: detailed route failed: $message"
+  }
+  set out [open $::env(RESULTS_DIR)/5_4_eco_access.new w]
+  puts $out [join $nets \n]
+  close $out
+  error "eco_slew: detailed route stopped on pins without an access point; nets for the next attempt: $nets"
+}
+
 set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -221,7 +286,7 @@ if {[llength $changed] > 0} {
     -output_maze $::env(RESULTS_DIR)/maze_eco_slew.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   puts "eco_slew: detailed route starts [clock format [clock seconds] -gmt 1]"
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   # rerouted nets can break the antenna rules again: diodes and a new route of their nets, as
   # the routing stage does, up to three rounds
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -229,7 +294,7 @@ if {[llength $changed] > 0} {
     if {![repair_antennas]} {
       break
     }
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_slew_antennas.log
   puts "eco_slew: detailed route ends [clock format [clock seconds] -gmt 1]"

@@ -16,6 +16,12 @@
 set ::clock_tree_built 1
 source $::env(HISTORY_UNIT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+# the wire RC of this stage's estimates: the kit's layer figures, or, where GRT_REPAIR_WIRE_RC
+# names a file (the final revision, flow/config.mk), the figures fitted to run 19's extraction
+# (flow/wire_rc_routed.tcl), which the stage's reports and repairs then use throughout
+if {[info exists ::env(GRT_REPAIR_WIRE_RC)] && $::env(GRT_REPAIR_WIRE_RC) ne ""} {
+  source $::env(GRT_REPAIR_WIRE_RC)
+}
 
 proc grt_repair_report {when} {
   estimate_parasitics -global_routing

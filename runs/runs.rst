@@ -78,6 +78,9 @@ did not reach the stage that gives the figure.
    48   573b8fd  grt        -7.9        -0.03      +2.4      0         \-        \-           \-
    49   573b8fd  eco        -19.3       -0.22      +3.5      \-        0         \-           \-
    49   573b8fd  signoff    -21.9       -0.31      +3.5      0         0         10,236       54.1%
+   50   573b8fd  eco        -14.3       -0.01      -3.5      \-        0         \-           \-
+   50   573b8fd  signoff    -12.9       -0.01      +10.9     0         0         10,255       54.2%
+   51   a9fdea3  grt        -24.1       -0.12      +10.0     0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -227,3 +230,13 @@ run 48's route was stopped with 4 violations left.
 Run 49 (same record) is run 45's routed final database through the ECO stage
 of commit 0fc5924 (the router's check, and hold repair with a new route of
 the changed nets), views and sign-off.
+
+Run 50 (``50_fitted_rc_final_route.rst``) is run 48's global routes of the
+final revision routed at 11 threads and taken through the ECO stage's swaps
+only, since its slew and hold session stopped in its new route (DRT-1231);
+its ``eco`` row is after the swaps over the stage's extraction and its
+``signoff`` row gives signoff's figures as for run 26 (hold at SS; FF misses
+by 3.5 ps). Run 51 (same record) is run 39's base tree through the
+global-routing stage with resistance-aware routing and the repair over the
+fitted wire RC; its ``grt`` row is over that fitted estimate. Run 52 (same
+record) is run 50's route through the ECO stage with the useful-skew step.

@@ -156,7 +156,7 @@ KLayout, Verilator and Icarus Verilog.
 | `VARIANT=final` | Any target below for the final revision: `make final_sources VARIANT=final` applies `eco/final/*.patch` to a copy of `rtl/`, `tb/` and `model/` under `build/final/src`, and the flow's results go to `build/flow/results/asap7/history_unit/final`. `make frozen_floorplan VARIANT=final` compares its macros and VDD/VSS grid with the base's placed database (`scripts/compare_floorplan.py`), and `make frozen_floorplan_bad_input VARIANT=final` moves a macro and expects it to fail. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (for the final revision, the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), and detailed routing, each from the saved database of the one before. |
-| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones, then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
+| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written by `flow/timing_view.tcl` in a session of its own corner, from the functional constraints without the ports' driving cell), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views/base` or `build/views/final`. |
 | `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |
@@ -228,11 +228,23 @@ Neither revision is signed off.
   global route: -51.9 ps on 972 endpoints, TNS -13.39 ns), the operand
   outputs, the clock-pin slew (36.4 ps at TT) and the register-file clock
   leaves (+3.6 ps against the base's mean, limit 25 ps) now pass, and the
-  operand read margin is +23.6 ps against 40 ps. Repaired over wire RC fitted
-  to the extraction, the same tree's global routes read -7.9 ps against run
-  45's -36.4 ps over that estimate (run 48); that database was not taken
-  through the ECO stage and sign-off, and the flow does not use the fitted
-  figures.
+  operand read margin is +23.6 ps against 40 ps.
+- Final: the flow's global-routing repair now judges the final revision's
+  wires by the layer RC fitted to run 19's extraction. Run 48's global routes,
+  repaired so, were routed in run 50: before the ECO's swaps they read -17.5 ps
+  (TNS -0.02 ns, run 45's route: -31.0 ps, -1.41 ns). The ECO's slew and hold
+  session stopped in its new route with DRT-1231, so run 50 was signed off
+  after the swaps only: setup at SS -12.9 ps on one endpoint
+  (`crossbar.held_parity[31]`), operand outputs +35.1 ps, but hold at FF
+  -3.5 ps and one pin 0.7 ps over the slew limit, which that session repairs
+  (SIGNOFF FAIL: slack, electrical; `runs/50_fitted_rc_final_route.rst`).
+  The results table keeps run 49. A probe of useful skew
+  (`scripts/useful_skew_probe.tcl`) reads +3.0 ps on run 50 with one delay
+  buffer on that register's clock pin, and gains 1.9 ps on run 49.
+- Base: run 51, the base's tree with resistance-aware global routing and the
+  repair over the fitted RC, reads -18.1 ps (TNS -0.04 ns) over the fitted
+  estimate, against -23.9 ps (run 44) and -24.8 ps (run 39); it has not been
+  routed.
 - Final: run 49 is not one `make signoff VARIANT=final` of a clean checkout:
   its route is run 45's, made in a clone at 14 threads, and its sign-off
   checkout held run 44's base final database for the comparison of outline,

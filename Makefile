@@ -72,8 +72,10 @@ route: $(SOURCES)
 # its own (flow/eco_extract.tcl) from the database it edits:
 # - the router's check of the routed original (flow/eco_route_check.tcl), which lists the nets
 #   of the end-of-line spacing markers between nets in 5_4_eco_reroute.txt;
-# - slew, capacitance and hold (flow/eco_slew.tcl): buffers on the nets whose routed wires are too
-#   slow, and hold buffers where an endpoint misses hold, with a new route of the changed nets and
+# - useful skew, slew, capacitance and hold (flow/eco_slew.tcl): a delay buffer on the clock pin of
+#   registers that end setup misses where they allow it (flow/eco_skew.tcl), buffers on the nets
+#   whose routed wires are too slow, and hold buffers where an endpoint misses hold, with a new
+#   route of the changed nets and
 #   of the listed ones only; it reads 5_route_pre_eco.odb, a copy of the routed original, and
 #   writes 5_4_eco_slew.odb; where the new route stops on pins without an access point
 #   (DRT-1231), the session lists their nets in 5_4_eco_access.new and runs again with them

@@ -1,6 +1,6 @@
 # Useful skew at the registers that end setup misses: procedures to choose the registers
-# (skew_select) and to buffer their clock pins (skew_insert), sourced by
-# scripts/useful_skew_probe.tcl; the flow's ECO stage does not source them
+# (skew_select) and to buffer their clock pins (skew_insert), sourced by flow/eco_slew.tcl
+# and scripts/useful_skew_probe.tcl
 # After the swaps of the ECO stage, run 50 (run 48's final route) missed setup at one endpoint
 # only, an input path from the writeback ports to crossbar.held_parity[31] (-12.9 ps over the
 # flow's extraction), every cell on it SLVT. The inputs are timed from the mean late clock

@@ -26,6 +26,10 @@
 # the repair had not changed, beside a new hold buffer. The session then lists the nets of every
 # such pin in 5_4_eco_access.new and stops; the Makefile adds them to 5_4_eco_access.txt and runs
 # the session again, which takes their wires out with the others (up to three attempts).
+# Useful skew: registers that end setup misses get a delay buffer on their clock pin where their
+# clock, the paths that start at them and their data pin's hold allow it (flow/eco_skew.tcl);
+# the leaf nets and the new clock nets are routed again with the others. In run 52 it took
+# crossbar.held_parity[31], run 50's one miss after the swaps.
 # It reads 5_route_pre_eco.odb with the parasitics that flow/eco_extract.tcl extracted from it,
 # and writes 5_4_eco_slew.odb (the routed database as it is when nothing is to be repaired).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -89,7 +93,10 @@ if {[file exists $access_file]} {
   close $in
 }
 puts "eco_slew: [llength $access_nets] nets of pins without an access point to route again: $access_nets"
-if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0} {
+# useful skew at the registers that end setup misses (flow/eco_skew.tcl)
+source $::env(HISTORY_UNIT_FLOW)/eco_skew.tcl
+set skew_taken [skew_select]
+if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0 && [llength $skew_taken] == 0} {
   puts "eco_slew: nothing to repair; the routed database is kept as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slew.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_slew.sdc
@@ -132,6 +139,13 @@ foreach inst [$block getInsts] {
 pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# the delay buffers of the useful skew, ahead of the repairs; hold is judged again after them
+skew_insert $skew_taken
+set hold_worst [sta::worst_slack -min]
+set hold_repair [expr {$hold_worst < 0}]
+puts [format "eco_slew: %d skew buffers; worst hold slack %.1f ps%s" [llength $skew_added] $hold_worst \
+  [expr {$hold_repair ? ", to be repaired" : ""}]]
 
 # the clock network stays as routed: registers, clock gates and clock buffers are not resized
 # or moved
@@ -204,7 +218,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 eco_report "after repair (extracted parasitics; placement estimates on the changed nets)"
-set marker_nets [concat [lmap net $reroute {$net getName}] $access_nets]
+set marker_nets [concat [lmap net $reroute {$net getName}] $access_nets $skew_nets]
 
 set added 0
 set resized 0

@@ -81,6 +81,8 @@ did not reach the stage that gives the figure.
    50   573b8fd  eco        -14.3       -0.01      -3.5      \-        0         \-           \-
    50   573b8fd  signoff    -12.9       -0.01      +10.9     0         0         10,255       54.2%
    51   a9fdea3  grt        -24.1       -0.12      +10.0     0         \-        \-           \-
+   52   573b8fd  eco        +2.2        0.0        +5.1      \-        0         \-           \-
+   52   573b8fd  signoff    +3.8        0.0        +11.5     0         0         10,268       54.2%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -239,4 +241,6 @@ its ``eco`` row is after the swaps over the stage's extraction and its
 by 3.5 ps). Run 51 (same record) is run 39's base tree through the
 global-routing stage with resistance-aware routing and the repair over the
 fitted wire RC; its ``grt`` row is over that fitted estimate. Run 52 (same
-record) is run 50's route through the ECO stage with the useful-skew step.
+record) is run 50's route through the ECO stage with the useful-skew step and
+the retry on pins without an access point, views and sign-off; its rows are as
+run 49's.

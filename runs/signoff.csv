@@ -25,19 +25,19 @@ history_unit-final,bench_history_depth,192
 history_unit-final,bench_walk_cycles,52
 history_unit-final,bench_workload_cycles,2000
 history_unit-final,bench_workload_retired,8000
-history_unit-final,cell_area_um2,10235.5
+history_unit-final,cell_area_um2,10268.3
 history_unit-final,core_area_um2,24320.2
 history_unit-final,die_area_um2,25682.9
 history_unit-final,excepted_endpoints,8132
 history_unit-final,exceptions,14
 history_unit-final,first_restore_cycles,5
-history_unit-final,hold_slack_ns,0.00354
+history_unit-final,hold_slack_ns,0.005145
 history_unit-final,max_delays_ns,1.176
 history_unit-final,period_ns,1.176
-history_unit-final,power_mw,78.7615
+history_unit-final,power_mw,78.7614
 history_unit-final,retire_rate,4
-history_unit-final,setup_slack_ns,-0.021949
+history_unit-final,setup_slack_ns,0.003792
 history_unit-final,synth_cells,64275
 history_unit-final,timed_endpoints,34560
 history_unit-final,walk_overhead_cycles,4
-history_unit-final,wire_length_um,889586
+history_unit-final,wire_length_um,889343

@@ -102,12 +102,13 @@ module retire_unit #(
     assign head_read_enable[bank] = !walk_active && head_lane == 2'(bank);
   end
 
-  // the read sampled with the fault bit already set returns the written word
+  // the read sampled with the fault bit already set returns the written word; it
+  // counts only at an edge that allows retirement, so a flush or a walk delays the raise
   always_ff @(posedge clk) begin
     if (rst) begin
       head_settled <= 1'b0;
     end else begin
-      head_settled <= !walk_active && head_fault[head_lane] && in_window[0];
+      head_settled <= !flush_valid && !retire_hold && head_fault[head_lane] && in_window[0];
     end
   end
 

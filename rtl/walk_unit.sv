@@ -242,7 +242,7 @@ module walk_unit #(
   // the metadata read port serves the walk, also in the cycle after an end-edge extension
   assign walk_port = walk_active || (walk_ended && accept);
 
-  assign walk_busy = request_valid || walk_active;
+  assign walk_busy = accept || walk_active;
   assign walk_counted = accept || walk_active;
   assign walk_block = active_next;
 

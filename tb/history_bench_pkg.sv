@@ -108,6 +108,7 @@ package history_bench_pkg;
     longint snapshot_cycle;
     logic [31:0] dispatched_trace [longint];
     logic [7:0] holding_word [32];
+    logic [31:0] snapshot_counters [8];
 
     function void mismatch(string port, string expected, string seen);
       errors++;
@@ -861,6 +862,7 @@ package history_bench_pkg;
           ring_read_idle(8'(8'h10 + 4 * k + b), value);
           counter[8 * b +: 8] = value;
         end
+        snapshot_counters[k] = counter;
         if (counter !== model.counters[k])
           mismatch($sformatf("counter %0d", k), $sformatf("%0d", model.counters[k]), $sformatf("%0d", counter));
       end
@@ -1049,9 +1051,8 @@ package history_bench_pkg;
       if (ready_edge != last_restore)
         complain($sformatf("dispatch_ready rose in the cycle after E%0d, the last restore was written at E%0d",
                            ready_edge, last_restore));
-      $display("FIGURE history_depth %0d", filled);
-      $display("FIGURE first_restore_cycles %0d", first_restore);
-      $display("FIGURE walk_cycles %0d", last_restore);
+      $display("redirect walk of %0d slots from a row boundary, restores at E%0d to E%0d", filled - 1, first_restore,
+               last_restore);
       if (first_restore < 0 || last_restore < 0)
         complain("restores of the walk were not seen at the operand ports");
       else if (first_restore > 5 || last_restore > DEPTH / 4 + 4)
@@ -1060,6 +1061,7 @@ package history_bench_pkg;
       check_registers();
       drain(400);
       check_registers();
+      fault_walk_figures();
 
       // short walks from every offset in a row, some extended
       target_mode = 1;
@@ -1103,6 +1105,137 @@ package history_bench_pkg;
       end
       check_registers();
       check_counters();
+    endtask
+
+    // walk figures from the worst case: a fault at the head of a full window, off a row boundary, so that the
+    // walk visits HISTORY_DEPTH/4 + 1 rows; the fault slot becomes the head when the slot ahead of it retires,
+    // so it undoes every slot but that one
+    task fault_walk_figures();
+      logic [8:0] older;
+      logic [8:0] request_tag;
+      int filled;
+      int waited;
+      int undone;
+      int rows;
+      int edges;
+      int first_restore;
+      int last_restore;
+      int ready_edge;
+      bit complete;
+      logic [63:0] young_value;
+      logic [63:0] old_value;
+      drain(400);
+      move_tail((int'(core_tail[7:0]) / 4 * 4 + 6) % DEPTH);
+
+      // held slot in lane 2, fault slot writing r1 in lane 3, youngest slot writing r4
+      older = core_tail;
+      ports_by_bank = 1;
+      writeback_percent = 100;
+      filled = 0;
+      waited = 0;
+      while (filled < DEPTH && waited < 400) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        for (int i = 0; i < 4 && filled + i < DEPTH; i++) begin
+          int position = filled + i;
+          logic [4:0] target;
+          if (position == 1)
+            target = 5'd1;
+          else if (position == DEPTH - 1)
+            target = 5'd4;
+          else
+            target = 5'(8 + position % 24);
+          offer(i, make_meta(position != 0, target, position == 1 ? 4'd11 : 4'd0), 2, position == 0);
+        end
+        plan_writebacks(4);
+        step();
+        if (taken)
+          filled += 4;
+        waited++;
+      end
+
+      // every slot but the held one completed and captured
+      waited = 0;
+      complete = 0;
+      while (!complete && waited < 100) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+        complete = model.queue.size() == 0 && model.capture_occupancy() == 0;
+        for (int n = 1; n < DEPTH; n++)
+          if (!core_done[8'(tag_add(older, n))])
+            complete = 0;
+      end
+      if (!complete)
+        complain("the slots of the full window did not complete and capture before the fault");
+      if (tag_distance(core_head, core_tail) != DEPTH)
+        complain($sformatf("the window holds %0d slots before the fault, not the full %0d",
+                           tag_distance(core_head, core_tail), DEPTH));
+
+      // the held slot retires and the fault slot raises its request two edges later (E0)
+      core_hold[older[7:0]] = 0;
+      waited = 0;
+      do begin
+        plan_writebacks(4);
+        select_register(0, 4);
+        select_register(1, 1);
+        step();
+        waited++;
+      end while (ports.flush_request_valid !== 1'b1 && waited < 20);
+      if (ports.flush_request_valid !== 1'b1) begin
+        complain("no flush request for the fault at the head of the full window");
+        return;
+      end
+      request_tag = ports.flush_request_tag;
+      undone = tag_distance(request_tag, core_tail);
+      rows = (int'(request_tag[1:0]) + undone - 1) / 4 + 1;
+      if (request_tag[1:0] == 2'd0)
+        complain($sformatf("the fault slot %03h of the walk figures is on a row boundary", request_tag));
+      if (request_tag != tag_add(older, 1) || undone != DEPTH - 1)
+        complain($sformatf("the fault %03h undoes %0d slots, not the %0d of the full window behind %03h", request_tag,
+                           undone, DEPTH - 1, older));
+      if (rows != DEPTH / 4 + 1)
+        complain($sformatf("the fault walk visits %0d rows, not %0d", rows, DEPTH / 4 + 1));
+
+      // the youngest row restores r4 first and the fault slot's row restores r1 last
+      young_value = history[4][0].value;
+      old_value = history[1][0].value;
+      edges = 0;
+      first_restore = -1;
+      last_restore = -1;
+      ready_edge = -1;
+      strict_ready = 1;
+      while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
+        if (first_restore < 0 && ports.operand_data[63:0] === young_value)
+          first_restore = edges;
+        if (last_restore < 0 && ports.operand_data[127:64] === old_value)
+          last_restore = edges;
+        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
+          ready_edge = edges;
+        select_register(0, 4);
+        select_register(1, 1);
+        step();
+        edges++;
+      end
+      strict_ready = 0;
+      if (ready_edge != last_restore)
+        complain($sformatf("dispatch_ready rose after E%0d of the fault walk, the last restore at E%0d", ready_edge,
+                           last_restore));
+      $display("FIGURE history_depth %0d", filled);
+      $display("FIGURE first_restore_cycles %0d", first_restore);
+      $display("FIGURE walk_cycles %0d", last_restore);
+      $display("fault walk of %0d slots from lane %0d over %0d rows, restores at E%0d to E%0d", undone,
+               request_tag[1:0], rows, first_restore, last_restore);
+      if (first_restore < 0 || last_restore < 0)
+        complain("restores of the fault walk were not seen at the operand ports");
+      else if (first_restore > 5 || last_restore > DEPTH / 4 + 5)
+        complain($sformatf("fault walk restores at E%0d to E%0d, beyond the goal of E5 to E%0d", first_restore,
+                           last_restore, DEPTH / 4 + 5));
+      else if (first_restore != 5 || last_restore != rows + 4)
+        complain($sformatf("fault walk restores at E%0d to E%0d, expected E5 to E%0d without contention", first_restore,
+                           last_restore, rows + 4));
+      check_registers();
+      drain(400);
+      check_registers();
     endtask
 
     task shared_target_walk(logic [3:0] pattern, bit fault, int shared);
@@ -1409,6 +1542,7 @@ package history_bench_pkg;
       logic [8:0] younger_branch;
       logic [8:0] end_tag;
       logic [8:0] lanes;
+      logic [31:0] redirects;
       int holds [$];
       int waited;
       initialise_registers();
@@ -1524,7 +1658,89 @@ package history_bench_pkg;
         core_hold[s] = 0;
       drain(400);
       check_registers();
+
+      // redirect ignored at a walk's last edge
       check_counters();
+      redirects = snapshot_counters[2];
+      set_mode(8'h09);
+      redirect_at_walk_end(0);
+      redirect_at_walk_end(1);
+      set_mode(8'h0c);
+      check_registers();
+      check_counters();
+      if (snapshot_counters[2] - redirects != 32'd2)
+        complain($sformatf("redirect counter rose by %0d over two walks, each with a redirect ignored at its last edge",
+                           snapshot_counters[2] - redirects));
+    endtask
+
+    // a redirect at a walk's last edge naming the youngest surviving slot is ignored, so the head retires at the
+    // next edge; retire width limit 1 keeps completed slots waiting at the head
+    task redirect_at_walk_end(bit undo_nothing);
+      logic [63:0] words [$];
+      bit held [$];
+      logic [8:0] first;
+      logic [8:0] branch;
+      int position;
+      int walk_end;
+      int retired;
+      int waited;
+      bit complete;
+      drain(200);
+      move_tail((int'(core_tail[7:0]) + 3) / 4 * 4 % DEPTH);
+      position = undo_nothing ? 11 : 8;
+      for (int n = 0; n < 12; n++) begin
+        words.push_back(make_meta(n != position, 5'(12 + n), 4'd0));
+        held.push_back(n == position);
+      end
+      dispatch_words(words, held, first);
+      branch = tag_add(first, position);
+      waited = 0;
+      complete = 0;
+      while (!complete && waited < 40) begin
+        plan_writebacks(4);
+        step();
+        waited++;
+        complete = model.queue.size() == 0 && model.capture_occupancy() == 0;
+        for (int n = 0; n < 12; n++)
+          if (n != position && !core_done[8'(tag_add(first, n))])
+            complete = 0;
+      end
+      if (!complete)
+        complain("the slots ahead of the branch did not complete and capture before the redirect");
+      if (tag_distance(core_head, branch) < 2)
+        complain($sformatf("only %0d completed slots wait at the head before the redirect",
+                           tag_distance(core_head, branch)));
+
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = branch;
+      step();
+      if (ports.retire_count !== 3'd0)
+        complain($sformatf("retire_count %0d in the cycle after E0 of the redirect to %03h", ports.retire_count,
+                           branch));
+
+      // second redirect at the walk's last edge
+      walk_end = undo_nothing ? 1 : 5;
+      retired = -1;
+      for (int n = 1; n <= walk_end + 1; n++) begin
+        int expected = n <= walk_end ? 0 : 1;
+        if (n == walk_end) begin
+          stimulus.flush_valid = 1'b1;
+          stimulus.flush_tag = branch;
+        end
+        step();
+        if (retired < 0 && ports.retire_count !== 3'd0)
+          retired = n;
+        if (ports.retire_count !== 3'(expected))
+          complain($sformatf("retire_count %0d in the cycle after E%0d, expected %0d (walk end, redirect to %03h at E%0d)",
+                             ports.retire_count, n, expected, branch, walk_end));
+      end
+      if (retired < 0)
+        $display("redirect to %03h with %0d slots undone, second redirect at E%0d, no slot retired up to E%0d", branch,
+                 11 - position, walk_end, walk_end + 1);
+      else
+        $display("redirect to %03h with %0d slots undone, second redirect at E%0d, first slot retired at E%0d", branch,
+                 11 - position, walk_end, retired);
+      drain(200);
     endtask
 
     task wait_for_fault(int limit);
@@ -1660,6 +1876,89 @@ package history_bench_pkg;
       check_registers();
     endtask
 
+    // fault slot at the head from h, redirect at h+1: the metadata read waits for the edge after the walk's end,
+    // so the request comes at h+4 when the walk undoes nothing and at h+8 for one row
+    task fault_after_redirect(int undone);
+      logic [63:0] words [$];
+      bit held [$];
+      logic [8:0] first;
+      int walk_end;
+      int raised;
+      int ready_edge;
+      drain(200);
+      move_tail((int'(core_tail[7:0]) + 3) / 4 * 4 % DEPTH);
+      words = '{make_meta(0, 5'd0, 4'd0), make_meta(0, 5'd0, 4'd6), make_meta(0, 5'd0, 4'd0), make_meta(0, 5'd0, 4'd0)};
+      held = '{1, 1, 1, 1};
+      dispatch_words(words, held, first);
+      idle(3);
+
+      // the older slot completes at h-1 and retires at h
+      core_hold[first[7:0]] = 0;
+      send_writeback(0, first[7:0]);
+      step();
+      step();
+      if (ports.retire_count !== 3'd1)
+        complain($sformatf("retire_count %0d at the edge that should make fault slot %03h the head", ports.retire_count,
+                           tag_add(first, 1)));
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(first, 3 - undone);
+      step();
+
+      walk_end = undone == 0 ? 2 : 6;
+      raised = -1;
+      ready_edge = -1;
+      for (int n = 2; n < 24 && raised < 0; n++) begin
+        step();
+        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
+          ready_edge = n;
+        if (ports.flush_request_valid === 1'b1)
+          raised = n;
+      end
+      $display("fault at the head from h, redirect at h+1 with %0d slots undone, walk ended at h+%0d, request at h+%0d",
+               undone, ready_edge, raised);
+      if (ready_edge != walk_end)
+        complain($sformatf("walk of the redirect at h+1 with %0d slots undone ended at h+%0d, expected h+%0d", undone,
+                           ready_edge, walk_end));
+      if (raised != walk_end + 2)
+        complain($sformatf("fault at the head from h raised at h+%0d, redirect at h+1 undoing %0d, expected h+%0d",
+                           raised, undone, walk_end + 2));
+      drain(200);
+      check_registers();
+    endtask
+
+    // fault slot in the first of two lanes in the input register at E0 of a redirect naming the second: head at
+    // E0, walk end at E1, request at E3
+    task fault_allocated_at_redirect();
+      logic [8:0] first;
+      int raised;
+      drain(200);
+      while (1) begin
+        bit taken = ports.dispatch_ready === 1'b1;
+        first = core_tail;
+        offer(0, make_meta(0, 5'd0, 4'd2), 2, 1);
+        offer(1, make_meta(0, 5'd0, 4'd0), 2, 1);
+        step();
+        if (taken)
+          break;
+      end
+      stimulus.flush_valid = 1'b1;
+      stimulus.flush_tag = tag_add(first, 1);
+      step();
+
+      raised = -1;
+      for (int n = 1; n < 20 && raised < 0; n++) begin
+        step();
+        if (ports.flush_request_valid === 1'b1)
+          raised = n;
+      end
+      $display("fault slot allocated at E0 of a redirect that undoes nothing, request raised at E%0d", raised);
+      if (raised != 3)
+        complain($sformatf("fault slot allocated at E0 of a redirect that undoes nothing raised at E%0d, expected E3",
+                           raised));
+      drain(200);
+      check_registers();
+    endtask
+
     task test_fault();
       logic [8:0] first;
       int no_holds [$];
@@ -1735,6 +2034,11 @@ package history_bench_pkg;
       wait_for_fault(200);
       drain(300);
       check_registers();
+
+      // fault read postponed by a redirect
+      fault_after_redirect(0);
+      fault_allocated_at_redirect();
+      fault_after_redirect(1);
 
       // requests in the first cycles of a fault walk
       fault_with_late_requests(1);

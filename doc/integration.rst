@@ -43,16 +43,17 @@ Clocks and resets
    ==============  ==========================================================================
    ``clk``         1,176 ps, running whenever ``rst_n`` is low or is released
    ``ring_clk``    10 ns, asynchronous to ``clk``, running whenever the core domain leaves
-                   reset, because ``dispatch_ready`` waits for the mode word from the ring node
+                   reset, because ``dispatch_ready`` waits for the mode word from the ring node.
+                   It may stop once the mode word has arrived, and the core keeps working
+                   with that word.
    ``rst_n``       asserted asynchronously, held for at least three ``clk`` cycles
-   ``ring_rst_n``  asserted asynchronously, held for at least one ``ring_clk`` cycle
+   ``ring_rst_n``  asserted asynchronously, held for at least two ``ring_clk`` cycles
    ==============  ==========================================================================
 
 In the final revision the error report and ``machine_check`` take only the
 ring reset, and the register checks only the core reset. The chip must
 therefore apply both resets at power-up and after every scan test, with both
-clocks running, ``rst_n`` still low when ``ring_rst_n`` rises, and
-``ring_rst_n`` held low for at least two ``ring_clk`` periods. The chip's error
+clocks running and ``rst_n`` still low when ``ring_rst_n`` rises. The chip's error
 controller must ignore ``machine_check`` from ``scan_mode`` high until both
 resets have been applied. A core reset alone leaves ``machine_check`` and the
 error log as they are, so a machine check can be answered with a core reset

@@ -104,9 +104,9 @@ Dispatch
    0 with wrap bit 0, and after a walk it is the flush point (``flush_tag`` + 1
    for a redirect, the faulting tag for a fault). Lanes presented in the cycle
    of a redirect or of a raised flush request are dropped. ``dispatch_ready``
-   is high in cycle c+1 only when, in cycle c, the core domain was out of reset
-   with the mode word received, no walk was active after edge c, at least 12
-   slots were free, and max(x_b, 2) + ceil(P_b/2) <= 16 for every bank b. Here
+   is high in cycle c+1 exactly when, in cycle c, the core domain was out of
+   reset with the mode word received, no flush was sampled or raised at edge
+   c, no walk was active after edge c, at least 12 slots were free, and max(x_b, 2) + ceil(P_b/2) <= 16 for every bank b. Here
    x_b is the number of valid capture registers and queued entries of bank b,
    and P_b the number of allocated slots of bank b with metadata flag [4] set
    and no writeback sampled yet (specification, overflow proof). With one
@@ -118,7 +118,11 @@ Writeback
    c+2. A writeback sampled at edge c writes its register at edge c. Writebacks
    are never refused. During a walk, a kept writeback delays the next restore
    by at least one cycle, and longer while a capture is pending in a group
-   still to be read. A dropped writeback does not delay the walk.
+   still to be read. A dropped writeback does not delay the walk. Without kept
+   writebacks, a group read that waits for a pending capture is made in the
+   first cycle in which no slot of the group has one. Beyond that, the timing
+   of a walk under contention or extension is free, and its restores keep
+   their order.
 
 Operand read
    ``operand_select_valid[i]`` sampled at edge c loads port i's select.
@@ -135,7 +139,9 @@ Retirement
 Fault
    When a fault slot becomes the head at edge h, ``flush_request_valid`` is
    high in the cycle after edge h+2 (E0), when retirement is allowed at edges
-   h+1 and h+2. A flush sampled at h+1 postpones it until after the walk.
+   h+1 and h+2. A flush sampled at h+1 postpones it. The request is then
+   raised at the edge after the first edge at which retirement is allowed
+   again, which is two edges after the walk ends when no other flush comes.
 
 Flush
    A redirect sampled at E0 undoes every slot younger than ``flush_tag``.
@@ -153,11 +159,12 @@ Reset
    logic resets from edge j+3 to edge k+2. Inputs sampled up to edge j+2 are
    taken, those sampled from edge j+3 to edge k+2 are ignored, and those
    sampled from edge k+3 on are taken. ``dispatch_ready`` rises once the mode
-   word has arrived, within about 5 ``ring_clk`` and 5 ``clk`` periods when the
-   ring is out of reset. Until it arrives the core uses retire width limit 4,
+   word has arrived, within 5 ``ring_clk`` periods and 5 ``clk`` periods after
+   edge k+2 when the ring is out of reset. Until it arrives the core uses retire width limit 4,
    counter enable 1 and counter clear 0. The ring port follows the same count
    on ``ring_clk``, and while the ring domain is in reset ``ring_out_valid`` is
-   low and bytes on ``ring_in`` are lost.
+   low and bytes on ``ring_in`` are lost. ``ring_rst_n`` is sampled only by its
+   synchronizer, so it must be held low for at least two ``ring_clk`` periods.
 
 Meeting requests
 ----------------
@@ -179,8 +186,9 @@ Meeting requests
    redirect and fault raised at one edge                       the fault wins, the redirect is ignored and not counted
    redirect sampled from E1 until a fault walk ends            ignored and not counted
    redirect during a walk that moves the flush point back      extends the walk to the new flush point
-   extension after the old flush point's row was read          the row is read again after its first restores, for the slots older
-                                                               than the old flush point and not older than the new one
+   extension after the old flush point's row was read          the row is read again when the row holds such slots, after its first
+                                                               restores, for the slots older than the old flush point and not older
+                                                               than the new one
    extension before the old flush point's row was read         the row is read once, with the new flush point
    redirect during a walk, naming the youngest surviving slot  ignored and not counted
    redirect at the edge at which the walk ends                 taken as during the walk, it extends the walk or is ignored
@@ -197,6 +205,8 @@ Meeting requests
    two writebacks for one slot                                 not specified (rule 7 broken)
    fault slot at the head during a walk                        no request until the walk ends
    core reset during a walk                                    the walk stops, registers are left partly restored
+   ring reset during a mode transfer                           the transfer's word may or may not reach the core, the default word
+                                                               follows
    writebacks, flushes and selects during a core reset         ignored
    two queued captures and new captures on one bank            way 0 takes the oldest queued entry, way 1 the first new capture, the
                                                                rest join the queue in port order
@@ -280,7 +290,8 @@ Ring registers
    Bit   Access  Meaning
    ====  ======  ======================================================================
    0     write   1 takes a snapshot, 0 has no effect
-   0     read    snapshot busy
+   0     read    snapshot busy, set at edge r (not set when the core is in reset at
+                 r), cleared at edge s + 2 or s + 3
    1     read    snapshot complete, cleared when a snapshot starts
    2     read    the last snapshot overlapped a core reset, its values are not valid,
                  cleared when a snapshot starts (window below)
@@ -308,7 +319,10 @@ Ring registers
    7    0x2C         dispatch stall cycles, a lane valid and ``dispatch_ready`` low
    ===  ===========  ============================================================
 
-Counters saturate at all ones and are reset by the core reset.
+Counters saturate at all ones and are reset by the core reset. Each counter
+shows an event one or two ``clk`` edges after the edge that samples it (for a
+count of cycles, the edge that ends the cycle), so a snapshot may hold an event
+in one counter and not yet in another.
 
 A snapshot starts at the ``ring_clk`` edge r that registers the write's data
 byte, which clears the complete and overlap bits, and copies the buffer at edge
@@ -421,8 +435,7 @@ Reset
    log edges from j'+3 to k'+2 are lost, and those from k'+3 on are reported
    once the ring domain is out of reset. The first report after the reset
    reaches the live log at ring edge k_r+5 at the earliest, and 0x04 to 0x06
-   read 0 until the first take after the reset. ``ring_rst_n`` must be held
-   low for at least two ``ring_clk`` periods.
+   read 0 until the first take after the reset.
 
    Both resets must be applied at power-up and after every scan test, with
    both clocks running and ``rst_n`` still low when ``ring_rst_n`` rises.

@@ -111,8 +111,8 @@ are rotated onto the banks and written into the four metadata SRAMs (one write
 per bank), and the tail advances. The earliest writeback for a slot dispatched
 in cycle c is therefore in cycle c+2.
 
-``dispatch_ready`` is a flop. It is high in cycle c+1 only if every condition
-below held in cycle c.
+``dispatch_ready`` is a flop. It is high in cycle c+1 exactly when every
+condition below held in cycle c.
 
 * The core domain is out of reset and its early reset is deasserted.
 * The mode word has arrived since the last core reset.
@@ -250,8 +250,9 @@ while each is written back within 28 cycles of its allocation. This is a propert
 the same rule would allow 21 entries (two banks of 28 pending slots, bank 0
 written four per cycle and then bank 1).
 
-Verification asserts that the queue never overflows and drives it to its bound
-with the two-bank order above (runs ``collision`` and ``nested``).
+Verification asserts that the queue never overflows (runs ``collision`` and
+``nested``). The two-bank order above fills 14 of its 16 entries in run
+``collision``, and the same run's episodes with one bank at a time fill 15.
 
 Retirement
 ----------
@@ -343,9 +344,9 @@ ends, extends the walk when it names a slot older than the youngest surviving
 one. The new flush point replaces the old one. If the read of the old flush
 point's row has not yet been presented to the SRAMs, the walk reads that row
 once, with the new flush point. If that read was presented at or before the
-edge that samples the extension, the walk reads the row again next, restoring
-only the slots older than the old flush point and not older than the new one,
-and then goes on to older rows. The re-read waits for the capture-pending rule
+edge that samples the extension, the walk reads the row again next when the
+row holds such slots, restoring only the slots older than the old flush point
+and not older than the new one, and then goes on to older rows. The re-read waits for the capture-pending rule
 like any read. Its restores are written after those of the first read, so the
 older slots' values remain. A redirect that names the youngest surviving slot
 undoes nothing more and is ignored. Core rule 8 excludes a redirect that names
@@ -356,11 +357,13 @@ youngest undone slot and of the flush point, both counted. Without contention
 the last restores are written at E(G + 4). When the undone slots start at a row
 boundary, G = ceil(N/4) for N undone slots, so a walk of the whole window ends
 by E(``HISTORY_DEPTH``/4 + 4), which is E52 for 192 slots and E68 for 256. A window whose oldest
-undone slot is not at a row boundary visits its first and last rows separately,
-and a fault with a full window and a misaligned head visits
-``HISTORY_DEPTH``/4 + 1 rows and ends by E(``HISTORY_DEPTH``/4 + 5), E53 for 192
-slots and E69 for 256. Both meet the 69-cycle limit and
-the goal of at most five cycles beyond ``HISTORY_DEPTH``/4. The statement of
+undone slot is not at a row boundary visits its first and last rows
+separately. The worst case is a fault at the head of a window that was full,
+which undoes every slot but the one that retired ahead of it. With the fault
+slot in lane 2 or 3 it visits ``HISTORY_DEPTH``/4 + 1 rows and ends by
+E(``HISTORY_DEPTH``/4 + 5), E53 for 192 slots and E69 for 256. Both meet the
+69-cycle limit and the goal of at most five cycles beyond ``HISTORY_DEPTH``/4,
+and run ``walk`` measures the worst case for that goal. The statement of
 work counts these cycles from the flush, which for a fault is the flush request
 at E0. E0 comes two edges after the fault slot becomes the head, so the first
 restore is written seven cycles after that.

@@ -66,6 +66,19 @@ set_output_delay {*}$core -max 765 [get_ports operand_data*]
 repair_timing_helper -hold
 grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
 
+# the setup repair and the legaliser can leave nets of placement's buffer trees over the slew
+# limit (the final revision's run 53: 17 pins up to 394 ps, one of them on the worst path,
+# -146.7 ps with 124 ps of wire from a BUFx5 into 20 pins), so slew and capacitance are
+# repaired once more where a pin is over its limit
+estimate_parasitics -global_routing
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts "grt repair: $slew_pins pins over the slew limit, $cap_pins over the capacitance limit"
+if {$slew_pins > 0 || $cap_pins > 0} {
+  repair_design -slew_margin 30 -cap_margin 20 -verbose
+  grt_repair_legalise $::env(REPORTS_DIR)/congestion_grt_repair_slew.rpt
+}
+
 # supplies of the cells that the repair added
 global_connect
 grt_repair_report "after repair"

@@ -585,7 +585,7 @@ Floorplan
 
 The plan estimated about 7,300 um2 of cells and 2,810 um2 of SRAMs, or a core
 of about 120 x 192 um at 44% starting utilization and 1.6 times as tall as
-wide. The RTL is frozen at commit a9fdea3. The flow's synthesis of it (run 07)
+wide. The RTL was frozen at commit a9fdea3. The flow's synthesis of it (run 07)
 has 59,439 standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count
 (2,750 um2 of it SRAMs), and at 44% with an aspect of 1.6 and a 2 um margin
 the floorplan gave a die of 127.448 x 201.517 um with the core from

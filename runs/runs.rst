@@ -83,6 +83,9 @@ did not reach the stage that gives the figure.
    51   a9fdea3  grt        -24.1       -0.12      +10.0     0         \-        \-           \-
    52   573b8fd  eco        +2.2        0.0        +5.1      \-        0         \-           \-
    52   573b8fd  signoff    +3.8        0.0        +11.5     0         0         10,268       54.2%
+   53   9c3b16f  grt        -88.1       -2.31      -2.7      0         \-        \-           \-
+   53   9c3b16f  grt        -139.5      -7.91      +0.9      0         \-        \-           \-
+   53   9c3b16f  grt        -100.2      -11.20     +0.9      0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -244,3 +247,9 @@ fitted wire RC; its ``grt`` row is over that fitted estimate. Run 52 (same
 record) is run 50's route through the ECO stage with the useful-skew step and
 the retry on pins without an access point, views and sign-off; its rows are as
 run 49's.
+
+Run 53 (``53_retire_walk_mend.rst``) is both revisions rebuilt from commit
+9c3b16f, the first RTL with the retire and walk control mended: its first
+``grt`` row is the base's ``make signoff``, the second the final revision's
+stage of that commit, and the third the final revision's stage of commit
+1903983 on the same tree, each over its stage's estimate.

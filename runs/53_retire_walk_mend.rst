@@ -1,0 +1,116 @@
+Run 53: both revisions rebuilt with the retire and walk control mended
+=======================================================================
+
+Commit 9c3b16f changed the retire and walk control of both revisions. A fault
+at the head reads its metadata word, and so raises its request, only at edges
+that allow retirement, and the walk holds retirement only for a redirect that
+it accepts. The bench's new checks (runs ``fault`` and ``nested``) and the
+walk figures from the worst case came with commit eade1ac. On the RTL of
+commit 6f1b0d9 the new checks fail, and on 9c3b16f they pass in both
+revisions:
+
+.. code-block:: text
+
+   6f1b0d9: BENCH ERROR fault cycle 2570 fault at the head from h raised at h+3, redirect at h+1 undoing 0, expected h+4
+   6f1b0d9: BENCH ERROR fault cycle 2591 fault slot allocated at E0 of a redirect that undoes nothing raised at E2, expected E3
+   6f1b0d9: BENCH ERROR nested cycle 1928 retire_count 0 in the cycle after E6, expected 1 (walk end, redirect to 050 at E5)
+   6f1b0d9: BENCH ERROR nested cycle 1954 retire_count 0 in the cycle after E2, expected 1 (walk end, redirect to 05f at E1)
+   9c3b16f: fault at the head from h, redirect at h+1 with 0 slots undone, walk ended at h+2, request at h+4
+   9c3b16f: fault slot allocated at E0 of a redirect that undoes nothing, request raised at E3
+   9c3b16f: redirect to 050 with 3 slots undone, second redirect at E5, first slot retired at E6
+   9c3b16f: fault walk of 191 slots from lane 3 over 49 rows, restores at E5 to E53
+
+The working folders of the earlier runs were gone again, so the routed
+databases of runs 37 and 52 could not take the change as an ECO. Both
+revisions were laid out again from fresh clones of commit 9c3b16f, each with
+an empty ``HOME``: the base by ``make signoff NUM_CORES=11`` and the final
+revision by ``make grt VARIANT=final NUM_CORES=4`` beside it. A detailed route
+needs about 35 GB, so the final revision's route has to wait for the base's.
+
+Base: make signoff of commit 9c3b16f
+------------------------------------
+
+Synthesis gave 10,678.5 um2 by Yosys's count, against 10,672 um2 for the RTL
+of commit a9fdea3. Placement took 10 minutes and the tree 8. Global routing
+needed 41 minutes and three rounds of extra iterations, and dropped the
+non-default rule of a few clock nets (``GRT-0273``), as run 26 did. The
+stage's repair then ended far from run 26's:
+
+.. code-block:: text
+
+   grt repair: before repair (global-routing estimates)
+   worst slack max -513.9
+   final | 1 | 2538 | 322 | 27 | 292 | +0.7% | -50.237 | -956.3 | -561.7 | 444 | registers.register_gate\[5\].gate.integrated_gate/ENA
+   [INFO RSZ-0032] Inserted 157 hold buffers.
+   max displacement           31.5 u
+   grt repair: after repair (global-routing estimates)
+   worst slack max -88.1
+   worst slack min -2.7
+   tns max -2309.5
+   [INFO GRT-0018] Total wirelength: 1033329 um
+
+Run 26 read -464.3 ps before the repair and -26.9 ps after it. In a report
+of the saved database (-75.3 ps), the worst path runs from
+``writeback_valid[0]`` to the read enable of capture SRAM 6. Two of the hold
+repair's BUFx2 sit on it, one of them driving 14.3 fF to the SRAM pin with a
+94.7 ps slew, and the SRAM's clock arrives 90 ps before the clock arrival
+to which the input's delay is referenced. The next paths, -37 to -31 ps, run from the writeback
+target and valid pins to register gates 5, 8 and 20. No pin was over the
+slew limit.
+
+The detailed route started at 12:24 at 11 threads, and was still running
+when this record was written.
+
+Final revision: the global-routing stage
+----------------------------------------
+
+The final revision's tree went through the global-routing stage of commit
+9c3b16f (resistance-aware routing, the repair over the fitted wire RC) in
+58 minutes at 4 threads. Its repair reached -30.5 ps by its own count, with
+the operand outputs held 25 ps short, and the stage then read -139.5 ps over
+its estimate, against run 48's -7.9 ps:
+
+.. code-block:: text
+
+   final | 2 | 1643 | 106 | 14 | 82 | +0.2% | -30.537 | -308.8 | -2458.9 | 1419 | registers.register_gate\[6\].gate.integrated_gate/ENA
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   max displacement           32.7 u
+   grt repair: after repair (global-routing estimates)
+   worst slack max -139.5
+   worst slack min 0.9
+   tns max -7912.7
+
+A report of the saved database (-146.7 ps) shows where it goes. The path from
+``writeback_target[18]`` to register 6's storage crosses a net from a BUFx5
+into 20 pins, whose far pin sees a slew of 375 ps and 124 ps of wire, and the
+stage ends with 17 pins over the 320 ps slew limit (up to 394 ps), all on
+nets of that kind. The stage repairs slew and capacitance only before its
+setup repair, and the setup repair's moves and the legaliser left these
+nets over the limit. Commit 1903983 adds one more repair of slew and
+capacitance, with a new legalisation, where a pin is over its limit after the
+hold repair. The base's stage of run 53 ended with no pin over the limit, so
+the step changes nothing there.
+
+The stage of commit 1903983, run again on the same tree at 4 threads in
+67 minutes, repeated the setup repair exactly, added 171 hold buffers and
+then buffered the 17 pins:
+
+.. code-block:: text
+
+   grt repair: 17 pins over the slew limit, 0 over the capacitance limit
+   [INFO RSZ-0038] Inserted 17 buffers in 15 nets.
+   grt repair: after repair (global-routing estimates)
+   worst slack max -100.2
+   worst slack min 0.9
+   tns max -11200.4
+
+The worst path then runs from ``writeback_target[12]`` through the target
+decode to the crossbar's held data (``crossbar.held_data[141]``, -107.4 ps in
+a report of the saved database). On it, a BUFx6f drives 61.6 fF into a second
+BUFx6f whose 14 loads take 89.3 ps. This is the same decode that the base's
+misses cross. The stage read -7.9 ps on run 39's tree (run 48), and about
+100 ps worse here.
+Placement spread the new synthesis's decode buffers differently, and neither
+repair at this stage undoes that. The database was not routed: it is about
+100 ps from closing, and the base's route held the memory that a route
+needs.

@@ -18,16 +18,23 @@ revision, with register parity, has the same outline, pins, macros and grid
 (`doc/layout_final.png`, run 52, with the parity slices on clock gates of
 their own).
 
-Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base
-(setup at SS by 9.2 ps open) and for the final revision (setup at SS, three
-operand outputs and the clock-pin slew at TT open), and the project's own operand read margin misses in
-both. Every miss stands in `signoff/pending` with its figure and cause, and
-the closure records say what was closed and how (`doc/closure/base.rst`,
+Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base,
+on setup at SS (run 37). The final revision's run 52 reads `SIGNOFF PASS`, but
+it was not one `make signoff` of a clean checkout, and its four-state,
+scan-shift and post-test reset checks and its release run were not run. The
+project's own operand read margin misses 40 ps in both revisions. Both runs
+are of the RTL before commit 9c3b16f, which changed the retire and walk
+control of both revisions, and neither revision has been signed off with
+that change. Every miss stands in `signoff/pending` with its figure and cause,
+and the closure records say what was closed and how (`doc/closure/base.rst`,
 `doc/closure/final.rst`).
 
 ## RTL freeze
 
-The base RTL is frozen at commit a9fdea3. The flow's synthesis of it has 59,439
+The base RTL was frozen at commit a9fdea3. Its one later change, in both
+revisions, is commit 9c3b16f: a fault at the head reads its metadata word
+only at an edge that allows retirement, and a redirect that the walk ignores
+does not hold retirement. The flow's synthesis of it has 59,439
 standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count (2,750 um2 of it
 SRAMs); signoff's size check counts 49,622 logic cells, buffers and ties
 aside. At 44% starting utilization with an aspect of 1.6 and a 2 um margin
@@ -46,7 +53,9 @@ to V15 in the design review).
 
 ## Targets and results
 
-The base's figures are run 37: the routed database of run 26 (one
+The layout figures below are of the RTL before commit 9c3b16f. The bench
+figures (retirement rate, first restore, walk, coverage and mutants) are of
+this commit. The base's figures are run 37: the routed database of run 26 (one
 `make signoff NUM_CORES=8` from a clean checkout of commit 474bfc9, which
 reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) with the slew
 repair and new route of two nets of commit bab9341 (run 32,
@@ -90,7 +99,7 @@ signoff times the whole block flat, with the SRAMs by their Liberty.
 | Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | signoff |
 | Power on the workload at TT | reported | 77.1 mW | 78.8 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
-| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 4 | 4.0, 5, 4 | signoff goals |
+| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
 | SLVT share | <= 32% of cells | 27.2% | 28.8% | `make targets` |
 | Starting utilization | <= 48% | 44.1% | 47.0% | `make utilization` |
 | Placed utilization, cells | reported | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
@@ -190,6 +199,15 @@ no `tests/fixtures/`.
 ## Open items
 
 Neither revision is signed off.
+
+- Both revisions: the retire and walk control of commit 9c3b16f has been laid
+  out only in part (`runs/53_retire_walk_mend.rst`). Run 53 is a
+  `make signoff NUM_CORES=11` of the base at that commit: its global-routing
+  stage read -88.1 ps (run 26: -26.9 ps), and the worst path is
+  `writeback_valid[0]` into a capture SRAM's read enable through two hold
+  buffers. The final revision's tree of that commit reads -100.2 ps after the
+  global-routing stage of commit 1903983, with the writeback target decode to
+  the crossbar's held data worst, and it has not been routed.
 
 - Base: setup misses by 9.2 ps at SS on 17 endpoints (run 37), input paths
   from `writeback_target` and `writeback_write` across the block to the

@@ -8,7 +8,8 @@ through the slew repair of commit bab9341 (a new route of two nets, run 32)
 and the threshold-voltage swaps of commit 46392f6, views and sign-off as
 run 37. The base revision is **not signed off**: sign-off reads
 ``SIGNOFF OPEN`` with setup at SS open, and the operand read margin misses
-the specification.
+the specification. Run 37 is of the RTL before commit 9c3b16f, which changed
+the retire and walk control (``runs/53_retire_walk_mend.rst``).
 
 Signed-off figures
 ------------------

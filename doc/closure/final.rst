@@ -12,9 +12,14 @@ flow is the same up to the ECO stage. Run 35 took that routed database
 through the ECO stage, views and sign-off of commit 022557e. Run 20
 (placed at commit 167fbaf, signed off at commit 83df52b) is its earlier
 build. Since commit 573b8fd the patch gives the parity slices clock gates of
-their own, which run 38 took to global routing only. The final revision is **not signed off**: setup at SS, two operand
+their own, which run 38 took to global routing only. In run 35 the final revision is **not signed off**: setup at SS, two operand
 outputs and the clock-pin slew at TT miss, and the register-file clock leaves
-are later than the specification allows.
+are later than the specification allows. Run 52, a later build with its own
+clock gates for the parity slices, reads ``SIGNOFF PASS``
+(``runs/50_fitted_rc_final_route.rst``); this record has not been written
+again for it. Runs 35 and 52 are of the RTL before commit 9c3b16f, which
+changed the retire and walk control, and that RTL has not been routed in the
+final revision (``runs/53_retire_walk_mend.rst``).
 
 The final revision against the base
 -----------------------------------

@@ -31,17 +31,18 @@ and the closure records say what was closed and how (`doc/closure/base.rst`,
 
 ## RTL freeze
 
-The base RTL was frozen at commit a9fdea3. Its one later change, in both
-revisions, is commit 9c3b16f: a fault at the head reads its metadata word
-only at an edge that allows retirement, and a redirect that the walk ignores
-does not hold retirement. The flow's synthesis of it has 59,439
-standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count (2,750 um2 of it
+The base RTL was frozen at commit a9fdea3. The flow's synthesis of that RTL
+has 59,439 standard cells and the 12 SRAMs, 10,672 um2 by Yosys's count (2,750 um2 of it
 SRAMs); signoff's size check counts 49,622 logic cells, buffers and ties
 aside. At 44% starting utilization with an aspect of 1.6 and a 2 um margin
 the floorplan gave a die of 127.448 x 201.517 um and a core from
 (2.052, 2.16) to (125.442, 199.26) um (123.39 x 197.10 um). The flow now takes
 that outline as a number (`DIE_AREA`, `CORE_AREA` in `flow/config.mk`), and
-an RTL change needs a reason from a report, a review or a failing test.
+an RTL change needs a reason from a report, a review or a failing test. The
+one later change, in both revisions, is commit 9c3b16f: a fault at the head
+reads its metadata word only at an edge that allows retirement, and a
+redirect that the walk ignores does not hold retirement. The checks of runs
+`fault` and `nested` that cover it fail on the RTL before it.
 
 The final revision adds byte parity to every register, checks on the four
 operand reads and on the value saved at every writeback, an error log in the

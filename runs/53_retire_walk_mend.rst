@@ -58,8 +58,27 @@ to which the input's delay is referenced. The next paths, -37 to -31 ps, run fro
 target and valid pins to register gates 5, 8 and 20. No pin was over the
 slew limit.
 
-The detailed route started at 12:24 at 11 threads, and was still running
-when this record was written.
+The detailed route took 2 h 23 min at 11 threads, with a peak of 34.1 GB. The
+router's reports read 36,358, 9,226, 9,101, 663, 60, 15, 9, 9 and 0
+violations. Over the ECO stage's extraction of the routed original, a
+timing session reads:
+
+.. code-block:: text
+
+   worst slack max -68.6
+   worst slack min -10.8
+   tns max -4819.7
+   capture_bank[6].memory.memory/ren_in (fakeregfile_64x64)          1338.3 1406.9  -68.6 (VIOLATED)
+   capture_bank[5].memory.memory/ren_in (fakeregfile_64x64)          1338.2 1394.3  -56.1 (VIOLATED)
+   registers.register_gate[8].gate.integrated_gate/ENA (ICGx1_ASAP7_75t_L) 1254.1 1305.1  -51.0 (VIOLATED)
+
+The worst path is the one from the global-routing stage. Its two hold
+buffers take 81 ps, and the last of them drives 14.2 fF with a slew of
+95.7 ps. Run 26's route read -18.1 ps at the same point. The ECO stage
+(hold repair, useful skew and swaps) was running when this record was
+written, and the views and sign-off had not started. A detailed route on
+this machine needs about 35 GB, so the final revision could not be routed
+beside it.
 
 Final revision: the global-routing stage
 ----------------------------------------
@@ -109,7 +128,12 @@ decode to the crossbar's held data (``crossbar.held_data[141]``, -107.4 ps in
 a report of the saved database). On it, a BUFx6f drives 61.6 fF into a second
 BUFx6f whose 14 loads take 89.3 ps. This is the same decode that the base's
 misses cross. The stage read -7.9 ps on run 39's tree (run 48), and about
-100 ps worse here.
+100 ps worse here. Over placement's estimate, the tree of commit 9c3b16f reads
+only -13.7 ps on this endpoint, so the loss comes with the global routes. The
+first BUFx6f's net (``net21789``) is a node of placement's buffer tree. It
+reaches seven loads spread over 70 um of height (103 um of half-perimeter),
+and its wire capacitance is 31.5 fF over placement's estimate and 55.8 fF
+over the global routes.
 Placement spread the new synthesis's decode buffers differently, and neither
 repair at this stage undoes that. The database was not routed: it is about
 100 ps from closing, and the base's route held the memory that a route

@@ -84,6 +84,7 @@ did not reach the stage that gives the figure.
    52   573b8fd  eco        +2.2        0.0        +5.1      \-        0         \-           \-
    52   573b8fd  signoff    +3.8        0.0        +11.5     0         0         10,268       54.2%
    53   9c3b16f  grt        -88.1       -2.31      -2.7      0         \-        \-           \-
+   53   9c3b16f  route      -68.6       -4.82      -10.8     \-        0         \-           \-
    53   9c3b16f  grt        -139.5      -7.91      +0.9      0         \-        \-           \-
    53   9c3b16f  grt        -100.2      -11.20     +0.9      0         \-        \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
@@ -250,6 +251,7 @@ run 49's.
 
 Run 53 (``53_retire_walk_mend.rst``) is both revisions rebuilt from commit
 9c3b16f, the first RTL with the retire and walk control mended: its first
-``grt`` row is the base's ``make signoff``, the second the final revision's
+``grt`` row and its ``route`` row (over the ECO stage's extraction, before
+the ECO) are the base's ``make signoff``, the second ``grt`` row the final revision's
 stage of that commit, and the third the final revision's stage of commit
 1903983 on the same tree, each over its stage's estimate.

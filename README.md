@@ -204,9 +204,11 @@ Neither revision is signed off.
 - Both revisions: the retire and walk control of commit 9c3b16f has been laid
   out only in part (`runs/53_retire_walk_mend.rst`). Run 53 is a
   `make signoff NUM_CORES=11` of the base at that commit: its global-routing
-  stage read -88.1 ps (run 26: -26.9 ps), and the worst path is
-  `writeback_valid[0]` into a capture SRAM's read enable through two hold
-  buffers. The final revision's tree of that commit reads -100.2 ps after the
+  stage read -88.1 ps (run 26: -26.9 ps), and its detailed route (0
+  violations) -68.6 ps over the extracted parasitics before the ECO stage
+  (run 26: -18.1 ps). The worst path is `writeback_valid[0]` into a capture
+  SRAM's read enable through two hold buffers. Its ECO stage, views and
+  sign-off have not run to the end. The final revision's tree of that commit reads -100.2 ps after the
   global-routing stage of commit 1903983, with the writeback target decode to
   the crossbar's held data worst, and it has not been routed.
 

@@ -44,6 +44,10 @@ proc skew_select {} {
   set candidates {}
   foreach path $paths {
     set pin [get_property $path endpoint]
+    # an output port ends paths too, and has no cell
+    if {[$pin is_top_level_port]} {
+      continue
+    }
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]] ||

@@ -971,12 +971,38 @@ package history_bench_pkg;
       check_registers();
     endtask
 
+    // edges from E0 at which operand port 0 shows r4 restored, port 1 r1, and dispatch_ready rises
+    task watch_walk(input logic [63:0] young_value, input logic [63:0] old_value, output int first_restore,
+                    output int last_restore, output int ready_edge);
+      int edges;
+      edges = 0;
+      first_restore = -1;
+      last_restore = -1;
+      ready_edge = -1;
+      strict_ready = 1;
+      while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
+        if (debug)
+          $display("debug walk edge %0d r4 design %016h model %016h r1 design %016h model %016h", edges,
+                   ports.operand_data[63:0], model.registers[4], ports.operand_data[127:64], model.registers[1]);
+        if (first_restore < 0 && ports.operand_data[63:0] === young_value)
+          first_restore = edges;
+        if (last_restore < 0 && ports.operand_data[127:64] === old_value)
+          last_restore = edges;
+        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
+          ready_edge = edges;
+        select_register(0, 4);
+        select_register(1, 1);
+        step();
+        edges++;
+      end
+      strict_ready = 0;
+    endtask
+
     // the whole window behind one branch, then a redirect to it
     task test_walk();
       logic [8:0] branch;
       int filled;
       int waited;
-      int edges;
       int first_restore;
       int last_restore;
       int ready_edge;
@@ -1027,27 +1053,7 @@ package history_bench_pkg;
       stimulus.flush_valid = 1'b1;
       stimulus.flush_tag = branch;
       step();
-      edges = 0;
-      first_restore = -1;
-      last_restore = -1;
-      ready_edge = -1;
-      strict_ready = 1;
-      while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
-        if (debug)
-          $display("debug walk edge %0d r4 design %016h model %016h r1 design %016h model %016h", edges,
-                   ports.operand_data[63:0], model.registers[4], ports.operand_data[127:64], model.registers[1]);
-        if (first_restore < 0 && ports.operand_data[63:0] === young_value)
-          first_restore = edges;
-        if (last_restore < 0 && ports.operand_data[127:64] === old_value)
-          last_restore = edges;
-        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
-          ready_edge = edges;
-        select_register(0, 4);
-        select_register(1, 1);
-        step();
-        edges++;
-      end
-      strict_ready = 0;
+      watch_walk(young_value, old_value, first_restore, last_restore, ready_edge);
       if (ready_edge != last_restore)
         complain($sformatf("dispatch_ready rose in the cycle after E%0d, the last restore was written at E%0d",
                            ready_edge, last_restore));
@@ -1117,7 +1123,6 @@ package history_bench_pkg;
       int waited;
       int undone;
       int rows;
-      int edges;
       int first_restore;
       int last_restore;
       int ready_edge;
@@ -1199,24 +1204,7 @@ package history_bench_pkg;
       // the youngest row restores r4 first and the fault slot's row restores r1 last
       young_value = history[4][0].value;
       old_value = history[1][0].value;
-      edges = 0;
-      first_restore = -1;
-      last_restore = -1;
-      ready_edge = -1;
-      strict_ready = 1;
-      while (edges < 200 && (first_restore < 0 || last_restore < 0 || ports.dispatch_ready !== 1'b1)) begin
-        if (first_restore < 0 && ports.operand_data[63:0] === young_value)
-          first_restore = edges;
-        if (last_restore < 0 && ports.operand_data[127:64] === old_value)
-          last_restore = edges;
-        if (ready_edge < 0 && ports.dispatch_ready === 1'b1)
-          ready_edge = edges;
-        select_register(0, 4);
-        select_register(1, 1);
-        step();
-        edges++;
-      end
-      strict_ready = 0;
+      watch_walk(young_value, old_value, first_restore, last_restore, ready_edge);
       if (ready_edge != last_restore)
         complain($sformatf("dispatch_ready rose after E%0d of the fault walk, the last restore at E%0d", ready_edge,
                            last_restore));

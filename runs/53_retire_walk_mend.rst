@@ -74,11 +74,29 @@ timing session reads:
 
 The worst path is the one from the global-routing stage. Its two hold
 buffers take 81 ps, and the last of them drives 14.2 fF with a slew of
-95.7 ps. Run 26's route read -18.1 ps at the same point. The ECO stage
-(hold repair, useful skew and swaps) was running when this record was
-written, and the views and sign-off had not started. A detailed route on
-this machine needs about 35 GB, so the final revision could not be routed
-beside it.
+95.7 ps. Run 26's route read -18.1 ps at the same point.
+
+The ECO stage stopped ``make signoff`` in its slew and hold session, at
+the useful-skew step's choice of registers:
+
+.. code-block:: text
+
+   eco_slew: before repair (extracted parasitics)
+   worst slack max -77.6
+   worst slack min -12.6
+   eco_slew: worst hold slack -12.6 ps, to be repaired
+   Error: eco_slew.tcl, 98 invalid command name "NULL"
+
+The step walks the endpoints of failing setup paths and takes each one's
+cell. On run 52 every such endpoint was a register. Here the operand outputs
+fail too, and a port has no cell. Commit d63f6d6 skips ports. On the same
+routed database the step then chooses 418 of the 839 registers that end
+setup misses. It leaves out 370 that would come more than 30 ps after the
+mean, 50 for their outgoing paths and 1 for hold. The ECO stage of that
+commit was started again on run 53's route at 15:00. The views and
+sign-off had not run when this record was written. A detailed route on this
+machine needs about 35 GB, so the final revision could not be routed beside
+the base's route or its ECO.
 
 Final revision: the global-routing stage
 ----------------------------------------

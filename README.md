@@ -207,8 +207,9 @@ Neither revision is signed off.
   stage read -88.1 ps (run 26: -26.9 ps), and its detailed route (0
   violations) -68.6 ps over the extracted parasitics before the ECO stage
   (run 26: -18.1 ps). The worst path is `writeback_valid[0]` into a capture
-  SRAM's read enable through two hold buffers. Its ECO stage, views and
-  sign-off have not run to the end. The final revision's tree of that commit reads -100.2 ps after the
+  SRAM's read enable through two hold buffers. Its ECO stage stopped on an
+  output port among the useful-skew step's endpoints, which commit d63f6d6
+  skips, and its views and sign-off have not run. The final revision's tree of that commit reads -100.2 ps after the
   global-routing stage of commit 1903983, with the writeback target decode to
   the crossbar's held data worst, and it has not been routed.
 

@@ -93,8 +93,27 @@ fail too, and a port has no cell. Commit d63f6d6 skips ports. On the same
 routed database the step then chooses 418 of the 839 registers that end
 setup misses. It leaves out 370 that would come more than 30 ps after the
 mean, 50 for their outgoing paths and 1 for hold. The ECO stage of that
-commit was started again on run 53's route at 15:00. The views and
-sign-off had not run when this record was written. A detailed route on this
+commit was started again on run 53's route at 15:00. Its slew and hold
+session put a BUFx2 on the clock pin of each of the 418 registers and 137
+hold buffers, and then read worse than before, over the extracted parasitics
+with placement estimates on the changed nets:
+
+.. code-block:: text
+
+   eco_slew: 418 skew buffers; worst hold slack -12.6 ps, to be repaired
+   [INFO RSZ-0032] Inserted 137 hold buffers.
+   eco_slew: after repair (extracted parasitics; placement estimates on the changed nets)
+   worst slack max -99.1
+   worst slack min 10.0
+   tns max -34103.8
+
+The step checks each register alone: its clock against the mean, its
+outgoing paths and its data pin's hold, each with a fixed delay estimate.
+On run 52 it took one register. With hundreds taken at once, the paths
+between skewed registers and the estimate's error add up, and the TNS went
+from -10.3 to -34.1 ns. The paths behind this were not read. The session's
+new route was running when this record was written, and the views and
+sign-off had not run. A detailed route on this
 machine needs about 35 GB, so the final revision could not be routed beside
 the base's route or its ECO.
 

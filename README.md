@@ -209,7 +209,10 @@ Neither revision is signed off.
   (run 26: -18.1 ps). The worst path is `writeback_valid[0]` into a capture
   SRAM's read enable through two hold buffers. Its ECO stage stopped on an
   output port among the useful-skew step's endpoints, which commit d63f6d6
-  skips, and its views and sign-off have not run. The final revision's tree of that commit reads -100.2 ps after the
+  skips. Started again, the step put delay buffers on 418 registers, and with
+  the hold repair the stage's estimate went from -77.6 to -99.1 ps (TNS -10.3
+  to -34.1 ns). The step judges each register alone, and it is not fit for a
+  route this far from closing. The views and sign-off have not run. The final revision's tree of that commit reads -100.2 ps after the
   global-routing stage of commit 1903983, with the writeback target decode to
   the crossbar's held data worst, and it has not been routed.
 

@@ -17,6 +17,12 @@
 # - the worst setup path that starts at it keeps skew_launch_margin after the added delay (the
 #   specification's operand read margin of 40 ps is the largest margin such a path needs);
 # - the worst hold path into its data pin keeps the flow's hold margin after the added delay.
+# Each register is judged alone, so the registers taken are then judged together
+# (skew_judge): on run 53's route of the base the step took 418 of 839 failing registers, and
+# with them the estimate fell from -77.6 to -99.1 ps (TNS -10.3 to -34.1 ns). The buffers are
+# kept only where the worst setup slack and the TNS both come out better with them than without
+# them, each read over the same parasitics (the leaf nets' extracted parasitics are lost with
+# the first edit, so both states read those nets over placement estimates).
 set skew_cell BUFx2_ASAP7_75t_L
 set skew_margin 0.0
 set skew_late 30.0
@@ -126,5 +132,57 @@ proc skew_insert {taken} {
     incr index
   }
   set ::skew_nets [lsort -unique $::skew_nets]
+}
+
+# takes the buffers of skew_insert out again: each load of a buffer's net goes back to the
+# buffer's input net, and the buffer and its net are removed
+proc skew_remove {} {
+  set block [ord::get_db_block]
+  foreach name $::skew_added {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "eco_skew: no buffer $name to remove"
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      error "eco_skew: buffer $name is not connected"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set ::skew_nets {}
+  set ::skew_added {}
+}
+
+# the worst setup slack and the TNS in ps
+proc skew_figures {} {
+  return [list [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+# inserts the buffers of the registers taken and keeps them only if the worst setup slack and
+# the TNS are both better with them than without them
+proc skew_judge {taken} {
+  set ::skew_nets {}
+  set ::skew_added {}
+  if {[llength $taken] == 0} {
+    return
+  }
+  skew_insert $taken
+  lassign [skew_figures] with_worst with_tns
+  skew_remove
+  lassign [skew_figures] without_worst without_tns
+  set keep [expr {$with_worst > $without_worst && $with_tns >= $without_tns}]
+  puts [format "eco_skew: with the %d buffers worst %.1f ps, TNS %.1f ps; without them worst %.1f ps, TNS %.1f ps: %s" \
+    [llength $taken] $with_worst $with_tns $without_worst $without_tns [expr {$keep ? "kept" : "not kept"}]]
+  if {$keep} {
+    skew_insert $taken
+  }
 }
 

@@ -140,8 +140,9 @@ pin_access
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# the delay buffers of the useful skew, ahead of the repairs; hold is judged again after them
-skew_insert $skew_taken
+# the delay buffers of the useful skew, ahead of the repairs, kept only if they help as a whole;
+# hold is judged again after them
+skew_judge $skew_taken
 set hold_worst [sta::worst_slack -min]
 set hold_repair [expr {$hold_worst < 0}]
 puts [format "eco_slew: %d skew buffers; worst hold slack %.1f ps%s" [llength $skew_added] $hold_worst \

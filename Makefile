@@ -62,10 +62,22 @@ place: $(SOURCES)
 cts: $(SOURCES)
 	$(FLOW) cts
 
+# the global-routing stage, then one more setup and hold repair whose legaliser moves only new
+# and resized cells (flow/grt_locked_repair.tcl): it keeps the stage's result as
+# 5_1_grt_stage.odb and writes 5_1_grt.odb, which the detailed route takes
+# (5_1_grt_locked.done stands for the step, so that it runs once for each stage result)
 grt: $(SOURCES)
 	$(FLOW) grt
+	$(MAKE) $(RESULTS)/5_1_grt_locked.done
 
-route: $(SOURCES)
+$(RESULTS)/5_1_grt_locked.done: $(RESULTS)/4_cts.odb
+	$(FLOW) grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_stage.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_stage.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/grt_locked_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_locked
+	touch $@
+
+route: grt
 	$(FLOW) route
 
 # ECO on the routed database, in two steps, each over the parasitics extracted in a session of

@@ -111,11 +111,48 @@ The step checks each register alone: its clock against the mean, its
 outgoing paths and its data pin's hold, each with a fixed delay estimate.
 On run 52 it took one register. With hundreds taken at once, the paths
 between skewed registers and the estimate's error add up, and the TNS went
-from -10.3 to -34.1 ns. The paths behind this were not read. The session's
-new route was running when this record was written, and the views and
-sign-off had not run. A detailed route on this
-machine needs about 35 GB, so the final revision could not be routed beside
-the base's route or its ECO.
+from -10.3 to -34.1 ns. The paths behind this were not read. That session
+was stopped in its new route.
+
+Commit 2b15b6a judges the step's buffers together: it puts them in, reads the
+worst setup slack and the TNS, takes them out and reads both again, and keeps
+them only where both read better with them. The first edit drops the leaf
+nets' extracted parasitics, so both readings take those nets over placement
+estimates. The ECO stage of that commit, run on run 53's route from its first
+session (extraction, the router's check, then slew and hold), read:
+
+.. code-block:: text
+
+   eco_skew: 839 registers end setup paths under 0.0 ps; clk register mean 345.9 ps
+   eco_skew: 418 registers taken; left out: 370 that would come more than 30.0 ps after the mean, 50 for their outgoing paths, 1 for hold at their data pin, 0 not on a clock net
+   eco_skew: with the 418 buffers worst -99.1 ps, TNS -34103.9 ps; without them worst -73.4 ps, TNS -9823.8 ps: not kept
+   [INFO RSZ-0032] Inserted 121 hold buffers.
+   eco_slew: 121 cells added, 0 resized; 242 nets changed lose their wires and are routed again
+
+The new route of the 242 nets stopped once on pins without an access point
+(``DRT-1231`` on ``net24209`` and ``net26748``, a flip-flop's scan-enable
+pin beside a new hold buffer). The second attempt, with those nets' wires
+taken out too, ran from 16:13 to 17:13 at 11 threads with a peak of 38.9 GB;
+its router read 3,681, 464, 405, 30, 4, 4 and 0 violations and found no
+antenna violation. The threshold-voltage swaps then read:
+
+.. code-block:: text
+
+   eco_vt: before the swaps (extracted parasitics)
+   worst slack max -77.3
+   worst slack min 8.3
+   tns max -9894.0
+   eco_vt: 106 buffers on late branches over +35.0 ps, 106 to SLVT
+   eco_vt: setup pass 1: 1254 paths under +5.0 ps, 2522 cells to SLVT, worst -55.7 ps
+   eco_vt: after the setup swaps
+   worst slack max -55.7
+   worst slack min 5.0
+   tns max -5369.6
+   eco_vt: 2522 setup swaps; SLVT 20723 of 66849 standard cells (31.0%)
+
+The swaps stopped at the 31% cap that the stage keeps under the
+specification's 32%. The final stage and the views followed (``make views
+NUM_CORES=4`` in the same clone, 17:16 to 17:29).
 
 Final revision: the global-routing stage
 ----------------------------------------

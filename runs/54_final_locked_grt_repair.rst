@@ -1,0 +1,59 @@
+Run 54: the final revision's global routes repaired with a locked legaliser, and its route
+=========================================================================================
+
+Run 53 left the final revision's tree of commit 9c3b16f at -100.2 ps after
+the global-routing stage (-107.4 ps over the saved database's global routes,
+TNS -17.1 ns, 15 pins over the slew limit). The stage's own count shows where
+the loss comes from. Its setup repair ended at -30.5 ps, and after the hold
+repair the legaliser moved cells by up to 32.7 um (8,466 um in all). The
+moved nets were then routed again, and the worst path picked up a node of
+placement's buffer tree on the target decode, whose wire had grown from
+31.5 fF to 55.8 fF.
+
+A probe script on the saved database (not committed) ran the stage's setup repair
+once more, on the worst 20% of the failing endpoints, with the operand outputs
+held 25 ps short as the stage holds them, and then the hold repair. Before it
+legalised, it locked every cell that kept its master and place, so that only
+new and resized cells could move, and placed them again afterwards. The
+global routes of the changed nets were then made again incrementally. Runs 40
+to 42 had tried further repair passes with the stage's own legaliser, which
+moves every cell, and their gain had not survived routing. Here the
+legaliser moved cells by 5.6 um at most (200 um in all), and the probe read
+-40.3 ps, TNS -2.25 ns, with no pin over the slew limit.
+
+Commit c02cda7 makes this a step of the flow. ``flow/grt_locked_repair.tcl``
+runs after the stage in ``make grt``, reads the stage's result as
+``5_1_grt_stage.odb``, and writes ``5_1_grt.odb`` for the detailed route. Run
+on the final revision's database of run 53, at 4 threads, from 16:31 to
+16:55, it gave the probe's figures to the tenth of a picosecond:
+
+.. code-block:: text
+
+   grt locked repair: before the repair (global-routing estimates)
+   worst slack max -107.4
+   worst slack min 1.0
+   tns max -17071.1
+   grt locked repair: 15 pins over the slew limit, 0 over the capacitance limit
+   [INFO RSZ-0099] Repairing 512 out of 2562 (20.00%) violating endpoints...
+   final | 0 | 986 | 148 | 33 | 93 | +0.2% | -28.453 | -4329.8 | -314.2 | 1214 | registers.register_gate\[6\].gate.integrated_gate/ENA
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   grt locked repair: 69965 cells locked, 4740 free
+   max displacement            5.6 u
+   grt locked repair: after the repair (global-routing estimates)
+   worst slack max -40.3
+   worst slack min 10.0
+   tns max -2250.4
+   grt locked repair: 0 pins over the slew limit, 0 over the capacitance limit
+
+The repair's own count was -28.5 ps. The locked legaliser and the new global
+routes cost another 11.9 ps, against about 70 ps with the stage's legaliser.
+The worst paths now run from ``writeback_valid[0]`` to the enables of
+register gates 6 and 30 and of the walk's stage gate (-40.3, -36.8 and
+-33.9 ps). The input delay counts from the mean clock arrival of the
+registers (438.8 ps), but the gate's clock comes at 226.4 ps, since a clock
+gate sits at the head of its branch. The gate's LVT setup time takes another
+54.1 ps. The base's global routes of run 53 miss on the same kind of
+endpoint.
+
+The base's route of run 53 was made before this step, so ``make`` at this
+commit would run the step on the base too. That has not been done.

@@ -154,6 +154,38 @@ The swaps stopped at the 31% cap that the stage keeps under the
 specification's 32%. The final stage and the views followed (``make views
 NUM_CORES=4`` in the same clone, 17:16 to 17:29).
 
+``signoff run signoff/history_unit.toml --record`` in the same clone, with
+nothing heavy beside it (19:39 to 19:52; two earlier attempts beside the
+final revision's detailed route were stopped when the machine ran short of
+memory), read:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 185 s
+           fail setup/func/SS: -0.052069 ns (at least 0), writeback_target[6] to registers.register_gate[5].gate.integrated_gate/ENA; 395 of 15665 endpoints miss, by 3.738 ns in all
+   FAIL  clocks       15 of 16 items passed, 753 s
+           fail port_skew/func/SS/clk: 0.060794 ns (at most 0.0588), registers.slice[31].bit_slice.word[26].value$_DFF_P_/CLK at 0.3786, mean 0.3178; 2 of 3790 port registers over
+   SIGNOFF FAIL history_unit-base (not signed off): 25 passed; failed: clocks; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone has no lock beside it, so signoff's lock check had nothing to
+compare there. Setup at TT and FF passes (+61.0 and +85.1 ps), hold passes at
+every corner (+20.6, +10.4 and +5.0 ps at SS, TT and FF), the operand outputs
+by 3.1 ps at SS, and the port-register skew at TT and FF (53.9 and 52.2 ps).
+The skew at SS fails by 2.0 ps on two registers: the ECO stage's branch swaps
+took the latest register from +81.5 to +63.5 ps over the stage's own mean of
+clk's registers, and it stayed the latest. Why that branch stays late was not
+read. Slew, capacitance, IR drop (2.04% and 1.94%), routing (858.4 mm, no
+violation), DRC, LVS, power (77.4 mW) and the netlist checks pass.
+
+The project's checks in the same clone: the four-state reset check and the
+scan shift pass (7 chains of 1,009 core flops and 280 ring flops), each with
+its broken copy failing; the starting utilization is 44.1%. ``make targets``
+reads 31.0% SLVT, fails the operand read margin at +3.1 ps
+(``registers.slice[49].bit_slice.word[21]`` to ``operand_data[113]``, an open
+item), and gives the register-file clock leaves a mean of 354.5 ps;
+``make targets_bad_input`` passes. Excerpts and the picture were written in
+that clone.
+
 Final revision: the global-routing stage
 ----------------------------------------
 

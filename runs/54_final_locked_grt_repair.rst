@@ -1,5 +1,5 @@
 Run 54: the final revision's global routes repaired with a locked legaliser, and its route
-=========================================================================================
+==========================================================================================
 
 Run 53 left the final revision's tree of commit 9c3b16f at -100.2 ps after
 the global-routing stage (-107.4 ps over the saved database's global routes,
@@ -57,3 +57,28 @@ endpoint.
 
 The base's route of run 53 was made before this step, so ``make`` at this
 commit would run the step on the base too. That has not been done.
+
+The detailed route
+------------------
+
+``make route VARIANT=final NUM_CORES=11`` in the same clone took that
+database through the detailed route from 17:14 to 19:38 (2 h 24 min), with a
+peak of 34.4 GB. The router's reports read 35,358, 9,423, 8,535, 460, 46, 12,
+7, 3, 3 and 0 violations, for 916.5 mm of wire and 1,165,673 vias. Over the
+ECO stage's extraction of the routed original (``flow/eco_extract.tcl``, then
+a timing session that reads the parasitics as ``flow/eco_parasitics.tcl``
+does), it reads:
+
+.. code-block:: text
+
+   worst slack max -17.8
+   worst slack min -2.9
+   tns max -379.4
+   registers.slice[46].bit_slice.word[26].value$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1456.7 1474.4  -17.8 (VIOLATED)
+   crossbar.held_data[96]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1441.1 1455.9  -14.8 (VIOLATED)
+   walk.stage_gate.integrated_gate/ENA (ICGx1_ASAP7_75t_L) 1224.1 1236.4  -12.3 (VIOLATED)
+   registers.register_gate[6].gate.integrated_gate/ENA (ICGx1_ASAP7_75t_L) 1286.9 1298.0  -11.0 (VIOLATED)
+
+The route gained 22.5 ps on the global routes' -40.3 ps. For comparison,
+run 50's route of the RTL before commit 9c3b16f read -14.3 ps after the ECO
+stage's swaps.

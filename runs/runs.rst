@@ -87,6 +87,10 @@ did not reach the stage that gives the figure.
    53   9c3b16f  route      -68.6       -4.82      -10.8     \-        0         \-           \-
    53   9c3b16f  grt        -139.5      -7.91      +0.9      0         \-        \-           \-
    53   9c3b16f  grt        -100.2      -11.20     +0.9      0         \-        \-           \-
+   53   9c3b16f  eco        -55.7       -5.37      +5.0      \-        0         \-           \-
+   53   9c3b16f  signoff    -52.1       -3.74      +20.6     0         0         9,629        51.6%
+   54   9c3b16f  grt        -40.3       -2.25      +10.0     0         \-        \-           \-
+   54   9c3b16f  route      -17.8       -0.38      -2.9      \-        0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -254,4 +258,10 @@ Run 53 (``53_retire_walk_mend.rst``) is both revisions rebuilt from commit
 ``grt`` row and its ``route`` row (over the ECO stage's extraction, before
 the ECO) are the base's ``make signoff``, the second ``grt`` row the final revision's
 stage of that commit, and the third the final revision's stage of commit
-1903983 on the same tree, each over its stage's estimate.
+1903983 on the same tree, each over its stage's estimate. Its ``eco`` row is
+the base's route after the ECO stage of commit 2b15b6a, over the stage's
+extraction, and its ``signoff`` row signoff's figures for that database.
+Run 54 (``54_final_locked_grt_repair.rst``) is the final revision's global
+routes of run 53 through the locked-legaliser repair of commit c02cda7
+(``grt``, over the stage's estimate) and their detailed route (``route``,
+over the ECO stage's extraction, before the ECO).

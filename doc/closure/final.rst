@@ -18,8 +18,11 @@ are later than the specification allows. Run 52, a later build with its own
 clock gates for the parity slices, reads ``SIGNOFF PASS``
 (``runs/50_fitted_rc_final_route.rst``); this record has not been written
 again for it. Runs 35 and 52 are of the RTL before commit 9c3b16f, which
-changed the retire and walk control, and that RTL has not been routed in the
-final revision (``runs/53_retire_walk_mend.rst``).
+changed the retire and walk control. The final revision of that RTL is routed
+(run 54, ``runs/54_final_locked_grt_repair.rst``): its global routes, after
+the locked-legaliser repair of commit c02cda7, read -40.3 ps, and its detailed
+route -17.8 ps over the ECO stage's extraction before the ECO stage. It has not
+been through the rest of the ECO stage, the views or sign-off.
 
 The final revision against the base
 -----------------------------------

@@ -12,22 +12,26 @@ metadata and the saved values.
 
 ![Routed history unit, base revision](doc/layout.png)
 
-The picture is the base revision's final database of run 37 (SRAM columns on
-the west, register file along the east edge, control between them). The final
-revision, with register parity, has the same outline, pins, macros and grid
-(`doc/layout_final.png`, run 52, with the parity slices on clock gates of
-their own).
+The picture is the base revision's final database of run 53 (SRAM columns on
+the west, register file along the east edge, control between them), of the
+RTL of commit 9c3b16f. The final revision, with register parity, has the
+same outline, pins, macros and grid (`doc/layout_final.png`, run 52, also of
+the RTL before that commit, with the parity slices on clock gates of their
+own).
 
-Neither revision is signed off. Sign-off reads `SIGNOFF OPEN` for the base,
-on setup at SS (run 37). The final revision's run 52 reads `SIGNOFF PASS`, but
-it was not one `make signoff` of a clean checkout, and its four-state,
-scan-shift and post-test reset checks and its release run were not run. The
-project's own operand read margin misses 40 ps in both revisions. Both runs
-are of the RTL before commit 9c3b16f, which changed the retire and walk
-control of both revisions, and neither revision has been signed off with
-that change. Every miss stands in `signoff/pending` with its figure and cause,
-and the closure records say what was closed and how (`doc/closure/base.rst`,
-`doc/closure/final.rst`).
+Neither revision is signed off with the RTL of this commit. The base's build
+of it (run 53) reads `SIGNOFF FAIL`: setup at SS misses by 52.1 ps, an open
+item, and the skew of the port registers' clocks at SS is 60.8 ps against
+58.8 ps, which is not. The final revision of this RTL is routed (run 54) and
+reads -17.8 ps over the ECO stage's extraction before the ECO stage; it has
+not been through the ECO stage's end, the views or sign-off. The last
+sign-offs of the RTL before commit 9c3b16f, which changed the retire and walk
+control of both revisions, were `SIGNOFF OPEN` for the base (run 37, -9.2 ps
+at SS) and `SIGNOFF PASS` for the final revision (run 52, not one
+`make signoff` of a clean checkout). The project's own operand read margin
+misses 40 ps. Every open item stands in `signoff/pending` with its figure and
+cause, and the closure records say what was closed and how
+(`doc/closure/base.rst`, `doc/closure/final.rst`).
 
 ## RTL freeze
 
@@ -54,62 +58,69 @@ to V15 in the design review).
 
 ## Targets and results
 
-The layout figures below are of the RTL before commit 9c3b16f. The bench
-figures (retirement rate, first restore, walk, coverage and mutants) are of
-this commit. The base's figures are run 37: the routed database of run 26 (one
+The base's figures of this RTL are run 53: one `make signoff NUM_CORES=11`
+of a clean clone of commit 9c3b16f through its detailed route, then the ECO
+stage of commit 2b15b6a on that route (whose useful-skew step kept none of
+its buffers), the final stage, views, `signoff run --record` and the project's
+checks in the same clone (`runs/53_retire_walk_mend.rst`). That route was
+made before the locked-legaliser repair of commit c02cda7, so `make` at this
+commit would add that step to the base's global routing; it has not been run
+on the base. The other two columns are of the RTL before commit 9c3b16f.
+
+Run 37, the base's earlier build, is the routed database of run 26 (one
 `make signoff NUM_CORES=8` from a clean checkout of commit 474bfc9, which
 reached the end in 3 h 55 min, `runs/26_clean_signoff.rst`) with the slew
 repair and new route of two nets of commit bab9341 (run 32,
 `runs/31_eco_slew.rst`), then the threshold-voltage swaps of commit 46392f6,
 which also take the register or clock gate at the end of each failing path,
-and fill, views and the sign-off recipe (`runs/37_eco_endpoint_swaps.rst`). The final revision's are run 52:
+and fill, views and the sign-off recipe (`runs/37_eco_endpoint_swaps.rst`). Run 52, the final revision's, is
 its tree with the parity slices on clock gates of their own (commit 573b8fd,
 rebuilt from a clean clone in run 39), globally routed with resistance-aware
 layer costs and the repair over the wire RC fitted to the extraction (run 48),
-routed at 11 threads (run 50), then taken through the ECO stage of this flow,
-whose useful-skew step put one delay buffer on the clock of the one register
+routed at 11 threads (run 50), then taken through the ECO stage of commit
+6f1b0d9, whose useful-skew step put one delay buffer on the clock of the one register
 still missing setup, with hold repaired and the changed nets routed again,
 views and sign-off (`runs/50_fitted_rc_final_route.rst`). Run 49
 (`runs/46_final_signoff_and_eco.rst`) is the same tree with the kit's wire RC
 at global routing. Run 35
 (`runs/35_final_eco.rst`, shared clock gates and the stock global route) is
 the final revision's earlier build. Both revisions' rows in `runs/signoff.csv`
-come from `signoff run --record`: the base's at commit 7b54a59 (run 37) and the
-final's with the flow of this commit (run 52). Short excerpts of both sign-off runs are in
-`doc/signoff/` and `doc/signoff/final/`. The design is one flat level, so
+come from `signoff run --record`: the base's of run 53 and the final's of
+run 52. Short excerpts of both sign-off runs are in
+`doc/signoff/` (run 53) and `doc/signoff/final/` (run 52). The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 37 | Final, run 52 | Source |
-|---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +23.1 ps | +35.1 ps | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +23.1 ps | +35.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 46.8 ps | 35.2 ps | signoff clocks |
-| Signal slew | Liberty's (320 ps) | pass, worst 290.4 ps at FF | pass | signoff electrical |
-| Capacitance | Liberty's | pass | pass | signoff electrical |
-| Static IR drop, VDD and VSS | <= 3% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 834.3 mm | 0 | signoff routing |
-| DRC, LVS | clean | both pass | both pass | signoff drc, lvs |
-| Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical | signoff frozen, `make pin_order` |
-| Macros and grid against the base | identical | reference | identical | `make frozen_floorplan` |
-| Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.1 mW | 78.8 mW | signoff power |
-| Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
-| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
-| SLVT share | <= 32% of cells | 27.2% | 28.8% | `make targets` |
-| Starting utilization | <= 48% | 44.1% | 47.0% | `make utilization` |
-| Placed utilization, cells | reported | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
-| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
-| Four-state reset | no unknown control output | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
+| Target | Limit | Base, run 53 (this RTL) | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
+|---|---|---|---|---|---|
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -52.1 ps, 395 endpoints (TNS -3.74 ns) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +61.0, +85.1 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +3.1 ps | +23.1 ps | +35.1 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +20.6, +10.4, +5.0 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +417.1 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +3.1 ps | +23.1 ps | +35.1 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (354.5 ps mean) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 60.8 (fails), 53.9, 52.2 ps at SS, TT, FF | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 46.2 ps | 46.8 ps | 35.2 ps | signoff clocks |
+| Signal slew | Liberty's (320 ps) | pass, worst 300.8 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
+| Capacitance | Liberty's | pass | pass | pass | signoff electrical |
+| Static IR drop, VDD and VSS | <= 3% | 2.04%, 1.94% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 858.4 mm | 0; 834.3 mm | 0 | signoff routing |
+| DRC, LVS | clean | both pass | both pass | both pass | signoff drc, lvs |
+| Pins, pin order, outline, M8 and M9 against the base | identical | reference | reference | identical | signoff frozen, `make pin_order` |
+| Macros and grid against the base | identical | reference | reference | identical | `make frozen_floorplan` |
+| Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | all pass | signoff |
+| Power on the workload at TT | reported | 77.4 mW | 77.1 mW | 78.8 mW | signoff power |
+| Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
+| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
+| SLVT share | <= 32% of cells | 31.0% | 27.2% | 28.8% | `make targets` |
+| Starting utilization | <= 48% | 44.1% | 44.1% | 47.0% | `make utilization` |
+| Placed utilization, cells | reported | 51.6%, 66,849 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
+| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
+| Four-state reset | no unknown control output | pass | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` (clocks; setup open) | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
 
 The base's figures against run 32 (the same wires): the swaps of the
 registers and the clock gate that end the failing paths took setup at SS from
@@ -153,8 +164,9 @@ changed nets and a third tree level for late registers without a gate, and
 commit 022557e runs that repair only where a pin is over its limit, and
 commit 46392f6 lets the swaps take the register or clock gate at the end of a
 failing path. Run 37 is the base's build of commit 46392f6 on run 32's
-slew-repaired route, and the hand-off views of the base (`make views`) come
-from run 37 and those of the final revision from run 52 (this flow).
+slew-repaired route. The hand-off views of the base (`make views`) were last
+made from run 53, of the RTL of commit 9c3b16f, and those of the final
+revision from run 52, of the RTL before it.
 
 ## Build and test
 
@@ -168,8 +180,8 @@ KLayout, Verilator and Icarus Verilog.
 | `make ci` | The test command. Bench, coverage and mutants through `signoff` for both revisions, the base's flow through placement, the floorplan and scan check, the pin-order comparison and the starting utilization of both revisions, each with its bad-input test, the four-state reset check, the scan shift simulation and `signoff --early` on the placed database. `.ci/run` installs what it needs and calls it. |
 | `VARIANT=final` | Any target below for the final revision: `make final_sources VARIANT=final` applies `eco/final/*.patch` to a copy of `rtl/`, `tb/` and `model/` under `build/final/src`, and the flow's results go to `build/flow/results/asap7/history_unit/final`. `make frozen_floorplan VARIANT=final` compares its macros and VDD/VSS grid with the base's placed database (`scripts/compare_floorplan.py`), and `make frozen_floorplan_bad_input VARIANT=final` moves a macro and expects it to fail. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
-| `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (for the final revision, the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), and detailed routing, each from the saved database of the one before. |
-| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin (`flow/eco_skew.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
+| `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (for the final revision, the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), then one more setup and hold repair whose legaliser moves only the cells that it adds or resizes (`flow/grt_locked_repair.tcl`, which keeps the stage's result as `5_1_grt_stage.odb`), and detailed routing, each from the saved database of the one before. |
+| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin, the buffers kept only if the worst setup slack and the TNS both read better with them than without them (`flow/eco_skew.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), then swaps for setup. Then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written by `flow/timing_view.tcl` in a session of its own corner, from the functional constraints without the ports' driving cell), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views/base` or `build/views/final`. |
 | `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |
@@ -201,22 +213,32 @@ no `tests/fixtures/`.
 
 Neither revision is signed off.
 
-- Both revisions: the retire and walk control of commit 9c3b16f has been laid
-  out only in part (`runs/53_retire_walk_mend.rst`). Run 53 is a
-  `make signoff NUM_CORES=11` of the base at that commit: its global-routing
-  stage read -88.1 ps (run 26: -26.9 ps), and its detailed route (0
-  violations) -68.6 ps over the extracted parasitics before the ECO stage
-  (run 26: -18.1 ps). The worst path is `writeback_valid[0]` into a capture
-  SRAM's read enable through two hold buffers. Its ECO stage stopped on an
-  output port among the useful-skew step's endpoints, which commit d63f6d6
-  skips. Started again, the step put delay buffers on 418 registers, and with
-  the hold repair the stage's estimate went from -77.6 to -99.1 ps (TNS -10.3
-  to -34.1 ns). The step judges each register alone, and it is not fit for a
-  route this far from closing. The views and sign-off have not run. The final revision's tree of that commit reads -100.2 ps after the
-  global-routing stage of commit 1903983, with the writeback target decode to
-  the crossbar's held data worst, and it has not been routed.
+- Both revisions: the retire and walk control of commit 9c3b16f is laid out
+  in the base and routed in the final revision, and signed off in neither
+  (`runs/53_retire_walk_mend.rst`, `runs/54_final_locked_grt_repair.rst`).
+  The base's run 53 reads `SIGNOFF FAIL`. Its global-routing stage read
+  -88.1 ps (run 26: -26.9 ps) and its detailed route -68.6 ps before the ECO
+  stage, worst into a capture SRAM's read enable through two hold buffers.
+  The ECO stage's useful-skew step took 418 registers, which read worse
+  together than without them (-99.1 against -73.4 ps), so commit 2b15b6a
+  keeps none. After 121 hold buffers, a new route of 242 nets and the swaps
+  up to the 31% SLVT cap, sign-off reads -52.1 ps at SS on 395 endpoints
+  (TNS -3.74 ns), with the operand outputs at +3.1 ps.
+- Base: the port registers' clocks at SS spread to 60.8 ps from their mean
+  against 58.8 ps (run 53; two of 3,790 registers, the latest
+  `registers.slice[31].bit_slice.word[26]` at 378.6 ps against a mean of
+  317.8 ps). The ECO stage's branch swaps took the latest register from
+  +81.5 to +63.5 ps over the stage's own mean (all of clk's registers,
+  343.9 ps after the swaps); why that branch stays late has not been read.
+  This is a failure of run 53, not an open item.
+- Final: the final revision of commit 9c3b16f ended its global-routing stage
+  at -107.4 ps, after its legaliser had moved cells by up to 32.7 um. The
+  locked-legaliser repair of commit c02cda7 took it to -40.3 ps, and its
+  detailed route (0 violations) reads -17.8 ps (TNS -0.38 ns) over the ECO
+  stage's extraction before the ECO stage (run 54). Its ECO stage, views and
+  sign-off have not been run to the end.
 
-- Base: setup misses by 9.2 ps at SS on 17 endpoints (run 37), input paths
+- Base, the RTL before commit 9c3b16f: setup missed by 9.2 ps at SS on 17 endpoints (run 37), input paths
   from `writeback_target` and `writeback_write` across the block to the
   crossbar's held data, register 5's storage and register gate 2's enable.
   Every cell left on them, the endpoint registers and gate included, is SLVT.
@@ -234,8 +256,9 @@ Neither revision is signed off.
   of long M6 and M7 nets is about 30% above the global-route estimate (27 ps on
   one net of the worst path), so the base keeps the stock global route
   (`runs/44_resistance_aware_routing.rst`).
-- Base: the operand read margin is +23.1 ps against 40 ps (run 37), and the
-  port-register skew passes by 0.6 ps at FF and hold at FF by 1.5 ps.
+- Base: the operand read margin is +3.1 ps against 40 ps (run 53; run 37:
+  +23.1 ps, with the port-register skew passing by 0.6 ps at FF and hold at
+  FF by 1.5 ps).
 - Base: the ECO stages of commits bab9341 and 46392f6 have run on run 26's
   route (runs 31, 32 and 37), not inside one `make signoff` of a clean
   checkout. The slew repair's route of two nets takes 52 minutes and 34 GB, so
@@ -282,6 +305,6 @@ Neither revision is signed off.
 - signoff's IR and power checks count each SRAM at its Liberty power on the
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
-- `runs/signoff.csv` holds run 37's figures for the base (`signoff run
-  --record` at commit 7b54a59) and run 52's for the final revision (with the
-  flow of this commit).
+- `runs/signoff.csv` holds run 53's figures for the base (`signoff run
+  --record` in run 53's clone) and run 52's for the final revision (with the
+  flow of commit 6f1b0d9).

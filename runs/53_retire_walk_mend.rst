@@ -173,8 +173,15 @@ every corner (+20.6, +10.4 and +5.0 ps at SS, TT and FF), the operand outputs
 by 3.1 ps at SS, and the port-register skew at TT and FF (53.9 and 52.2 ps).
 The skew at SS fails by 2.0 ps on two registers: the ECO stage's branch swaps
 took the latest register from +81.5 to +63.5 ps over the stage's own mean of
-clk's registers, and it stayed the latest. Why that branch stays late was not
-read. Slew, capacitance, IR drop (2.04% and 1.94%), routing (858.4 mm, no
+clk's registers, and it stayed the latest. A timing session of the final
+database at SS, with the SPEF read ahead of the constraints, shows that
+register's clock path: on register gate 26's gated tree every buffer from the
+gate down is SLVT already, and the last level
+(``clkbuf_3_4__f_registers.register_gate[26].gate.gated_clk``, a BUFx24 into
+nine pins) takes 73.8 ps with its input wire, against 29.7 and 37.8 ps for the
+two levels above it. The register's clock arrives at 407.4 ps in that session
+(378.6 ps in signoff's report), and the
+swaps have nothing left on that branch. Slew, capacitance, IR drop (2.04% and 1.94%), routing (858.4 mm, no
 violation), DRC, LVS, power (77.4 mW) and the netlist checks pass.
 
 The project's checks in the same clone: the four-state reset check and the

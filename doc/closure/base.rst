@@ -47,8 +47,9 @@ same clone. Figures are signoff's unless a project script is named.
 Against run 37, the global-routing stage of run 53 ended at -88.1 ps
 (run 26: -26.9 ps) and its route at -68.6 ps before the ECO stage (run 26:
 -18.1 ps). The ECO stage's swaps reached the 31% SLVT cap. The port-register
-skew at SS fails on two registers behind one late branch, which the branch
-swaps did not bring within the limit.
+skew at SS fails on two registers behind one late branch of register gate
+26's tree, whose buffers are all SLVT already; its last level takes 73.8 ps
+with its input wire.
 
 Signed-off figures
 ------------------

@@ -229,8 +229,14 @@ Neither revision is signed off.
   `registers.slice[31].bit_slice.word[26]` at 378.6 ps against a mean of
   317.8 ps). The ECO stage's branch swaps took the latest register from
   +81.5 to +63.5 ps over the stage's own mean (all of clk's registers,
-  343.9 ps after the swaps); why that branch stays late has not been read.
-  This is a failure of run 53, not an open item.
+  343.9 ps after the swaps). On register gate 26's gated tree, every buffer
+  from the leaf up to the gate is SLVT already, and the last level
+  (`clkbuf_3_4__f_registers.register_gate[26].gate.gated_clk`, a BUFx24 into
+  nine pins) takes 73.8 ps with its input wire, against 29.7 and 37.8 ps for
+  the two levels above it (a timing session of run 53's final database at SS,
+  with its SPEF ahead of the constraints). The swaps have nothing left there;
+  a shorter wire into that buffer needs the tree or its route to change. This
+  is a failure of run 53, not an open item.
 - Final: the final revision of commit 9c3b16f ended its global-routing stage
   at -107.4 ps, after its legaliser had moved cells by up to 32.7 um. The
   locked-legaliser repair of commit c02cda7 took it to -40.3 ps, and its

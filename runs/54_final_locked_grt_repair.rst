@@ -82,3 +82,31 @@ does), it reads:
 The route gained 22.5 ps on the global routes' -40.3 ps. For comparison,
 run 50's route of the RTL before commit 9c3b16f read -14.3 ps after the ECO
 stage's swaps.
+
+The ECO stage
+-------------
+
+``make eco VARIANT=final NUM_CORES=11`` started at 19:52 on that route,
+beside the base's sign-off of run 53. Its slew and hold session read:
+
+.. code-block:: text
+
+   eco_slew: before repair (extracted parasitics)
+   worst slack max -17.8
+   worst slack min -2.9
+   tns max -379.4
+   eco_skew: 63 registers end setup paths under 0.0 ps; clk register mean 378.1 ps
+   eco_skew: 5 registers taken; left out: 32 that would come more than 30.0 ps after the mean, 26 for their outgoing paths, 0 for hold at their data pin, 0 not on a clock net
+   eco_skew: with the 5 buffers worst -17.8 ps, TNS -359.2 ps; without them worst -17.8 ps, TNS -392.6 ps: not kept
+   [INFO RSZ-0032] Inserted 200 hold buffers.
+   eco_slew: 200 cells added, 0 resized; 398 nets changed lose their wires and are routed again
+
+The five registers taken were not on the worst path, so the worst slack
+stayed the same with their buffers, and the step, which keeps buffers only
+where both the worst slack and the TNS improve, kept none. The new route of
+the 398 nets read 4,907 and 950 violations in its first two passes and then
+stopped, 34 minutes in, on a pin without an access point (``DRT-1231`` on
+``registers.operand_line[608]``'s scan input, net ``_003127_``). The second
+attempt, with that net's wires taken out too, started at 20:30 and was
+running when this record was written. The swaps, views and sign-off have not
+run.

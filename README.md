@@ -241,8 +241,10 @@ Neither revision is signed off.
   at -107.4 ps, after its legaliser had moved cells by up to 32.7 um. The
   locked-legaliser repair of commit c02cda7 took it to -40.3 ps, and its
   detailed route (0 violations) reads -17.8 ps (TNS -0.38 ns) over the ECO
-  stage's extraction before the ECO stage (run 54). Its ECO stage, views and
-  sign-off have not been run to the end.
+  stage's extraction before the ECO stage (run 54). Its ECO stage's slew and
+  hold session added 200 hold buffers, and the new route of the 398 changed
+  nets stopped once on a pin without an access point; the second attempt,
+  the swaps, the views and sign-off have not been run to the end.
 
 - Base, the RTL before commit 9c3b16f: setup missed by 9.2 ps at SS on 17 endpoints (run 37), input paths
   from `writeback_target` and `writeback_write` across the block to the

@@ -278,8 +278,8 @@ Neither revision is signed off.
   global routing for run 44.
 - Final: run 52 (SIGNOFF PASS, 28 checks, with the final's setup row removed from the pending list) is run 48's global routes (the final
   revision's run 39 tree, resistance-aware routing and the repair over the
-  fitted wire RC), routed in run 50 at 11 threads, then the ECO stage of this
-  flow: the useful-skew step put one BUFx2 on the clock pin of
+  fitted wire RC), routed in run 50 at 11 threads, then the ECO stage of commit
+  6f1b0d9: the useful-skew step put one BUFx2 on the clock pin of
   `crossbar.held_parity[31]`, which after run 50's swaps missed setup by
   12.9 ps at sign-off, hold was repaired with 174 buffers and 354 nets were
   routed again (`runs/50_fitted_rc_final_route.rst`). Its first attempt, in

@@ -107,6 +107,16 @@ where both the worst slack and the TNS improve, kept none. The new route of
 the 398 nets read 4,907 and 950 violations in its first two passes and then
 stopped, 34 minutes in, on a pin without an access point (``DRT-1231`` on
 ``registers.operand_line[608]``'s scan input, net ``_003127_``). The second
-attempt, with that net's wires taken out too, started at 20:30 and was
-running when this record was written. The swaps, views and sign-off have not
-run.
+attempt, with that net's wires taken out too, ran from 20:30 to 21:33 and
+ended with 0 violations. The threshold-voltage swaps then read:
+
+.. code-block:: text
+
+   eco_vt: setup pass 1: 154 paths under +5.0 ps, 330 cells to SLVT, worst -9.7 ps
+   eco_vt: after the setup swaps
+   worst slack max -9.7
+   worst slack min 5.3
+   tns max -70.9
+   eco_vt: 330 setup swaps; SLVT 19633 of 70957 standard cells (27.7%)
+
+The views and sign-off of this database have not run.

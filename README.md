@@ -243,8 +243,9 @@ Neither revision is signed off.
   detailed route (0 violations) reads -17.8 ps (TNS -0.38 ns) over the ECO
   stage's extraction before the ECO stage (run 54). Its ECO stage's slew and
   hold session added 200 hold buffers, and the new route of the 398 changed
-  nets stopped once on a pin without an access point; the second attempt,
-  the swaps, the views and sign-off have not been run to the end.
+  nets stopped once on a pin without an access point; the second attempt
+  routed clean, and after the swaps the stage reads -9.7 ps (TNS -0.07 ns,
+  hold +5.3 ps). Its views and sign-off have not run.
 
 - Base, the RTL before commit 9c3b16f: setup missed by 9.2 ps at SS on 17 endpoints (run 37), input paths
   from `writeback_target` and `writeback_write` across the block to the

@@ -11,7 +11,10 @@
 # gate's swap also brings its registers' clocks a few picoseconds earlier. On run 32's route the
 # stage then read -6.6 ps of setup at SS instead of -11.4 ps, with hold unchanged.
 # Register clocks later than the mean by more than a threshold get SLVT buffers on their branch
-# (port-register skew), ahead of the setup swaps.
+# (port-register skew), and where that is not enough, their clock gate and the gate's delay
+# stages move to SLVT too, ahead of the setup swaps. After the setup swaps, a register that
+# still ends a miss may take a later capture clock from one clock buffer moved a flavour slower
+# (useful skew by flavour), where the design's figures allow it.
 # Hold is not repaired here. A pass that slowed cells on hold paths by one flavour stopped the
 # session in run 16 (an assertion in sta::Path::prevArc, expanding a hold path found after the
 # setup swaps), so this session swaps for setup only; where an endpoint misses hold over the
@@ -236,6 +239,105 @@ foreach inst $late_buffers {
 }
 puts "eco_vt: [llength $late_buffers] buffers on late branches over +$late_threshold ps, $branch_swaps to SLVT"
 report_storage_clocks "after the branch swaps"
+
+# late clock gates (port-register skew, continued)
+# Where a register is still later than the mean by more than the gate threshold after the
+# branch swaps, its clock gate and the delay stages ahead of the gate's clock pin
+# (flow/clock_taps.tcl) move to SLVT as well, which changes no wire. The gate's registers then
+# come earlier by the stages' and the gate's own gain, while the enable keeps its margin: the
+# stages bring the gate's clock pin earlier, but an ICGx1's enable setup at SS is 12.1 ps
+# shorter in SLVT. On run 53's routed base, register gate 26's registers read 60.8 ps after
+# the port registers' mean at sign-off (limit 58.8 ps), with every buffer below the gate SLVT
+# already and the gate and its two delay stages LVT. The swaps are kept only where the worst
+# hold slack stays at or above the lesser of its figure before them and the hold floor, since
+# the gate's registers also launch earlier.
+set late_gate_threshold 45.0
+set hold_floor 5.0
+
+# the clock gate above a register's clock pin, through the buffers of its branch, or NULL
+proc clock_gate_of {pin} {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set iterm [$inst findITerm A]
+  }
+  return NULL
+}
+
+# the delay stages ahead of a clock gate's clock pin
+proc gate_delay_stages {gate} {
+  set found {}
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match register_gate_delay_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set iterm [$inst findITerm A]
+  }
+  return $found
+}
+
+set late_gates {}
+foreach item [register_arrivals] {
+  if {[lindex $item 1] - $mean > $late_gate_threshold} {
+    set gate [clock_gate_of [lindex $item 0]]
+    if {$gate ne "NULL" && [lsearch -exact $late_gates $gate] < 0} {
+      lappend late_gates $gate
+    }
+  }
+}
+set hold_before [sta::worst_slack -min]
+set gate_swaps {}
+foreach gate $late_gates {
+  set enable [get_pins [$gate getName]/ENA]
+  set enable_before [get_property $enable slack_max]
+  foreach inst [concat [list $gate] [gate_delay_stages $gate]] {
+    set to [flavour [[$inst getMaster] getName] fastest]
+    if {$to ne ""} {
+      lappend gate_swaps [list $inst [$inst getMaster]]
+      $inst swapMaster $to
+    }
+  }
+  puts [format "eco_vt: late clock gate %s: enable slack %+.1f ps before the gate swaps, %+.1f ps after" \
+    [$gate getName] $enable_before [get_property $enable slack_max]]
+}
+set hold_after [sta::worst_slack -min]
+if {$hold_after < min($hold_before, $hold_floor)} {
+  foreach item $gate_swaps {
+    [lindex $item 0] swapMaster [lindex $item 1]
+  }
+  puts [format "eco_vt: %d late clock gates, %d cells: worst hold %+.1f ps against %+.1f ps before, swaps undone" \
+    [llength $late_gates] [llength $gate_swaps] $hold_after $hold_before]
+} else {
+  puts [format "eco_vt: %d late clock gates over +%.1f ps, %d cells to SLVT, worst hold %+.1f ps (%+.1f ps before)" \
+    [llength $late_gates] $late_gate_threshold [llength $gate_swaps] $hold_after $hold_before]
+}
+report_storage_clocks "after the gate swaps"
 lassign [slvt_count] cells slvt
 
 # setup
@@ -287,6 +389,107 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
 }
 report_state "after the setup swaps"
+
+# useful skew by flavour
+# A register that still ends a setup miss after the swaps may take its capture clock later. The
+# nearest buffer above its clock pin, up to the clock root, that has a slower flavour in the
+# loaded libraries moves one flavour slower, which changes no wire. Every register below that
+# buffer captures and launches later, so the swap is kept only where, over the whole design:
+# the TNS is better and the worst setup slack no worse; the worst hold slack stays at or above
+# the lesser of its figure before and the hold floor; the operand outputs' worst setup slack
+# stays at or above the lesser of its figure before and the operand margin; and no register
+# comes later than the mean (of every register here, which read 2.7 ps more than sign-off's
+# port-register figure on run 53's base) by more than the skew limit, 8.8 ps inside sign-off's
+# 58.8 ps. Up to three passes, each over the endpoints that still miss. On run 54's route of the final
+# revision the worst paths ended at register word 26's data pins, 7.7 ps short, behind a gate
+# whose registers launch the operand reads with 106 ps to spare.
+set skew_operand_margin 45.0
+set skew_late_limit 50.0
+set skew_trials 40
+
+proc operand_slack {} {
+  set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc latest_over_mean {} {
+  set items [register_arrivals]
+  set times [lmap item $items {lindex $item 1}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  return [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+}
+
+# the nearest buffer above a register's clock pin whose flavour can be one step slower
+proc slower_clock_buffer {inst} {
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {[string match BUF* $master] && [flavour $master slower] ne "" && \
+        [llength [get_lib_cells -quiet */[[flavour $master slower] getName]]] > 0} {
+      return $buffer
+    }
+    if {![regexp {^(BUF|ICG)} $master]} {
+      return NULL
+    }
+    set iterm [expr {[string match ICG* $master] ? [$buffer findITerm CLK] : [$buffer findITerm A]}]
+  }
+  return NULL
+}
+
+set skew_kept 0
+set skew_tried {}
+for {set skew_pass 1} {$skew_pass <= 3} {incr skew_pass} {
+  set kept_before $skew_kept
+  set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count $skew_trials \
+    -endpoint_path_count 1 -slack_max 0.0]
+  set endpoints [lmap path $failing {get_full_name [get_property $path endpoint]}]
+  set failing {}
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set buffer [slower_clock_buffer $inst]
+    if {$buffer eq "NULL" || [lsearch -exact $skew_tried $buffer] >= 0} {
+      continue
+    }
+    lappend skew_tried $buffer
+    set before [list [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::worst_slack -min] [operand_slack]]
+    lassign $before wns tns whs operand
+    set master [$buffer getMaster]
+    $buffer swapMaster [flavour [$master getName] slower]
+    set after [list [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::worst_slack -min] [operand_slack] [latest_over_mean]]
+    lassign $after wns2 tns2 whs2 operand2 late2
+    set keep [expr {$tns2 > $tns && $wns2 >= $wns && $whs2 >= min($whs, $hold_floor) && \
+      $operand2 >= min($operand, $skew_operand_margin) && $late2 <= $skew_late_limit}]
+    if {!$keep} {
+      $buffer swapMaster $master
+    } else {
+      incr skew_kept
+    }
+    puts [format "eco_vt: skew pass %d: %s %s to %s for %s: worst %+.1f to %+.1f ps, TNS %.1f to %.1f ps, hold %+.1f to %+.1f ps, operand %+.1f to %+.1f ps, latest register %+.1f ps over the mean, %s" \
+      $skew_pass [$buffer getName] [$master getName] [[flavour [$master getName] slower] getName] $name $wns $wns2 $tns $tns2 \
+      $whs $whs2 $operand $operand2 $late2 [expr {$keep ? "kept" : "undone"}]]
+  }
+  if {$skew_kept == $kept_before} {
+    break
+  }
+}
+puts "eco_vt: useful skew by flavour: [llength $skew_tried] buffers tried, $skew_kept kept"
+report_state "after the skew swaps"
 
 lassign [slvt_count] cells slvt
 puts [format "eco_vt: %d setup swaps; SLVT %d of %d standard cells (%.1f%%)" \

@@ -390,6 +390,78 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 report_state "after the setup swaps"
 
+# the worst setup slack of the operand outputs
+proc operand_slack {} {
+  set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# operand read margin
+# The specification asks 40 ps of margin on the operand outputs at the slow corner (the final
+# revision's read checks load these paths, scripts/check_targets.tcl measures it). The setup
+# swaps above take only paths under the setup margin, so cells on operand paths under the
+# operand target move to SLVT next, under the same cap. Faster reads also come earlier at the
+# outputs' hold checks, so the swaps are undone where the worst hold slack falls under the
+# lesser of its figure before them and the hold floor.
+set operand_target 45.0
+set operand_before [operand_slack]
+set operand_hold_before [sta::worst_slack -min]
+set operand_swaps {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -sort_by_slack \
+    -group_path_count 5000 -endpoint_path_count 1 -slack_max $operand_target]
+  set path_count [llength $paths]
+  if {$path_count == 0} {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    foreach item [path_insts $path] {
+      set inst [lindex $item 0]
+      if {[lsearch -exact $candidates $inst] < 0} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set paths {}
+  set swapped 0
+  set capped 0
+  foreach inst $candidates {
+    if {![swappable $inst] && !([endpoint_swappable $inst] && [[$inst getMaster] isSequential])} {
+      continue
+    }
+    set to [flavour [[$inst getMaster] getName] fastest]
+    if {$to eq ""} {
+      continue
+    }
+    if {100.0 * ($slvt + 1) / $cells > $slvt_cap} {
+      set capped 1
+      break
+    }
+    lappend operand_swaps [list $inst [$inst getMaster]]
+    $inst swapMaster $to
+    incr slvt
+    incr swapped
+  }
+  puts [format "eco_vt: operand pass %d: %d operand paths under %+.1f ps, %d cells to SLVT, operand slack %+.1f ps" \
+    $pass $path_count $operand_target $swapped [operand_slack]]
+  if {$swapped == 0 || $capped} {
+    break
+  }
+}
+set operand_hold_after [sta::worst_slack -min]
+if {[llength $operand_swaps] > 0 && $operand_hold_after < min($operand_hold_before, $hold_floor)} {
+  foreach item $operand_swaps {
+    [lindex $item 0] swapMaster [lindex $item 1]
+  }
+  lassign [slvt_count] cells slvt
+  puts [format "eco_vt: operand swaps undone: worst hold %+.1f ps against %+.1f ps before" \
+    $operand_hold_after $operand_hold_before]
+} else {
+  puts [format "eco_vt: %d operand swaps: operand slack %+.1f to %+.1f ps, worst hold %+.1f ps (%+.1f ps before)" \
+    [llength $operand_swaps] $operand_before [operand_slack] $operand_hold_after $operand_hold_before]
+}
+
 # useful skew by flavour
 # A register that still ends a setup miss after the swaps may take its capture clock later. The
 # nearest buffer above its clock pin, up to the clock root, that has a slower flavour in the
@@ -406,11 +478,6 @@ report_state "after the setup swaps"
 set skew_operand_margin 45.0
 set skew_late_limit 50.0
 set skew_trials 40
-
-proc operand_slack {} {
-  set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -group_path_count 1]
-  return [get_property [lindex $paths 0] slack]
-}
 
 proc latest_over_mean {} {
   set items [register_arrivals]

@@ -177,6 +177,19 @@ proc register_arrivals {} {
   return $result
 }
 
+# the instance that drives an input pin's net, or NULL
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
 # the buffers from a register's clock pin up to its clock gate; for a register without a gate,
 # the first three buffers above it (its leaf and the two levels above), which serve only its
 # part of the tree, not the shared trunk. Two levels left walk.group_way[2] 59.0 ps after the
@@ -187,15 +200,10 @@ proc branch_buffers {pin} {
   set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
   set found {}
   while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set inst [driver_of $iterm]
+    if {$inst eq "NULL"} {
       break
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       return $found
@@ -258,15 +266,10 @@ set hold_floor 5.0
 proc clock_gate_of {pin} {
   set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
   while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set inst [driver_of $iterm]
+    if {$inst eq "NULL"} {
       return NULL
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       return $inst
@@ -284,15 +287,10 @@ proc gate_delay_stages {gate} {
   set found {}
   set iterm [$gate findITerm CLK]
   while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set inst [driver_of $iterm]
+    if {$inst eq "NULL"} {
       break
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
     if {![string match register_gate_delay_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
@@ -340,17 +338,14 @@ if {$hold_after < min($hold_before, $hold_floor)} {
 report_storage_clocks "after the gate swaps"
 lassign [slvt_count] cells slvt
 
-# setup
-# a swap changes the timing graph and leaves the paths found before it stale (reading one then
-# stops the session), so each pass reads every path first and swaps after
-set setup_swaps 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max $setup_margin]
-  set path_count [llength $paths]
-  if {$path_count == 0} {
-    break
-  }
+# one pass of swaps to SLVT over the cells of the given paths, under the cap
+# A swap changes the timing graph and leaves the paths found before it stale (reading one then
+# stops the session), so the pass reads every path first and swaps after. Registers and clock
+# gates swap only where registers is "ends" and they end one of the paths, or where registers is
+# "all" and they are registers. Returns the number of swaps, whether the cap stopped the pass,
+# and each swapped cell with its master before.
+proc swap_pass {paths registers} {
+  global slvt cells slvt_cap
   set candidates {}
   set endpoints {}
   foreach path $paths {
@@ -362,12 +357,19 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       }
     }
   }
-  set paths {}
-  set swapped 0
+  set swaps {}
   set capped 0
   foreach inst $candidates {
-    if {![swappable $inst] && !([endpoint_swappable $inst] && $inst in $endpoints)} {
-      continue
+    if {![swappable $inst]} {
+      if {![endpoint_swappable $inst]} {
+        continue
+      }
+      if {$registers eq "ends" && $inst ni $endpoints} {
+        continue
+      }
+      if {$registers eq "all" && ![[$inst getMaster] isSequential]} {
+        continue
+      }
     }
     set to [flavour [[$inst getMaster] getName] fastest]
     if {$to eq ""} {
@@ -377,10 +379,24 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       set capped 1
       break
     }
+    lappend swaps [list $inst [$inst getMaster]]
     $inst swapMaster $to
     incr slvt
-    incr swapped
   }
+  return [list [llength $swaps] $capped $swaps]
+}
+
+# setup
+set setup_swaps 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  set path_count [llength $paths]
+  if {$path_count == 0} {
+    break
+  }
+  lassign [swap_pass $paths ends] swapped capped
+  set paths {}
   incr setup_swaps $swapped
   puts [format "eco_vt: setup pass %d: %d paths under %+.1f ps, %d cells to SLVT, worst %+.1f ps" \
     $pass $path_count $setup_margin $swapped [sta::worst_slack -max]]
@@ -414,35 +430,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {$path_count == 0} {
     break
   }
-  set candidates {}
-  foreach path $paths {
-    foreach item [path_insts $path] {
-      set inst [lindex $item 0]
-      if {[lsearch -exact $candidates $inst] < 0} {
-        lappend candidates $inst
-      }
-    }
-  }
+  lassign [swap_pass $paths all] swapped capped swaps
   set paths {}
-  set swapped 0
-  set capped 0
-  foreach inst $candidates {
-    if {![swappable $inst] && !([endpoint_swappable $inst] && [[$inst getMaster] isSequential])} {
-      continue
-    }
-    set to [flavour [[$inst getMaster] getName] fastest]
-    if {$to eq ""} {
-      continue
-    }
-    if {100.0 * ($slvt + 1) / $cells > $slvt_cap} {
-      set capped 1
-      break
-    }
-    lappend operand_swaps [list $inst [$inst getMaster]]
-    $inst swapMaster $to
-    incr slvt
-    incr swapped
-  }
+  lappend operand_swaps {*}$swaps
   puts [format "eco_vt: operand pass %d: %d operand paths under %+.1f ps, %d cells to SLVT, operand slack %+.1f ps" \
     $pass $path_count $operand_target $swapped [operand_slack]]
   if {$swapped == 0 || $capped} {
@@ -490,15 +480,10 @@ proc latest_over_mean {} {
 proc slower_clock_buffer {inst} {
   set iterm [$inst findITerm CLK]
   while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set buffer [driver_of $iterm]
+    if {$buffer eq "NULL"} {
       return NULL
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set buffer [$driver getInst]
     set master [[$buffer getMaster] getName]
     if {[string match BUF* $master] && [flavour $master slower] ne "" && \
         [llength [get_lib_cells -quiet */[[flavour $master slower] getName]]] > 0} {

@@ -91,6 +91,12 @@ did not reach the stage that gives the figure.
    53   9c3b16f  signoff    -52.1       -3.74      +20.6     0         0         9,629        51.6%
    54   9c3b16f  grt        -40.3       -2.25      +10.0     0         \-        \-           \-
    54   9c3b16f  route      -17.8       -0.38      -2.9      \-        0         \-           \-
+   55   9c3b16f  grt        -31.1       -0.31      +9.7      \-        \-        \-           \-
+   55   9c3b16f  route      -65.7       -9.50      -0.6      \-        0         \-           \-
+   55   9c3b16f  eco        -40.5       -3.27      +2.8      \-        0         \-           \-
+   55   9c3b16f  signoff    -42.8       -4.05      +14.7     0         0         9,696        51.9%
+   56   9c3b16f  eco        -5.0        -0.03      +5.3      \-        0         \-           \-
+   56   9c3b16f  signoff    -2.9        -0.01      +14.3     0         0         10,352       54.6%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -265,3 +271,10 @@ Run 54 (``54_final_locked_grt_repair.rst``) is the final revision's global
 routes of run 53 through the locked-legaliser repair of commit c02cda7
 (``grt``, over the stage's estimate) and their detailed route (``route``,
 over the ECO stage's extraction, before the ECO).
+Run 55 (``55_base_locked_grt_route.rst``) is the base's global routes of run
+53 through the locked-legaliser repair (``grt``, over the stage's estimate),
+their detailed route (``route``, over the ECO stage's extraction, before the
+ECO), the ECO stage of commit 2d3301c (``eco``, over the stage's extraction)
+and sign-off. Run 56 (``56_final_swaps_again.rst``) is run 54's route of the
+final revision with the threshold-voltage swaps of commit eebc854 in place of
+its first ones (``eco``; commit 2d3301c gives the same figures), and sign-off.

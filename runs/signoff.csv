@@ -4,40 +4,40 @@ history_unit-base,bench_history_depth,192
 history_unit-base,bench_walk_cycles,52
 history_unit-base,bench_workload_cycles,2000
 history_unit-base,bench_workload_retired,8000
-history_unit-base,cell_area_um2,9628.59
+history_unit-base,cell_area_um2,9696.14
 history_unit-base,core_area_um2,24320.2
 history_unit-base,die_area_um2,25682.9
 history_unit-base,excepted_endpoints,7558
 history_unit-base,exceptions,14
 history_unit-base,first_restore_cycles,5
-history_unit-base,hold_slack_ns,0.004978
+history_unit-base,hold_slack_ns,0.002829
 history_unit-base,max_delays_ns,1.176
 history_unit-base,period_ns,1.176
-history_unit-base,power_mw,77.4066
+history_unit-base,power_mw,77.6804
 history_unit-base,retire_rate,4
-history_unit-base,setup_slack_ns,-0.052069
+history_unit-base,setup_slack_ns,-0.042829
 history_unit-base,synth_cells,59476
 history_unit-base,timed_endpoints,32030
 history_unit-base,walk_overhead_cycles,4
-history_unit-base,wire_length_um,858417
+history_unit-base,wire_length_um,860762
 history_unit-final,bench_first_restore_cycles,5
 history_unit-final,bench_history_depth,192
 history_unit-final,bench_walk_cycles,52
 history_unit-final,bench_workload_cycles,2000
 history_unit-final,bench_workload_retired,8000
-history_unit-final,cell_area_um2,10268.3
+history_unit-final,cell_area_um2,10352
 history_unit-final,core_area_um2,24320.2
 history_unit-final,die_area_um2,25682.9
 history_unit-final,excepted_endpoints,8132
 history_unit-final,exceptions,14
 history_unit-final,first_restore_cycles,5
-history_unit-final,hold_slack_ns,0.005145
+history_unit-final,hold_slack_ns,0.005323
 history_unit-final,max_delays_ns,1.176
 history_unit-final,period_ns,1.176
-history_unit-final,power_mw,78.7614
+history_unit-final,power_mw,78.7576
 history_unit-final,retire_rate,4
-history_unit-final,setup_slack_ns,0.003792
-history_unit-final,synth_cells,64275
+history_unit-final,setup_slack_ns,-0.002922
+history_unit-final,synth_cells,65075
 history_unit-final,timed_endpoints,34560
 history_unit-final,walk_overhead_cycles,4
-history_unit-final,wire_length_um,889343
+history_unit-final,wire_length_um,917150

@@ -9,47 +9,48 @@ and the threshold-voltage swaps of commit 46392f6, views and sign-off as
 run 37. The base revision is **not signed off**: sign-off reads
 ``SIGNOFF OPEN`` with setup at SS open, and the operand read margin misses
 the specification. Run 37 is of the RTL before commit 9c3b16f, which changed
-the retire and walk control (``runs/53_retire_walk_mend.rst``). The build of
-that RTL, run 53 (below), reads ``SIGNOFF FAIL``, and the tables and lists
-that follow it describe run 37.
+the retire and walk control (``runs/53_retire_walk_mend.rst``). The latest
+build of that RTL, run 55 (below), reads ``SIGNOFF OPEN``, and the tables and
+lists that follow it describe run 37.
 
-Run 53: the RTL of commit 9c3b16f
+Run 55: the RTL of commit 9c3b16f
 ---------------------------------
 
-Run 53 is one ``make signoff NUM_CORES=11`` of a clean clone of commit
-9c3b16f through its detailed route, then the ECO stage of commit 2b15b6a, the
-final stage, views, ``signoff run --record`` and the project's checks in the
-same clone. Figures are signoff's unless a project script is named.
+Run 55 is the global routes of run 53 (one ``make signoff NUM_CORES=11`` of a
+clean clone of commit 9c3b16f) through the locked-legaliser repair of commit
+c02cda7, their detailed route, the ECO stage of commit 2d3301c, the final
+stage, views, ``signoff run --record`` and the project's checks in the same
+clone (``runs/55_base_locked_grt_route.rst``). Figures are signoff's unless a
+project script is named.
 
-.. table:: Base revision, run 53
+.. table:: Base revision, run 55
 
    ==================================  ==========================  ==================================
-   Figure                              Limit                       Run 53
+   Figure                              Limit                       Run 55
    ==================================  ==========================  ==================================
-   Setup at SS, TT, FF (``func``)      slack >= 0                  -52.1, +61.0, +85.1 ps
-   Failing endpoints, TNS at SS        none                        395, -3.74 ns
-   Operand outputs at SS               slack >= 0                  +3.1 ps
-   Hold at SS, TT, FF (``func``)       slack >= 0                  +20.6, +10.4, +5.0 ps
-   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +417.1 ps, +5.0 ps (FF)
-   Port-register clocks from the mean  58.8 ps at every corner     60.8 (fails), 53.9, 52.2 ps
-   Clock-pin slew at TT                60 ps                       46.2 ps
-   Signal slew                         320 ps                      none over, worst 300.8 ps (SS)
-   IR drop, VDD and VSS                3%                          2.04%, 1.94%
-   Power on the workload at TT         reported                    77.4 mW
+   Setup at SS, TT, FF (``func``)      slack >= 0                  -42.8, +63.9, +89.6 ps
+   Failing endpoints, TNS at SS        none                        362, -4.05 ns
+   Operand outputs at SS               slack >= 0                  +10.5 ps
+   Hold at SS, TT, FF (``func``)       slack >= 0                  +14.7, +7.9, +2.8 ps
+   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +411.6 ps, +2.8 ps (FF)
+   Port-register clocks from the mean  58.8 ps at every corner     45.2, 43.2, 44.9 ps
+   Clock-pin slew at TT                60 ps                       44.3 ps
+   Signal slew                         320 ps                      none over, worst 304.7 ps (SS)
+   IR drop, VDD and VSS                3%                          2.08%, 1.94%
+   Power on the workload at TT         reported                    77.7 mW
    Routing, DRC, LVS                   clean                       0 violations, pass, pass
-   Wire length, vias                   reported                    858.4 mm, 1,091,540
-   Operand read margin at SS           40 ps                       +3.1 ps (``make targets``)
-   SLVT share                          32%                         31.0% (``make targets``)
-   Starting, placed utilization        48%, reported               44.1%, 51.6%
+   Wire length, vias                   reported                    860.8 mm, 1,100,596
+   Operand read margin at SS           40 ps                       +10.5 ps (``make targets``)
+   SLVT share                          32%                         30.7% (``make targets``)
+   Starting, placed utilization        48%, reported               44.1%, 51.9%
    Scan shift, four-state reset        pass                        pass, pass
    ==================================  ==========================  ==================================
 
-Against run 37, the global-routing stage of run 53 ended at -88.1 ps
-(run 26: -26.9 ps) and its route at -68.6 ps before the ECO stage (run 26:
--18.1 ps). The ECO stage's swaps reached the 31% SLVT cap. The port-register
-skew at SS fails on two registers behind one late branch of register gate
-26's tree, whose buffers are all SLVT already; its last level takes 73.8 ps
-with its input wire.
+Against run 37, the detailed route of run 55 read -65.7 ps before the ECO
+stage (run 26: -18.1 ps). The locked-legaliser repair's global routes had
+read -31.1 ps over the kit's RC. The ECO stage's swaps found no cell left to
+move on the failing paths. The port-register skew passes: the late-gate step
+moved the clock gate and delay stages of register gates 4, 26 and 30 to SLVT.
 
 Signed-off figures
 ------------------

@@ -12,26 +12,25 @@ metadata and the saved values.
 
 ![Routed history unit, base revision](doc/layout.png)
 
-The picture is the base revision's final database of run 53 (SRAM columns on
+The picture is the base revision's final database of run 55 (SRAM columns on
 the west, register file along the east edge, control between them), of the
 RTL of commit 9c3b16f. The final revision, with register parity, has the
-same outline, pins, macros and grid (`doc/layout_final.png`, run 52, also of
-the RTL before that commit, with the parity slices on clock gates of their
-own).
+same outline, pins, macros and grid (`doc/layout_final.png`, run 56, of the
+same RTL, with the parity slices on clock gates of their own).
 
-Neither revision is signed off with the RTL of this commit. The base's build
-of it (run 53) reads `SIGNOFF FAIL`: setup at SS misses by 52.1 ps, an open
-item, and the skew of the port registers' clocks at SS is 60.8 ps against
-58.8 ps, which is not. The final revision of this RTL is routed (run 54) and
-reads -17.8 ps over the ECO stage's extraction before the ECO stage; it has
-not been through the ECO stage's end, the views or sign-off. The last
-sign-offs of the RTL before commit 9c3b16f, which changed the retire and walk
-control of both revisions, were `SIGNOFF OPEN` for the base (run 37, -9.2 ps
-at SS) and `SIGNOFF PASS` for the final revision (run 52, not one
-`make signoff` of a clean checkout). The project's own operand read margin
-misses 40 ps. Every open item stands in `signoff/pending` with its figure and
-cause, and the closure records say what was closed and how
-(`doc/closure/base.rst`, `doc/closure/final.rst`).
+Neither revision is signed off with the RTL of this commit. The base (run 55)
+reads `SIGNOFF OPEN`: setup at SS misses by 42.8 ps, an open item, and
+every other class passes. The final revision (run 56) reads `SIGNOFF FAIL`:
+setup at SS misses by 2.9 ps on 8 endpoints, and every other class passes.
+Both fall short of the last sign-offs of the RTL before commit 9c3b16f, which
+changed the retire and walk control of both revisions: the base's run 37
+(-9.2 ps at SS, `SIGNOFF OPEN`) and the final revision's run 52 (`SIGNOFF
+PASS`, not one `make signoff` of a clean checkout). The project's own operand
+read margin misses 40 ps in both revisions, and the final revision's
+register-file clock leaves come later than the base's by more than its limit.
+Every open item stands in `signoff/pending` with its figure and cause, and the
+closure records say what was closed and how (`doc/closure/base.rst`,
+`doc/closure/final.rst`).
 
 ## RTL freeze
 
@@ -58,14 +57,19 @@ to V15 in the design review).
 
 ## Targets and results
 
-The base's figures of this RTL are run 53: one `make signoff NUM_CORES=11`
-of a clean clone of commit 9c3b16f through its detailed route, then the ECO
-stage of commit 2b15b6a on that route (whose useful-skew step kept none of
-its buffers), the final stage, views, `signoff run --record` and the project's
-checks in the same clone (`runs/53_retire_walk_mend.rst`). That route was
-made before the locked-legaliser repair of commit c02cda7, so `make` at this
-commit would add that step to the base's global routing; it has not been run
-on the base. The other two columns are of the RTL before commit 9c3b16f.
+The base's figures of this RTL are run 55: the global routes of run 53 (one
+`make signoff NUM_CORES=11` of a clean clone of commit 9c3b16f) through the
+locked-legaliser repair of commit c02cda7, routed, then the ECO stage of
+commit 2d3301c, the final stage, views, `signoff run --record` and the
+project's checks in the same clone (`runs/55_base_locked_grt_route.rst`).
+The final revision's are run 56: run 54's route (run 53's tree and global
+routes of the final revision, the same locked-legaliser repair and a detailed
+route at 11 threads), then the ECO stage's slew and hold session of commit
+c02cda7 and the threshold-voltage swaps of commit eebc854 (commit 2d3301c
+gives the same figures), views, sign-off and checks
+(`runs/54_final_locked_grt_repair.rst`, `runs/56_final_swaps_again.rst`). Neither is one `make signoff` of a clean
+checkout of this commit. The other two columns are of the RTL before commit
+9c3b16f.
 
 Run 37, the base's earlier build, is the routed database of run 26 (one
 `make signoff NUM_CORES=8` from a clean checkout of commit 474bfc9, which
@@ -85,42 +89,42 @@ views and sign-off (`runs/50_fitted_rc_final_route.rst`). Run 49
 at global routing. Run 35
 (`runs/35_final_eco.rst`, shared clock gates and the stock global route) is
 the final revision's earlier build. Both revisions' rows in `runs/signoff.csv`
-come from `signoff run --record`: the base's of run 53 and the final's of
-run 52. Short excerpts of both sign-off runs are in
-`doc/signoff/` (run 53) and `doc/signoff/final/` (run 52). The design is one flat level, so
+come from `signoff run --record`: the base's of run 55 and the final's of
+run 56. Short excerpts of both sign-off runs are in
+`doc/signoff/` (run 55) and `doc/signoff/final/` (run 56). The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 53 (this RTL) | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
-|---|---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -52.1 ps, 395 endpoints (TNS -3.74 ns) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +61.0, +85.1 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +3.1 ps | +23.1 ps | +35.1 ps | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +20.6, +10.4, +5.0 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +417.1 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +3.1 ps | +23.1 ps | +35.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (354.5 ps mean) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 60.8 (fails), 53.9, 52.2 ps at SS, TT, FF | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 46.2 ps | 46.8 ps | 35.2 ps | signoff clocks |
-| Signal slew | Liberty's (320 ps) | pass, worst 300.8 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
-| Capacitance | Liberty's | pass | pass | pass | signoff electrical |
-| Static IR drop, VDD and VSS | <= 3% | 2.04%, 1.94% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 858.4 mm | 0; 834.3 mm | 0 | signoff routing |
-| DRC, LVS | clean | both pass | both pass | both pass | signoff drc, lvs |
-| Pins, pin order, outline, M8 and M9 against the base | identical | reference | reference | identical | signoff frozen, `make pin_order` |
-| Macros and grid against the base | identical | reference | reference | identical | `make frozen_floorplan` |
-| Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.4 mW | 77.1 mW | 78.8 mW | signoff power |
-| Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
-| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
-| SLVT share | <= 32% of cells | 31.0% | 27.2% | 28.8% | `make targets` |
-| Starting utilization | <= 48% | 44.1% | 44.1% | 47.0% | `make utilization` |
-| Placed utilization, cells | reported | 51.6%, 66,849 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
-| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
-| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
-| Four-state reset | no unknown control output | pass | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF FAIL` (clocks; setup open) | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
+| Target | Limit | Base, run 55 | Final, run 56 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -42.8 ps, 362 endpoints (TNS -4.05 ns) | -2.9 ps, 8 endpoints (TNS -0.01 ns) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +63.9, +89.6 ps | +67.1, +92.6 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +10.5 ps | +19.3 ps | +23.1 ps | +35.1 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +14.7, +7.9, +2.8 ps | +14.3, +10.4, +5.3 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +411.6 ps, hold as `func` | setup +455.5 ps, hold +11.8, +10.4, +5.3 ps | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +10.5 ps | +19.3 ps | +23.1 ps | +35.1 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (358.7 ps mean) | +35.6 ps (fails; 394.3 ps, against run 55's base) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 45.2, 43.2, 44.9 ps at SS, TT, FF | 31.3, 30.0, 33.2 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 44.3 ps | 42.6 ps | 46.8 ps | 35.2 ps | signoff clocks |
+| Signal slew | Liberty's (320 ps) | pass, worst 304.7 ps at SS | pass, worst 307.2 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
+| Capacitance | Liberty's | pass | pass | pass | pass | signoff electrical |
+| Static IR drop, VDD and VSS | <= 3% | 2.08%, 1.94% | 2.19%, 1.95% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 860.8 mm | 0; 917.1 mm | 0; 834.3 mm | 0 | signoff routing |
+| DRC, LVS | clean | both pass | both pass | both pass | both pass | signoff drc, lvs |
+| Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical (against run 55) | reference | identical | signoff frozen, `make pin_order` |
+| Macros and grid against the base | identical | reference | identical | reference | identical | `make frozen_floorplan` |
+| Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | all pass | all pass | signoff |
+| Power on the workload at TT | reported | 77.7 mW | 78.8 mW | 77.1 mW | 78.8 mW | signoff power |
+| Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
+| Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
+| SLVT share | <= 32% of cells | 30.7% | 27.9% | 27.2% | 28.8% | `make targets` |
+| Starting utilization | <= 48% | 44.1% | 47.2% | 44.1% | 47.0% | `make utilization` |
+| Placed utilization, cells | reported | 51.9%, 67,678 | 54.6%, 70,957 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
+| Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,087, 350 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
+| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | pass, the cut-reset copy fails | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
+| Four-state reset | no unknown control output | pass | pass | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (setup open) | `SIGNOFF FAIL` (setup) | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
 
 The base's figures against run 32 (the same wires): the swaps of the
 registers and the clock gate that end the failing paths took setup at SS from
@@ -164,9 +168,9 @@ changed nets and a third tree level for late registers without a gate, and
 commit 022557e runs that repair only where a pin is over its limit, and
 commit 46392f6 lets the swaps take the register or clock gate at the end of a
 failing path. Run 37 is the base's build of commit 46392f6 on run 32's
-slew-repaired route. The hand-off views of the base (`make views`) were last
-made from run 53, of the RTL of commit 9c3b16f, and those of the final
-revision from run 52, of the RTL before it.
+slew-repaired route. The hand-off views (`make views`) were last made from
+run 55 for the base and run 56 for the final revision, both of the RTL of
+commit 9c3b16f.
 
 ## Build and test
 
@@ -213,39 +217,34 @@ no `tests/fixtures/`.
 
 Neither revision is signed off.
 
-- Both revisions: the retire and walk control of commit 9c3b16f is laid out
-  in the base and routed in the final revision, and signed off in neither
-  (`runs/53_retire_walk_mend.rst`, `runs/54_final_locked_grt_repair.rst`).
-  The base's run 53 reads `SIGNOFF FAIL`. Its global-routing stage read
-  -88.1 ps (run 26: -26.9 ps) and its detailed route -68.6 ps before the ECO
-  stage, worst into a capture SRAM's read enable through two hold buffers.
-  The ECO stage's useful-skew step took 418 registers, which read worse
-  together than without them (-99.1 against -73.4 ps), so commit 2b15b6a
-  keeps none. After 121 hold buffers, a new route of 242 nets and the swaps
-  up to the 31% SLVT cap, sign-off reads -52.1 ps at SS on 395 endpoints
-  (TNS -3.74 ns), with the operand outputs at +3.1 ps.
-- Base: the port registers' clocks at SS spread to 60.8 ps from their mean
-  against 58.8 ps (run 53; two of 3,790 registers, the latest
-  `registers.slice[31].bit_slice.word[26]` at 378.6 ps against a mean of
-  317.8 ps). The ECO stage's branch swaps took the latest register from
-  +81.5 to +63.5 ps over the stage's own mean (all of clk's registers,
-  343.9 ps after the swaps). On register gate 26's gated tree, every buffer
-  from the leaf up to the gate is SLVT already, and the last level
-  (`clkbuf_3_4__f_registers.register_gate[26].gate.gated_clk`, a BUFx24 into
-  nine pins) takes 73.8 ps with its input wire, against 29.7 and 37.8 ps for
-  the two levels above it (a timing session of run 53's final database at SS,
-  with its SPEF ahead of the constraints). The swaps have nothing left there;
-  a shorter wire into that buffer needs the tree or its route to change. This
-  is a failure of run 53, not an open item.
-- Final: the final revision of commit 9c3b16f ended its global-routing stage
-  at -107.4 ps, after its legaliser had moved cells by up to 32.7 um. The
-  locked-legaliser repair of commit c02cda7 took it to -40.3 ps, and its
-  detailed route (0 violations) reads -17.8 ps (TNS -0.38 ns) over the ECO
-  stage's extraction before the ECO stage (run 54). Its ECO stage's slew and
-  hold session added 200 hold buffers, and the new route of the 398 changed
-  nets stopped once on a pin without an access point; the second attempt
-  routed clean, and after the swaps the stage reads -9.7 ps (TNS -0.07 ns,
-  hold +5.3 ps). Its views and sign-off have not run.
+- Base (run 55, `runs/55_base_locked_grt_route.rst`): setup at SS misses by
+  42.8 ps on 362 endpoints (TNS -4.05 ns), worst from `writeback_target[6]`
+  through the target decode to register gate 5's enable. This is open in
+  `signoff/pending`. The locked-legaliser repair took the global routes from
+  -75.3 to -31.1 ps, but the detailed route read -65.7 ps before the ECO stage
+  (run 53's route, without the repair: -68.6 ps). The base's global-routing
+  stage judges wires by the kit's RC, which reads the routed wires about 30%
+  fast. The ECO stage then ends at -40.5 ps over its own extraction. It added
+  useful-skew buffers on 366 registers (-65.6 to -57.3 ps) and 122 hold
+  buffers, and swapped up to 30.7% SLVT, with the clock gates and delay
+  stages of three late gates and 23 clock buffers a flavour slower. The final
+  revision's stage settings (resistance-aware routing of the critical nets and
+  the repair over the fitted RC) gained 22.5 ps in its route (run 54). On the
+  base, that combination has reached only the global-routing stage (run 51:
+  -18.1 ps over the fitted estimate) and has not been routed. The RTL before
+  commit 9c3b16f reached -9.2 ps (run 37).
+- Final (run 56, `runs/56_final_swaps_again.rst`): setup at SS misses by
+  2.9 ps on 8 endpoints (TNS -0.01 ns). This is a failure, not an open item.
+  The paths run from `writeback_valid[2]` into register word 26's storage.
+  Every cell on them is SLVT, and one BUFx5 (`place18792`) into 27 loads
+  takes its last gate to 125 ps with the wire. The ECO stage's flavour step
+  took the stage from -9.7 to -5.0 ps. A second slower clock buffer would have
+  reached -0.5 ps, but it would have cost 5.5 ps of operand margin, and the
+  step undid it. A stronger driver there needs a new route of the changed
+  nets, which has not been run.
+- Final: the register-file clock leaves come 35.6 ps after the base's mean
+  (run 56 against run 55, limit +25 ps; run 52: +14.0 ps). This is a failure
+  of the project's check, not an open item.
 
 - Base, the RTL before commit 9c3b16f: setup missed by 9.2 ps at SS on 17 endpoints (run 37), input paths
   from `writeback_target` and `writeback_write` across the block to the
@@ -265,9 +264,13 @@ Neither revision is signed off.
   of long M6 and M7 nets is about 30% above the global-route estimate (27 ps on
   one net of the worst path), so the base keeps the stock global route
   (`runs/44_resistance_aware_routing.rst`).
-- Base: the operand read margin is +3.1 ps against 40 ps (run 53; run 37:
-  +23.1 ps, with the port-register skew passing by 0.6 ps at FF and hold at
-  FF by 1.5 ps).
+- Both revisions: the operand read margin is +10.5 ps in the base (run 55)
+  and +19.3 ps in the final revision (run 56) against 40 ps. The RTL before
+  commit 9c3b16f reached +23.1 ps (run 37) and +35.1 ps (run 52). The reads
+  start at the storage registers, whose clocks sit after the mean by design.
+  The ECO stage's operand pass took the final revision from +17.0 to
+  +19.3 ps, and it found no cell left to swap on the worst paths of either
+  revision.
 - Base: the ECO stages of commits bab9341 and 46392f6 have run on run 26's
   route (runs 31, 32 and 37), not inside one `make signoff` of a clean
   checkout. The slew repair's route of two nets takes 52 minutes and 34 GB, so
@@ -314,6 +317,5 @@ Neither revision is signed off.
 - signoff's IR and power checks count each SRAM at its Liberty power on the
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
-- `runs/signoff.csv` holds run 53's figures for the base (`signoff run
-  --record` in run 53's clone) and run 52's for the final revision (with the
-  flow of commit 6f1b0d9).
+- `runs/signoff.csv` holds run 55's figures for the base and run 56's for the
+  final revision (`signoff run --record` in each build's clone).

@@ -459,13 +459,16 @@ if {[llength $operand_swaps] > 0 && $operand_hold_after < min($operand_hold_befo
 # buffer captures and launches later, so the swap is kept only where, over the whole design:
 # the TNS is better and the worst setup slack no worse; the worst hold slack stays at or above
 # the lesser of its figure before and the hold floor; the operand outputs' worst setup slack
-# stays at or above the lesser of its figure before and the operand margin; and no register
+# stays at or above the lesser of its figure before and the operand margin, or, where the swap
+# makes the worst setup slack better, at or above the operand floor (sign-off's setup comes
+# before the project's operand target, which is an open item); and no register
 # comes later than the mean (of every register here, which read 2.7 ps more than sign-off's
 # port-register figure on run 53's base) by more than the skew limit, 8.8 ps inside sign-off's
 # 58.8 ps. Up to three passes, each over the endpoints that still miss. On run 54's route of the final
 # revision the worst paths ended at register word 26's data pins, 7.7 ps short, behind a gate
 # whose registers launch the operand reads with 106 ps to spare.
 set skew_operand_margin 45.0
+set skew_operand_floor 10.0
 set skew_late_limit 50.0
 set skew_trials 40
 
@@ -526,7 +529,8 @@ for {set skew_pass 1} {$skew_pass <= 3} {incr skew_pass} {
     set after [list [sta::worst_slack -max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::worst_slack -min] [operand_slack] [latest_over_mean]]
     lassign $after wns2 tns2 whs2 operand2 late2
     set keep [expr {$tns2 > $tns && $wns2 >= $wns && $whs2 >= min($whs, $hold_floor) && \
-      $operand2 >= min($operand, $skew_operand_margin) && $late2 <= $skew_late_limit}]
+      ($operand2 >= min($operand, $skew_operand_margin) || ($operand2 >= $skew_operand_floor && $wns2 > $wns)) && \
+      $late2 <= $skew_late_limit}]
     if {!$keep} {
       $buffer swapMaster $master
     } else {

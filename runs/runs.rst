@@ -97,6 +97,8 @@ did not reach the stage that gives the figure.
    55   9c3b16f  signoff    -42.8       -4.05      +14.7     0         0         9,696        51.9%
    56   9c3b16f  eco        -5.0        -0.03      +5.3      \-        0         \-           \-
    56   9c3b16f  signoff    -2.9        -0.01      +14.3     0         0         10,352       54.6%
+   57   9c3b16f  eco        -0.3        -0.00      +5.3      \-        0         \-           \-
+   57   9c3b16f  signoff    +0.6        0.0        +14.3     0         0         10,352       54.6%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -278,3 +280,5 @@ ECO), the ECO stage of commit 2d3301c (``eco``, over the stage's extraction)
 and sign-off. Run 56 (``56_final_swaps_again.rst``) is run 54's route of the
 final revision with the threshold-voltage swaps of commit eebc854 in place of
 its first ones (``eco``; commit 2d3301c gives the same figures), and sign-off.
+Run 57 (``57_final_skew_floor.rst``) is the same database with the swaps of
+commit 7ae3ae3 (the flavour step's operand floor) and sign-off.

@@ -34,9 +34,9 @@ history_unit-final,first_restore_cycles,5
 history_unit-final,hold_slack_ns,0.005323
 history_unit-final,max_delays_ns,1.176
 history_unit-final,period_ns,1.176
-history_unit-final,power_mw,78.7576
+history_unit-final,power_mw,78.7551
 history_unit-final,retire_rate,4
-history_unit-final,setup_slack_ns,-0.002922
+history_unit-final,setup_slack_ns,0.000648
 history_unit-final,synth_cells,65075
 history_unit-final,timed_endpoints,34560
 history_unit-final,walk_overhead_cycles,4

@@ -18,16 +18,15 @@ are later than the specification allows. Run 52, a later build with its own
 clock gates for the parity slices, reads ``SIGNOFF PASS``
 (``runs/50_fitted_rc_final_route.rst``); this record has not been written
 again for it. Runs 35 and 52 are of the RTL before commit 9c3b16f, which
-changed the retire and walk control. The final revision of that RTL, run 56
+changed the retire and walk control. The final revision of that RTL, run 57
 (run 54's route, ``runs/54_final_locked_grt_repair.rst``, with the swaps of
-commit eebc854, ``runs/56_final_swaps_again.rst``), reads ``SIGNOFF FAIL``.
-Setup at SS misses by 2.9 ps on 8 endpoints (TNS -0.01 ns), into register
-word 26's storage from ``writeback_valid[2]``. Every other class passes, with
-the port-register skew at 31.3, 30.0 and 33.2 ps and hold at +14.3, +10.4 and
-+5.3 ps. ``make targets`` reads an operand read margin of +19.3 ps and
-register-file clock leaves 35.6 ps after the base's mean of run 55 (limit
-+25 ps). The four-state, scan-shift, scan-reset, pin-order and floorplan
-comparisons pass. The sections below describe run 35.
+commit 7ae3ae3, ``runs/57_final_skew_floor.rst``), reads ``SIGNOFF PASS``
+with 28 checks. Setup at SS is +0.6 ps, the port-register skew is 30.8, 29.3
+and 32.9 ps, and hold is +14.3, +10.4 and +5.3 ps. ``make targets`` reads an
+operand read margin of +15.0 ps (limit 40 ps) and register-file clock leaves
+37.1 ps after the base's mean of run 55 (limit +25 ps). The four-state,
+scan-shift, scan-reset, pin-order and floorplan comparisons pass on run 56,
+the same netlist and wiring. The sections below describe run 35.
 
 The final revision against the base
 -----------------------------------

@@ -15,19 +15,19 @@ metadata and the saved values.
 The picture is the base revision's final database of run 55 (SRAM columns on
 the west, register file along the east edge, control between them), of the
 RTL of commit 9c3b16f. The final revision, with register parity, has the
-same outline, pins, macros and grid (`doc/layout_final.png`, run 56, of the
+same outline, pins, macros and grid (`doc/layout_final.png`, run 57, of the
 same RTL, with the parity slices on clock gates of their own).
 
-Neither revision is signed off with the RTL of this commit. The base (run 55)
-reads `SIGNOFF OPEN`: setup at SS misses by 42.8 ps, an open item, and
-every other class passes. The final revision (run 56) reads `SIGNOFF FAIL`:
-setup at SS misses by 2.9 ps on 8 endpoints, and every other class passes.
-Both fall short of the last sign-offs of the RTL before commit 9c3b16f, which
-changed the retire and walk control of both revisions: the base's run 37
-(-9.2 ps at SS, `SIGNOFF OPEN`) and the final revision's run 52 (`SIGNOFF
-PASS`, not one `make signoff` of a clean checkout). The project's own operand
-read margin misses 40 ps in both revisions, and the final revision's
-register-file clock leaves come later than the base's by more than its limit.
+With the RTL of this commit, the final revision reads `SIGNOFF PASS` (run 57,
+setup at SS +0.6 ps, not one `make signoff` of a clean checkout). The base is
+not signed off (run 55). It reads `SIGNOFF OPEN`: setup at SS misses by
+42.8 ps, an open item, and every other class passes. The base falls short of
+its last sign-off of the RTL before commit 9c3b16f, which changed the retire
+and walk control of both revisions: run 37, -9.2 ps at SS, `SIGNOFF OPEN`.
+The project's own operand read margin misses 40 ps in both revisions: +10.5
+and +15.0 ps, against run 37's +23.1 and run 52's +35.1 ps. The final
+revision's register-file clock leaves come later than the base's by more
+than their limit.
 Every open item stands in `signoff/pending` with its figure and cause, and the
 closure records say what was closed and how (`doc/closure/base.rst`,
 `doc/closure/final.rst`).
@@ -62,12 +62,14 @@ The base's figures of this RTL are run 55: the global routes of run 53 (one
 locked-legaliser repair of commit c02cda7, routed, then the ECO stage of
 commit 2d3301c, the final stage, views, `signoff run --record` and the
 project's checks in the same clone (`runs/55_base_locked_grt_route.rst`).
-The final revision's are run 56: run 54's route (run 53's tree and global
+The final revision's are run 57: run 54's route (run 53's tree and global
 routes of the final revision, the same locked-legaliser repair and a detailed
 route at 11 threads), then the ECO stage's slew and hold session of commit
-c02cda7 and the threshold-voltage swaps of commit eebc854 (commit 2d3301c
-gives the same figures), views, sign-off and checks
-(`runs/54_final_locked_grt_repair.rst`, `runs/56_final_swaps_again.rst`). Neither is one `make signoff` of a clean
+c02cda7 and the threshold-voltage swaps of commit 7ae3ae3, views and sign-off
+(`runs/54_final_locked_grt_repair.rst`, `runs/57_final_skew_floor.rst`). Its
+four-state, scan, pin-order and floorplan checks ran on run 56, the same
+netlist and wiring with the swaps of commit eebc854
+(`runs/56_final_swaps_again.rst`). Neither is one `make signoff` of a clean
 checkout of this commit. The other two columns are of the RTL before commit
 9c3b16f.
 
@@ -90,20 +92,20 @@ at global routing. Run 35
 (`runs/35_final_eco.rst`, shared clock gates and the stock global route) is
 the final revision's earlier build. Both revisions' rows in `runs/signoff.csv`
 come from `signoff run --record`: the base's of run 55 and the final's of
-run 56. Short excerpts of both sign-off runs are in
-`doc/signoff/` (run 55) and `doc/signoff/final/` (run 56). The design is one flat level, so
+run 57. Short excerpts of both sign-off runs are in
+`doc/signoff/` (run 55) and `doc/signoff/final/` (run 57). The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 55 | Final, run 56 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
+| Target | Limit | Base, run 55 | Final, run 57 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -42.8 ps, 362 endpoints (TNS -4.05 ns) | -2.9 ps, 8 endpoints (TNS -0.01 ns) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +63.9, +89.6 ps | +67.1, +92.6 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +10.5 ps | +19.3 ps | +23.1 ps | +35.1 ps | signoff slack |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -42.8 ps, 362 endpoints (TNS -4.05 ns) | +0.6 ps (0 endpoints) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +63.9, +89.6 ps | +65.0, +92.0 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +10.5 ps | +15.0 ps | +23.1 ps | +35.1 ps | signoff slack |
 | Hold at SS, TT, FF (`func`) | slack >= 0 | +14.7, +7.9, +2.8 ps | +14.3, +10.4, +5.3 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +411.6 ps, hold as `func` | setup +455.5 ps, hold +11.8, +10.4, +5.3 ps | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +10.5 ps | +19.3 ps | +23.1 ps | +35.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (358.7 ps mean) | +35.6 ps (fails; 394.3 ps, against run 55's base) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 45.2, 43.2, 44.9 ps at SS, TT, FF | 31.3, 30.0, 33.2 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
+| Setup and hold in `shift` | slack >= 0 | setup +411.6 ps, hold as `func` | setup +455.5 ps, hold +13.0, +10.4, +5.3 ps | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +10.5 ps | +15.0 ps | +23.1 ps | +35.1 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (358.7 ps mean) | +37.1 ps (fails; against run 55's base, 358.7 ps) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 45.2, 43.2, 44.9 ps at SS, TT, FF | 30.8, 29.3, 32.9 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
 | Clock-pin slew at TT | <= 60 ps | 44.3 ps | 42.6 ps | 46.8 ps | 35.2 ps | signoff clocks |
 | Signal slew | Liberty's (320 ps) | pass, worst 304.7 ps at SS | pass, worst 307.2 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | pass | pass | signoff electrical |
@@ -121,10 +123,10 @@ signoff times the whole block flat, with the SRAMs by their Liberty.
 | Placed utilization, cells | reported | 51.9%, 67,678 | 54.6%, 70,957 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
-| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,087, 350 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
-| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | pass, the cut-reset copy fails | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
-| Four-state reset | no unknown control output | pass | pass | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (setup open) | `SIGNOFF FAIL` (setup) | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
+| Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes on run 56 (7 x 1,087, 350 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
+| Resets after a scan test | `machine_check` low, error log at 0 | not applicable | pass on run 56, the cut-reset copy fails | not applicable | pass in run 49, the cut-reset copy fails; not run on run 52 | `scripts/check_scan_shift.sh --after-reset` |
+| Four-state reset | no unknown control output | pass | pass on run 56 | pass | pass (run 49; not run on run 52) | `scripts/check_four_state.sh` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (setup open) | `SIGNOFF PASS` | `SIGNOFF OPEN` | `SIGNOFF PASS` | signoff |
 
 The base's figures against run 32 (the same wires): the swaps of the
 registers and the clock gate that end the failing paths took setup at SS from
@@ -169,7 +171,7 @@ commit 022557e runs that repair only where a pin is over its limit, and
 commit 46392f6 lets the swaps take the register or clock gate at the end of a
 failing path. Run 37 is the base's build of commit 46392f6 on run 32's
 slew-repaired route. The hand-off views (`make views`) were last made from
-run 55 for the base and run 56 for the final revision, both of the RTL of
+run 55 for the base and run 57 for the final revision, both of the RTL of
 commit 9c3b16f.
 
 ## Build and test
@@ -215,7 +217,9 @@ no `tests/fixtures/`.
 
 ## Open items
 
-Neither revision is signed off.
+The base is not signed off. The final revision signs off (run 57), but not
+from one `make signoff VARIANT=final` of a clean checkout, and
+`signoff run --release` has not been run on it.
 
 - Base (run 55, `runs/55_base_locked_grt_route.rst`): setup at SS misses by
   42.8 ps on 362 endpoints (TNS -4.05 ns), worst from `writeback_target[6]`
@@ -233,17 +237,16 @@ Neither revision is signed off.
   base, that combination has reached only the global-routing stage (run 51:
   -18.1 ps over the fitted estimate) and has not been routed. The RTL before
   commit 9c3b16f reached -9.2 ps (run 37).
-- Final (run 56, `runs/56_final_swaps_again.rst`): setup at SS misses by
-  2.9 ps on 8 endpoints (TNS -0.01 ns). This is a failure, not an open item.
-  The paths run from `writeback_valid[2]` into register word 26's storage.
-  Every cell on them is SLVT, and one BUFx5 (`place18792`) into 27 loads
-  takes its last gate to 125 ps with the wire. The ECO stage's flavour step
-  took the stage from -9.7 to -5.0 ps. A second slower clock buffer would have
-  reached -0.5 ps, but it would have cost 5.5 ps of operand margin, and the
-  step undid it. A stronger driver there needs a new route of the changed
-  nets, which has not been run.
-- Final: the register-file clock leaves come 35.6 ps after the base's mean
-  (run 56 against run 55, limit +25 ps; run 52: +14.0 ps). This is a failure
+- Final (run 57, `runs/57_final_skew_floor.rst`): setup at SS passes by
+  0.6 ps. The paths from `writeback_valid[2]` into register word 26's storage
+  have every cell SLVT, and one BUFx5 (`place18792`) into 27 loads takes its
+  last gate to 125 ps with the wire. The ECO stage closes them by clocking
+  register gate 26's part of the tree later (`delaybuf_25_clk` and
+  `clkbuf_leaf_18_clk` a flavour slower), which costs the operand reads
+  launched there 5.5 ps. A stronger driver on that net needs a new route of
+  the changed nets, which has not been run.
+- Final: the register-file clock leaves come 37.1 ps after the base's mean
+  (run 57 against run 55, limit +25 ps; run 52: +14.0 ps). This is a failure
   of the project's check, not an open item.
 
 - Base, the RTL before commit 9c3b16f: setup missed by 9.2 ps at SS on 17 endpoints (run 37), input paths
@@ -265,12 +268,12 @@ Neither revision is signed off.
   one net of the worst path), so the base keeps the stock global route
   (`runs/44_resistance_aware_routing.rst`).
 - Both revisions: the operand read margin is +10.5 ps in the base (run 55)
-  and +19.3 ps in the final revision (run 56) against 40 ps. The RTL before
+  and +15.0 ps in the final revision (run 57) against 40 ps. The RTL before
   commit 9c3b16f reached +23.1 ps (run 37) and +35.1 ps (run 52). The reads
   start at the storage registers, whose clocks sit after the mean by design.
-  The ECO stage's operand pass took the final revision from +17.0 to
-  +19.3 ps, and it found no cell left to swap on the worst paths of either
-  revision.
+  The ECO stage's operand pass took the final revision from +17.0 to +19.3 ps
+  (run 56), and it found no cell left to swap on the worst paths of either
+  revision. The flavour step then gave up 4.3 ps of it to close setup (run 57).
 - Base: the ECO stages of commits bab9341 and 46392f6 have run on run 26's
   route (runs 31, 32 and 37), not inside one `make signoff` of a clean
   checkout. The slew repair's route of two nets takes 52 minutes and 34 GB, so
@@ -317,5 +320,5 @@ Neither revision is signed off.
 - signoff's IR and power checks count each SRAM at its Liberty power on the
   workload with nothing added, which is above the specification's 3 mW (Power
   grid), so the drop is judged on the safe side.
-- `runs/signoff.csv` holds run 55's figures for the base and run 56's for the
+- `runs/signoff.csv` holds run 55's figures for the base and run 57's for the
   final revision (`signoff run --record` in each build's clone).

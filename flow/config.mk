@@ -111,6 +111,15 @@ endif
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
+# ECO stage (Makefile, target eco): the early-storage-clock step of flow/eco_vt.tcl takes, in
+# the base, the register gates whose storage reads under the operand target, and in the final
+# revision, whose storage clocks are held to the base's, every gate
+ifeq ($(FLOW_VARIANT),final)
+export ECO_EARLY_STORAGE = all
+else
+export ECO_EARLY_STORAGE = operand
+endif
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 

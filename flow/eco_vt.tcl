@@ -14,7 +14,9 @@
 # (port-register skew), and where that is not enough, their clock gate and the gate's delay
 # stages move to SLVT too, ahead of the setup swaps. After the setup swaps, a register that
 # still ends a miss may take a later capture clock from one clock buffer moved a flavour slower
-# (useful skew by flavour), where the design's figures allow it.
+# (useful skew by flavour), where the design's figures allow it. Last, the storage clocks and the
+# clocks of the registers that launch operand reads move a flavour faster where the design's
+# figures allow it (operand read margin, register-file clock leaves).
 # Hold is not repaired here. A pass that slowed cells on hold paths by one flavour stopped the
 # session in run 16 (an assertion in sta::Path::prevArc, expanding a hold path found after the
 # setup swaps), so this session swaps for setup only; where an endpoint misses hold over the
@@ -546,6 +548,216 @@ for {set skew_pass 1} {$skew_pass <= 3} {incr skew_pass} {
 }
 puts "eco_vt: useful skew by flavour: [llength $skew_tried] buffers tried, $skew_kept kept"
 report_state "after the skew swaps"
+
+# early storage clocks (operand read margin and register-file clock leaves)
+# The operand outputs start at the storage registers, and the specification holds the final
+# revision's storage clocks within 25 ps of the base's at the slow corner, while the writes into
+# the storage end at the same clock pins. Each register gate's tree is tried one flavour faster,
+# gate by gate, in order of the gate's worst operand slack: first the gate with its delay stages
+# (flow/clock_taps.tcl), then each buffer below the gate from the top, each as one trial, which
+# changes no wire. The storage behind a swap launches its reads and captures its writes
+# earlier, so a trial is kept only where, over the whole design: the worst setup slack stays at
+# or above the lesser of its figure before and the setup margin, and the TNS is no worse; the
+# worst hold slack stays at or above the lesser of its figure before and the hold floor; the
+# operand outputs' worst setup slack is no worse; and no storage clock comes earlier than the
+# mean of the registers by more than the skew limit, nor any register later. The final
+# revision's storage clocks are held to the base's (register-file clock leaves), so the base
+# takes a gate's trials only while its storage still reads with less than the operand target's
+# slack (ECO_EARLY_STORAGE = operand, flow/config.mk), and the final revision every gate (all).
+# On run 57's signed-off final revision the worst operand read came from register gate 27's
+# storage, whose gate and tree were LVT with 31.7 ps of write slack. On the same route with this
+# step (run 59) the register-file clock leaves came from 395.8 to 376.2 ps, the operand read
+# margin from +15.0 to +22.8 ps and setup at SS from +0.6 to +7.5 ps at sign-off; the limit is
+# then register word 19, whose writes take no earlier clock. On the base's run 55 route (run 60)
+# most trials made the TNS of the writes into the storage worse and were undone: +10.5 to +14.6 ps.
+
+# each register gate's storage clock pins
+set early_pins {}
+foreach item [storage_arrivals] {
+  set gate [clock_gate_of [lindex $item 0]]
+  if {$gate ne "NULL"} {
+    dict lappend early_pins $gate [lindex $item 0]
+  }
+}
+
+# the worst setup slack of the paths from a gate's storage
+proc gate_storage_slack {pins} {
+  set slack 1e9
+  foreach clock_pin $pins {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction==output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+  }
+  return $slack
+}
+
+set early_gates {}
+dict for {gate pins} $early_pins {
+  dict set early_gates $gate [gate_storage_slack $pins]
+}
+
+# the buffers below a clock gate that drive a net, from the top, breadth first
+proc gate_tree_buffers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          # the tree builder's dummy loads (clkload*) drive nothing and gain nothing
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend found $inst
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc storage_figures {} {
+  set times [lmap item [storage_arrivals] {lindex $item 1}]
+  set registers [lmap item [register_arrivals] {lindex $item 1}]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  return [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] \
+    [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$registers] - $mean}]]
+}
+
+set early_kept 0
+set early_trials 0
+set early_tried {}
+lassign [slvt_count] cells slvt
+
+# one trial: the group's cells one flavour faster, kept under the terms above
+proc early_trial {group label} {
+  global early_kept early_trials early_tried slvt cells slvt_cap setup_margin hold_floor skew_late_limit
+  set swaps {}
+  foreach inst $group {
+    lappend early_tried $inst
+    set to [flavour [[$inst getMaster] getName] fastest]
+    if {$to ne ""} {
+      lappend swaps [list $inst [$inst getMaster] $to]
+    }
+  }
+  if {[llength $swaps] == 0 || 100.0 * ($slvt + [llength $swaps]) / $cells > $slvt_cap} {
+    return
+  }
+  incr early_trials
+  set wns [sta::worst_slack -max]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set whs [sta::worst_slack -min]
+  set operand [operand_slack]
+  foreach item $swaps {
+    [lindex $item 0] swapMaster [lindex $item 2]
+  }
+  set wns2 [sta::worst_slack -max]
+  set tns2 [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set whs2 [sta::worst_slack -min]
+  set operand2 [operand_slack]
+  lassign [storage_figures] storage_mean2 early2 late2
+  set keep [expr {$wns2 >= min($wns, $setup_margin) && $tns2 >= $tns - 0.01 && \
+    $whs2 >= min($whs, $hold_floor) && $operand2 >= $operand && \
+    $early2 >= -$skew_late_limit && $late2 <= $skew_late_limit}]
+  if {$keep} {
+    incr early_kept [llength $swaps]
+    incr slvt [llength $swaps]
+  } else {
+    foreach item $swaps {
+      [lindex $item 0] swapMaster [lindex $item 1]
+    }
+  }
+  puts [format "eco_vt: early clocks: %s (%d cells, %s): worst %+.1f to %+.1f ps, TNS %.1f to %.1f ps, hold %+.1f to %+.1f ps, operand %+.1f to %+.1f ps, storage mean %.1f ps, earliest storage %+.1f and latest register %+.1f ps from the mean, %s" \
+    [[lindex $group 0] getName] [llength $swaps] $label $wns $wns2 $tns $tns2 $whs $whs2 \
+    $operand $operand2 $storage_mean2 $early2 $late2 [expr {$keep ? "kept" : "undone"}]]
+}
+
+# the port budgets follow the registers' mean arrival (at_mean_arrival), which the swaps move, so
+# the constraints are read again ahead of the step, after each gate and after the step, and the
+# trials are judged against budgets as sign-off sets them. After this step's swaps on run 54's
+# route of the final revision, with the constraints read only once, the session read -0.2 ps of
+# setup and +27.3 ps on the operand outputs; read again over the same arrivals, +4.3 and +26.0 ps
+proc budgets_again {} {
+  uplevel #0 [list source $::env(HISTORY_UNIT_SDC)]
+}
+budgets_again
+report_state "before the early clocks, the constraints read again"
+lassign [storage_figures] storage_mean
+puts [format "eco_vt: early storage clocks: storage mean %.1f ps, operand %+.1f ps before" $storage_mean [operand_slack]]
+set early_mode $::env(ECO_EARLY_STORAGE)
+if {$early_mode ni {operand all}} {
+  error "ECO_EARLY_STORAGE is operand or all, not $early_mode"
+}
+foreach {gate gate_slack} [lsort -stride 2 -index 1 -real $early_gates] {
+  if {$early_mode eq "operand"} {
+    set slack [gate_storage_slack [dict get $early_pins $gate]]
+    if {$slack >= $operand_target} {
+      puts [format "eco_vt: early storage clocks: %s's storage reads with %+.1f ps, over the operand target" \
+        [$gate getName] $slack]
+      continue
+    }
+  }
+  set label [format "gate's storage slack %+.1f ps" $gate_slack]
+  foreach group [concat [list [concat [gate_delay_stages $gate] [list $gate]]] [gate_tree_buffers $gate]] {
+    if {$early_mode eq "operand" && [gate_storage_slack [dict get $early_pins $gate]] >= $operand_target} {
+      break
+    }
+    early_trial $group $label
+  }
+  budgets_again
+}
+lassign [storage_figures] storage_mean
+puts [format "eco_vt: early storage clocks: %d trials, %d cells to SLVT, storage mean %.1f ps, operand %+.1f ps" \
+  $early_trials $early_kept $storage_mean [operand_slack]]
+
+# early operand launches
+# Operand reads also start at registers outside the storage (the read lines, on the ungated
+# tree), whose clock-to-output and clock the swaps above leave alone. For each operand path still
+# under the operand target, worst first, the register that launches it is tried one flavour
+# faster, then each buffer of its branch (branch_buffers), each as one trial under the same terms.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set trials_before $early_trials
+  set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -sort_by_slack \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $operand_target]
+  set starts {}
+  set start_pins {}
+  foreach path $paths {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port] && [lsearch -exact $start_pins $pin] < 0} {
+      lappend start_pins $pin
+      lappend starts [list $pin [get_property $path slack]]
+    }
+  }
+  set paths {}
+  foreach item $starts {
+    lassign $item pin slack
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set label [format "launches an operand read with %+.1f ps" $slack]
+    if {[lsearch -exact $early_tried $inst] < 0} {
+      early_trial [list $inst] $label
+    }
+    foreach buffer [branch_buffers $pin] {
+      if {[lsearch -exact $early_tried $buffer] < 0} {
+        early_trial [list $buffer] $label
+      }
+    }
+  }
+  budgets_again
+  if {$early_trials == $trials_before} {
+    break
+  }
+}
+budgets_again
+puts [format "eco_vt: early clocks: %d trials, %d cells to SLVT, operand %+.1f ps" \
+  $early_trials $early_kept [operand_slack]]
+report_state "after the early storage clocks"
 
 lassign [slvt_count] cells slvt
 puts [format "eco_vt: %d setup swaps; SLVT %d of %d standard cells (%.1f%%)" \

@@ -99,6 +99,12 @@ did not reach the stage that gives the figure.
    56   9c3b16f  signoff    -2.9        -0.01      +14.3     0         0         10,352       54.6%
    57   9c3b16f  eco        -0.3        -0.00      +5.3      \-        0         \-           \-
    57   9c3b16f  signoff    +0.6        0.0        +14.3     0         0         10,352       54.6%
+   58   9c3b16f  eco        -0.2        -0.00      +5.3      \-        0         \-           \-
+   58   9c3b16f  signoff    +6.0        0.0        +10.7     0         0         10,352       54.6%
+   59   9c3b16f  eco        +5.4        0.0        +5.3      \-        0         \-           \-
+   59   9c3b16f  signoff    +7.5        0.0        +10.7     0         0         10,352       54.6%
+   60   9c3b16f  eco        -40.5       -3.28      +2.8      \-        0         \-           \-
+   60   9c3b16f  signoff    -41.1       -3.48      +18.3     0         0         9,696        51.9%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -282,3 +288,9 @@ final revision with the threshold-voltage swaps of commit eebc854 in place of
 its first ones (``eco``; commit 2d3301c gives the same figures), and sign-off.
 Run 57 (``57_final_skew_floor.rst``) is the same database with the swaps of
 commit 7ae3ae3 (the flavour step's operand floor) and sign-off.
+
+Runs 58 and 59 (``58_final_early_clocks.rst``) are run 54's route of the
+final revision with the threshold-voltage swaps and the early-clock steps:
+run 58 with a first form of the step that read the port budgets once, and
+run 59 with the step of commit 4f54992. Run 60 (``60_base_early_clocks.rst``)
+is run 55's route of the base with the same step.

@@ -13,9 +13,9 @@ history_unit-base,first_restore_cycles,5
 history_unit-base,hold_slack_ns,0.002829
 history_unit-base,max_delays_ns,1.176
 history_unit-base,period_ns,1.176
-history_unit-base,power_mw,77.6804
+history_unit-base,power_mw,77.7318
 history_unit-base,retire_rate,4
-history_unit-base,setup_slack_ns,-0.042829
+history_unit-base,setup_slack_ns,-0.041135
 history_unit-base,synth_cells,59476
 history_unit-base,timed_endpoints,32030
 history_unit-base,walk_overhead_cycles,4
@@ -31,12 +31,12 @@ history_unit-final,die_area_um2,25682.9
 history_unit-final,excepted_endpoints,8132
 history_unit-final,exceptions,14
 history_unit-final,first_restore_cycles,5
-history_unit-final,hold_slack_ns,0.005323
+history_unit-final,hold_slack_ns,0.005306
 history_unit-final,max_delays_ns,1.176
 history_unit-final,period_ns,1.176
-history_unit-final,power_mw,78.7551
+history_unit-final,power_mw,79.0569
 history_unit-final,retire_rate,4
-history_unit-final,setup_slack_ns,0.000648
+history_unit-final,setup_slack_ns,0.007467
 history_unit-final,synth_cells,65075
 history_unit-final,timed_endpoints,34560
 history_unit-final,walk_overhead_cycles,4

@@ -10,47 +10,48 @@ run 37. The base revision is **not signed off**: sign-off reads
 ``SIGNOFF OPEN`` with setup at SS open, and the operand read margin misses
 the specification. Run 37 is of the RTL before commit 9c3b16f, which changed
 the retire and walk control (``runs/53_retire_walk_mend.rst``). The latest
-build of that RTL, run 55 (below), reads ``SIGNOFF OPEN``, and the tables and
-lists that follow it describe run 37.
+build of the RTL of commit 9c3b16f, run 60 (below), reads ``SIGNOFF OPEN``,
+and the tables and lists that follow it describe run 37.
 
-Run 55: the RTL of commit 9c3b16f
+Run 60: the RTL of commit 9c3b16f
 ---------------------------------
 
-Run 55 is the global routes of run 53 (one ``make signoff NUM_CORES=11`` of a
-clean clone of commit 9c3b16f) through the locked-legaliser repair of commit
-c02cda7, their detailed route, the ECO stage of commit 2d3301c, the final
-stage, views, ``signoff run --record`` and the project's checks in the same
-clone (``runs/55_base_locked_grt_route.rst``). Figures are signoff's unless a
-project script is named.
+Run 53 is one ``make signoff NUM_CORES=11`` of a clean clone of commit
+9c3b16f. Run 60 takes run 53's global routes through the locked-legaliser
+repair of commit c02cda7, their detailed route (run 55), the ECO stage with
+the threshold-voltage swaps of commit 4f54992, the final stage, views,
+``signoff run --record`` and the project's checks in the same clone
+(``runs/55_base_locked_grt_route.rst``, ``runs/60_base_early_clocks.rst``).
+Figures are signoff's unless a project script is named.
 
-.. table:: Base revision, run 55
+.. table:: Base revision, run 60
 
    ==================================  ==========================  ==================================
-   Figure                              Limit                       Run 55
+   Figure                              Limit                       Run 60
    ==================================  ==========================  ==================================
-   Setup at SS, TT, FF (``func``)      slack >= 0                  -42.8, +63.9, +89.6 ps
-   Failing endpoints, TNS at SS        none                        362, -4.05 ns
-   Operand outputs at SS               slack >= 0                  +10.5 ps
-   Hold at SS, TT, FF (``func``)       slack >= 0                  +14.7, +7.9, +2.8 ps
+   Setup at SS, TT, FF (``func``)      slack >= 0                  -41.1, +64.5, +89.5 ps
+   Failing endpoints, TNS at SS        none                        320, -3.48 ns
+   Operand outputs at SS               slack >= 0                  +14.6 ps
+   Hold at SS, TT, FF (``func``)       slack >= 0                  +18.3, +8.3, +2.8 ps
    Setup, hold in ``shift`` at SS, FF  slack >= 0                  +411.6 ps, +2.8 ps (FF)
-   Port-register clocks from the mean  58.8 ps at every corner     45.2, 43.2, 44.9 ps
+   Port-register clocks from the mean  58.8 ps at every corner     46.0, 43.6, 45.1 ps
    Clock-pin slew at TT                60 ps                       44.3 ps
    Signal slew                         320 ps                      none over, worst 304.7 ps (SS)
    IR drop, VDD and VSS                3%                          2.08%, 1.94%
    Power on the workload at TT         reported                    77.7 mW
    Routing, DRC, LVS                   clean                       0 violations, pass, pass
    Wire length, vias                   reported                    860.8 mm, 1,100,596
-   Operand read margin at SS           40 ps                       +10.5 ps (``make targets``)
-   SLVT share                          32%                         30.7% (``make targets``)
+   Operand read margin at SS           40 ps                       +14.6 ps (``make targets``)
+   SLVT share                          32%                         31.0% (``make targets``)
    Starting, placed utilization        48%, reported               44.1%, 51.9%
    Scan shift, four-state reset        pass                        pass, pass
    ==================================  ==========================  ==================================
 
-Against run 37, the detailed route of run 55 read -65.7 ps before the ECO
-stage (run 26: -18.1 ps). The locked-legaliser repair's global routes had
-read -31.1 ps over the kit's RC. The ECO stage's swaps found no cell left to
-move on the failing paths. The port-register skew passes: the late-gate step
-moved the clock gate and delay stages of register gates 4, 26 and 30 to SLVT.
+Against run 37, the detailed route read -65.7 ps before the ECO stage (run 26:
+-18.1 ps). The locked-legaliser repair's global routes had read -31.1 ps over
+the kit's RC. The ECO stage's swaps find no cell left to move on the failing
+paths. Its early-clock step kept few trials, since an earlier storage clock
+makes the failing writes into the storage worse.
 
 Signed-off figures
 ------------------

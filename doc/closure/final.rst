@@ -18,15 +18,17 @@ are later than the specification allows. Run 52, a later build with its own
 clock gates for the parity slices, reads ``SIGNOFF PASS``
 (``runs/50_fitted_rc_final_route.rst``); this record has not been written
 again for it. Runs 35 and 52 are of the RTL before commit 9c3b16f, which
-changed the retire and walk control. The final revision of that RTL, run 57
-(run 54's route, ``runs/54_final_locked_grt_repair.rst``, with the swaps of
-commit 7ae3ae3, ``runs/57_final_skew_floor.rst``), reads ``SIGNOFF PASS``
-with 28 checks. Setup at SS is +0.6 ps, the port-register skew is 30.8, 29.3
-and 32.9 ps, and hold is +14.3, +10.4 and +5.3 ps. ``make targets`` reads an
-operand read margin of +15.0 ps (limit 40 ps) and register-file clock leaves
-37.1 ps after the base's mean of run 55 (limit +25 ps). The four-state,
-scan-shift, scan-reset, pin-order and floorplan comparisons pass on run 56,
-the same netlist and wiring. The sections below describe run 35.
+changed the retire and walk control. The final revision of the RTL of
+commit 9c3b16f, run 59 (run 54's route, ``runs/54_final_locked_grt_repair.rst``,
+with the threshold-voltage swaps of commit 4f54992,
+``runs/58_final_early_clocks.rst``), reads ``SIGNOFF PASS`` with 28 checks.
+Setup at SS is +7.5 ps, the port-register skew is 36.7, 32.8 and 34.7 ps, and
+hold is +10.7, +9.8 and +5.3 ps. ``make targets`` reads an operand read margin
+of +22.8 ps (limit 40 ps) and register-file clock leaves 20.4 ps after the
+base's mean of run 60 (limit +25 ps). The four-state, scan-shift and
+scan-reset checks pass on run 59; the pin-order and floorplan comparisons
+pass on run 56, whose placement is the same. The sections below describe
+run 35.
 
 The final revision against the base
 -----------------------------------

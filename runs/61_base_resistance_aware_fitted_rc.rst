@@ -82,6 +82,32 @@ and 20 of the crossbar's held data:
    eco_skew: with the 75 buffers worst -15.1 ps, TNS -389.2 ps; without them worst -38.2 ps, TNS -1417.2 ps: kept
 
 The new route of the 104 changed nets began at 09:37. It is the tree's leaf
-nets, with the new buffers. This session ended with it still converging:
-2,033, 458, 369, 55 and 27 violations after the first five iterations,
-about ten minutes an iteration.
+nets, with the new buffers. It took 1 h 33 min and ended with 0 violations
+(2,033, 458, 369, 55 and 27 after the first five iterations). Over the
+extraction of the new route, the threshold-voltage session then reads
+(commit 4f54992, ``ECO_EARLY_STORAGE = operand``):
+
+.. code-block:: text
+
+   eco_vt: after the setup swaps
+   worst slack max -18.7
+   worst slack min -5.3
+   eco_vt: useful skew by flavour: 7 buffers tried, 5 kept
+   eco_vt: before the early clocks, the constraints read again
+   worst slack max -11.9
+   eco_vt: early storage clocks: 44 trials, 54 cells to SLVT, storage mean 357.7 ps, operand +28.4 ps
+   eco_vt: early clocks: 56 trials, 61 cells to SLVT, operand +35.2 ps
+   eco_vt: after the early storage clocks
+   worst slack max -8.8
+   worst slack min -5.3
+   tns max -11.4
+   eco_vt: 509 setup swaps; SLVT 18493 of 64927 standard cells (28.5%)
+
+The ECO stage ended at 11:25. Against run 60's session (-40.5 ps, TNS
+-3.28 ns, operand +14.0 ps), the session reads -8.8 ps of setup with a TNS of
+-11.4 ps. It also reads +35.2 ps on the operand outputs. Hold reads -5.3 ps
+at FF: the new route took it from +5.0 to -1.6 ps, and the setup swaps took
+it to -5.3 ps. This session swaps for setup only, and nothing repairs hold
+after it. These are the session's own figures. The final stage, views,
+``make targets``, sign-off and the project's checks had not finished when
+this session ended, so the run has no sign-off figures.

@@ -107,6 +107,7 @@ did not reach the stage that gives the figure.
    60   9c3b16f  signoff    -41.1       -3.48      +18.3     0         0         9,696        51.9%
    61   9c3b16f  grt        +3.1        0.0        +10.0     0         \-        \-           \-
    61   9c3b16f  route      -27.7       -1.06      +5.0      \-        0         \-           \-
+   61   9c3b16f  eco        -8.8        -0.01      -5.3      \-        0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -300,5 +301,7 @@ is run 55's route of the base with the same step.
 Run 61 (``61_base_resistance_aware_fitted_rc.rst``) is run 53's tree of the
 base through the final revision's global-routing settings (resistance-aware
 routing of the critical nets, the repair over the fitted RC) and the
-locked-legaliser repair (``grt``, over the fitted estimate), and their
-detailed route (``route``, over the ECO stage's extraction, before the ECO).
+locked-legaliser repair (``grt``, over the fitted estimate), their detailed
+route (``route``, over the ECO stage's extraction, before the ECO) and the ECO
+stage of commit 4f54992 (``eco``, over the stage's extraction; its hold is at
+FF), without sign-off.

@@ -108,6 +108,20 @@ The ECO stage ended at 11:25. Against run 60's session (-40.5 ps, TNS
 -11.4 ps. It also reads +35.2 ps on the operand outputs. Hold reads -5.3 ps
 at FF: the new route took it from +5.0 to -1.6 ps, and the setup swaps took
 it to -5.3 ps. This session swaps for setup only, and nothing repairs hold
-after it. These are the session's own figures. The final stage, views,
-``make targets``, sign-off and the project's checks had not finished when
-this session ended, so the run has no sign-off figures.
+after it. Views, ``make targets`` and ``signoff run signoff/history_unit.toml
+--record`` followed (sign-off ended 11:54):
+
+.. code-block:: text
+
+   FAIL    operand read margin +35.9 ps (registers.operand_line[918]$_SDFFE_PP0P_/QN to operand_data[59]), limit +40.0 ps
+   figure  register-file clock leaves 332.6 min, 357.5 mean, 392.4 max ps over 2048 pins
+   fail hold/func/TT: -0.002446 ns (at least 0), registers.operand_line[187]$_SDFFE_PP0P_/QN to registers.operand_line[318]$_SDFFE_PP0P_/SI; 1 of 15661 endpoints miss, by 0.002446 ns in all
+   fail hold/func/FF: -0.005253 ns (at least 0), registers.operand_line[187]$_SDFFE_PP0P_/QN to registers.operand_line[318]$_SDFFE_PP0P_/SI; 4 of 15661 endpoints miss, by 0.009745 ns in all
+   fail setup/func/SS: -0.009475 ns (at least 0), writeback_valid[0] to registers.slice[39].bit_slice.word[25].value$_DFF_P_/D; 6 of 15665 endpoints miss, by 0.01384 ns in all
+   SIGNOFF FAIL history_unit-base (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is -9.5 ps on 6 endpoints (run 37: -9.2 ps on 17), and the
+operand read margin is +35.9 ps. Hold fails at TT and FF on scan connections
+between read lines, the same misses that the session read, so the run does
+not replace run 60 as the base's build. The project's checks did not run on
+it.

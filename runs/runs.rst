@@ -108,6 +108,7 @@ did not reach the stage that gives the figure.
    61   9c3b16f  grt        +3.1        0.0        +10.0     0         \-        \-           \-
    61   9c3b16f  route      -27.7       -1.06      +5.0      \-        0         \-           \-
    61   9c3b16f  eco        -8.8        -0.01      -5.3      \-        0         \-           \-
+   61   9c3b16f  signoff    -9.5        -0.01      \-        0         0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -304,4 +305,4 @@ routing of the critical nets, the repair over the fitted RC) and the
 locked-legaliser repair (``grt``, over the fitted estimate), their detailed
 route (``route``, over the ECO stage's extraction, before the ECO) and the ECO
 stage of commit 4f54992 (``eco``, over the stage's extraction; its hold is at
-FF), without sign-off.
+FF), and sign-off, whose hold fails at TT and FF.

@@ -204,10 +204,10 @@ from one `make signoff VARIANT=final` of a clean checkout, and
   the critical nets, the repair over the fitted RC) gave a route that read
   better than its stage (run 54: -40.3 ps over the stage, -17.8 ps routed).
   On the base they give -27.7 ps routed before the ECO stage, and the ECO
-  stage's session reads -8.8 ps of setup with hold at -5.3 ps at FF (run 61,
-  `runs/61_base_resistance_aware_fitted_rc.rst`). That build has not been
-  signed off, so `flow/config.mk` still gives the settings to the final
-  revision only.
+  stage reaches -9.5 ps of setup at SS at sign-off, with hold failing by
+  5.3 ps at FF on scan connections (run 61,
+  `runs/61_base_resistance_aware_fitted_rc.rst`), so `flow/config.mk` still
+  gives the settings to the final revision only.
   The RTL before commit 9c3b16f reached -9.2 ps (run 37).
 - Both revisions: the operand read margin misses 40 ps. It is +14.6 ps in the
   base (run 60) and +22.8 ps in the final revision (run 59). The RTL before

@@ -17,10 +17,9 @@
 # (useful skew by flavour), where the design's figures allow it. Last, the storage clocks and the
 # clocks of the registers that launch operand reads move a flavour faster where the design's
 # figures allow it (operand read margin, register-file clock leaves).
-# Hold is not repaired here. A pass that slowed cells on hold paths by one flavour stopped the
-# session in run 16 (an assertion in sta::Path::prevArc, expanding a hold path found after the
-# setup swaps), so this session swaps for setup only; where an endpoint misses hold over the
-# extraction, flow/eco_slew.tcl repairs it with buffers before the swaps.
+# Hold: where an endpoint misses hold over the extraction, flow/eco_slew.tcl repairs it with
+# buffers before the swaps; where the swaps leave an endpoint under the hold target, cells on its
+# path and clock move a flavour, one trial at a time (flow/eco_hold.tcl), after the swaps.
 # It reads 5_4_eco_slew.odb, the routed database after the slew repair (flow/eco_slew.tcl), with
 # the parasitics that flow/eco_extract.tcl extracted from it, and writes 5_route.odb, which the
 # final stage then takes.
@@ -464,14 +463,17 @@ if {[llength $operand_swaps] > 0 && $operand_hold_after < min($operand_hold_befo
 # stays at or above the lesser of its figure before and the operand margin, or, where the swap
 # makes the worst setup slack better, at or above the operand floor (sign-off's setup comes
 # before the project's operand target, which is an open item); and no register
-# comes later than the mean (of every register here, which read 2.7 ps more than sign-off's
-# port-register figure on run 53's base) by more than the skew limit, 8.8 ps inside sign-off's
-# 58.8 ps. Up to three passes, each over the endpoints that still miss. On run 54's route of the final
+# comes later than the mean (of every register here) by more than the skew limit, 4.8 ps inside
+# sign-off's 58.8 ps. The session's figure reads above sign-off's port-register figure: by 2.7 ps
+# on run 53's base, and by 2.9 ps on run 61's (+48.9 against 46.0 ps, register word 25), whose
+# one large setup miss at sign-off (-9.5 ps, a write into register word 25) had been left by a
+# trial that a limit of 50 ps stopped at +52.9 ps. Up to three passes, each over the endpoints
+# that still miss. On run 54's route of the final
 # revision the worst paths ended at register word 26's data pins, 7.7 ps short, behind a gate
 # whose registers launch the operand reads with 106 ps to spare.
 set skew_operand_margin 45.0
 set skew_operand_floor 10.0
-set skew_late_limit 50.0
+set skew_late_limit 54.0
 set skew_trials 40
 
 proc latest_over_mean {} {
@@ -758,6 +760,9 @@ budgets_again
 puts [format "eco_vt: early clocks: %d trials, %d cells to SLVT, operand %+.1f ps" \
   $early_trials $early_kept [operand_slack]]
 report_state "after the early storage clocks"
+
+# hold after the swaps (flow/eco_hold.tcl)
+source $::env(HISTORY_UNIT_FLOW)/eco_hold.tcl
 
 lassign [slvt_count] cells slvt
 puts [format "eco_vt: %d setup swaps; SLVT %d of %d standard cells (%.1f%%)" \

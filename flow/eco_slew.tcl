@@ -26,6 +26,8 @@
 # the repair had not changed, beside a new hold buffer. The session then lists the nets of every
 # such pin in 5_4_eco_access.new and stops; the Makefile adds them to 5_4_eco_access.txt and runs
 # the session again, which takes their wires out with the others (up to three attempts).
+# Operand launches: where ECO_LAUNCH_SIZING is 1, the registers that launch the worst operand
+# reads are sized up (flow/eco_size.tcl), and their clock leaves are routed again with the others.
 # Useful skew: registers that end setup misses get a delay buffer on their clock pin where their
 # clock, the paths that start at them and their data pin's hold allow it (flow/eco_skew.tcl);
 # the leaf nets and the new clock nets are routed again with the others. In run 52 it took
@@ -96,7 +98,13 @@ puts "eco_slew: [llength $access_nets] nets of pins without an access point to r
 # useful skew at the registers that end setup misses (flow/eco_skew.tcl)
 source $::env(HISTORY_UNIT_FLOW)/eco_skew.tcl
 set skew_taken [skew_select]
-if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0 && [llength $skew_taken] == 0} {
+# stronger operand launches where ECO_LAUNCH_SIZING is 1 (flow/eco_size.tcl)
+set size_launch $::env(ECO_LAUNCH_SIZING)
+if {$size_launch ni {0 1}} {
+  error "ECO_LAUNCH_SIZING is 0 or 1, not $size_launch"
+}
+set size_nets {}
+if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0 && [llength $skew_taken] == 0 && !$size_launch} {
   puts "eco_slew: nothing to repair; the routed database is kept as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slew.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_slew.sdc
@@ -147,6 +155,12 @@ set hold_worst [sta::worst_slack -min]
 set hold_repair [expr {$hold_worst < 0}]
 puts [format "eco_slew: %d skew buffers; worst hold slack %.1f ps%s" [llength $skew_added] $hold_worst \
   [expr {$hold_repair ? ", to be repaired" : ""}]]
+if {$size_launch} {
+  source $::env(HISTORY_UNIT_FLOW)/eco_size.tcl
+  size_launches
+  set hold_worst [sta::worst_slack -min]
+  set hold_repair [expr {$hold_worst < 0}]
+}
 
 # the clock network stays as routed: registers, clock gates and clock buffers are not resized
 # or moved
@@ -219,7 +233,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 eco_report "after repair (extracted parasitics; placement estimates on the changed nets)"
-set marker_nets [concat [lmap net $reroute {$net getName}] $access_nets $skew_nets]
+set marker_nets [concat [lmap net $reroute {$net getName}] $access_nets $skew_nets $size_nets]
 
 set added 0
 set resized 0

@@ -109,6 +109,8 @@ did not reach the stage that gives the figure.
    61   9c3b16f  route      -27.7       -1.06      +5.0      \-        0         \-           \-
    61   9c3b16f  eco        -8.8        -0.01      -5.3      \-        0         \-           \-
    61   9c3b16f  signoff    -9.5        -0.01      \-        0         0         \-           \-
+   62   9c3b16f  eco        -6.4        -0.01      +1.0      \-        0         \-           \-
+   62   9c3b16f  signoff    -6.2        -0.01      +12.9     0         0         9,464        50.9%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -306,3 +308,8 @@ locked-legaliser repair (``grt``, over the fitted estimate), their detailed
 route (``route``, over the ECO stage's extraction, before the ECO) and the ECO
 stage of commit 4f54992 (``eco``, over the stage's extraction; its hold is at
 FF), and sign-off, whose hold fails at TT and FF.
+
+Run 62 (``62_base_hold_mend.rst``) is run 61's route of the base after the
+slew and hold session, through the threshold-voltage session of commit
+1701049 (the hold mend and the wider skew limit; ``eco``, over the stage's
+extraction, its hold at FF), the final stage, views and sign-off.

@@ -4,22 +4,22 @@ history_unit-base,bench_history_depth,192
 history_unit-base,bench_walk_cycles,52
 history_unit-base,bench_workload_cycles,2000
 history_unit-base,bench_workload_retired,8000
-history_unit-base,cell_area_um2,9696.14
+history_unit-base,cell_area_um2,9463.75
 history_unit-base,core_area_um2,24320.2
 history_unit-base,die_area_um2,25682.9
 history_unit-base,excepted_endpoints,7558
 history_unit-base,exceptions,14
 history_unit-base,first_restore_cycles,5
-history_unit-base,hold_slack_ns,0.002829
+history_unit-base,hold_slack_ns,0.001007
 history_unit-base,max_delays_ns,1.176
 history_unit-base,period_ns,1.176
-history_unit-base,power_mw,77.7318
+history_unit-base,power_mw,77.0383
 history_unit-base,retire_rate,4
-history_unit-base,setup_slack_ns,-0.041135
+history_unit-base,setup_slack_ns,-0.006193
 history_unit-base,synth_cells,59476
 history_unit-base,timed_endpoints,32030
 history_unit-base,walk_overhead_cycles,4
-history_unit-base,wire_length_um,860762
+history_unit-base,wire_length_um,848405
 history_unit-final,bench_first_restore_cycles,5
 history_unit-final,bench_history_depth,192
 history_unit-final,bench_walk_cycles,52

@@ -2,7 +2,8 @@ Base revision closure
 =====================
 
 The base revision is the history unit without register protection, frozen at
-commit a9fdea3 in a die of 127.448 x 201.517 um. Its best routed database is
+commit a9fdea3 in a die of 127.448 x 201.517 um. Of the RTL before commit
+9c3b16f, its best routed database is
 run 26's (one ``make signoff`` from a clean checkout of commit 474bfc9), taken
 through the slew repair of commit bab9341 (a new route of two nets, run 32)
 and the threshold-voltage swaps of commit 46392f6, views and sign-off as
@@ -10,48 +11,52 @@ run 37. The base revision is **not signed off**: sign-off reads
 ``SIGNOFF OPEN`` with setup at SS open, and the operand read margin misses
 the specification. Run 37 is of the RTL before commit 9c3b16f, which changed
 the retire and walk control (``runs/53_retire_walk_mend.rst``). The latest
-build of the RTL of commit 9c3b16f, run 60 (below), reads ``SIGNOFF OPEN``,
-and the tables and lists that follow it describe run 37.
+build of the RTL of commit 9c3b16f, run 62 (below), reads ``SIGNOFF OPEN``
+with setup at SS open, and the tables and lists that follow it describe
+run 37.
 
-Run 60: the RTL of commit 9c3b16f
+Run 62: the RTL of commit 9c3b16f
 ---------------------------------
 
 Run 53 is one ``make signoff NUM_CORES=11`` of a clean clone of commit
-9c3b16f. Run 60 takes run 53's global routes through the locked-legaliser
-repair of commit c02cda7, their detailed route (run 55), the ECO stage with
-the threshold-voltage swaps of commit 4f54992, the final stage, views,
-``signoff run --record`` and the project's checks in the same clone
-(``runs/55_base_locked_grt_route.rst``, ``runs/60_base_early_clocks.rst``).
+9c3b16f. Run 61 takes run 53's tree through the resistance-aware global
+route and the repair over the fitted RC, the locked-legaliser repair and the
+detailed route, and the ECO stage's slew and hold session with its new route
+(``runs/61_base_resistance_aware_fitted_rc.rst``). Run 62 takes that
+database through the threshold-voltage session of commit 1701049, with its
+hold mend, the final stage, views, ``signoff run --record`` and the
+project's checks in the same clone (``runs/62_base_hold_mend.rst``).
 Figures are signoff's unless a project script is named.
 
-.. table:: Base revision, run 60
+.. table:: Base revision, run 62
 
    ==================================  ==========================  ==================================
-   Figure                              Limit                       Run 60
+   Figure                              Limit                       Run 62
    ==================================  ==========================  ==================================
-   Setup at SS, TT, FF (``func``)      slack >= 0                  -41.1, +64.5, +89.5 ps
-   Failing endpoints, TNS at SS        none                        320, -3.48 ns
-   Operand outputs at SS               slack >= 0                  +14.6 ps
-   Hold at SS, TT, FF (``func``)       slack >= 0                  +18.3, +8.3, +2.8 ps
-   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +411.6 ps, +2.8 ps (FF)
-   Port-register clocks from the mean  58.8 ps at every corner     46.0, 43.6, 45.1 ps
-   Clock-pin slew at TT                60 ps                       44.3 ps
-   Signal slew                         320 ps                      none over, worst 304.7 ps (SS)
-   IR drop, VDD and VSS                3%                          2.08%, 1.94%
-   Power on the workload at TT         reported                    77.7 mW
+   Setup at SS, TT, FF (``func``)      slack >= 0                  -6.2, +54.3, +84.6 ps
+   Failing endpoints, TNS at SS        none                        3, -0.010 ns
+   Operand outputs at SS               slack >= 0                  +37.1 ps
+   Hold at SS, TT, FF (``func``)       slack >= 0                  +12.9, +7.0, +1.0 ps
+   Setup, hold in ``shift`` at SS, FF  slack >= 0                  +415.4 ps, +1.0 ps (FF)
+   Port-register clocks from the mean  58.8 ps at every corner     50.2, 36.6, 30.7 ps
+   Clock-pin slew at TT                60 ps                       48.9 ps
+   Signal slew                         320 ps                      none over, worst 318.0 ps (SS)
+   IR drop, VDD and VSS                3%                          2.06%, 1.94%
+   Power on the workload at TT         reported                    77.0 mW
    Routing, DRC, LVS                   clean                       0 violations, pass, pass
-   Wire length, vias                   reported                    860.8 mm, 1,100,596
-   Operand read margin at SS           40 ps                       +14.6 ps (``make targets``)
-   SLVT share                          32%                         31.0% (``make targets``)
-   Starting, placed utilization        48%, reported               44.1%, 51.9%
+   Wire length, vias                   reported                    848.4 mm, 1,151,101
+   Operand read margin at SS           40 ps                       +37.1 ps (``make targets``)
+   SLVT share                          32%                         28.5% (``make targets``)
+   Starting, placed utilization        48%, reported               44.1%, 50.9%
    Scan shift, four-state reset        pass                        pass, pass
    ==================================  ==========================  ==================================
 
-Against run 37, the detailed route read -65.7 ps before the ECO stage (run 26:
--18.1 ps). The locked-legaliser repair's global routes had read -31.1 ps over
-the kit's RC. The ECO stage's swaps find no cell left to move on the failing
-paths. Its early-clock step kept few trials, since an earlier storage clock
-makes the failing writes into the storage worse.
+The one path that misses by more than a picosecond runs from
+``writeback_valid[0]`` through the write decode to register word 25's data
+pin, every cell SLVT. Word 25's storage clock is already the latest of the
+port registers (50.2 ps after their mean at SS), so a later capture clock has
+8.6 ps of the skew limit left. Run 60, on the stock global route with the
+kit's RC, read -41.1 ps.
 
 Signed-off figures
 ------------------

@@ -111,17 +111,18 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # ECO stage (Makefile, target eco): the early-storage-clock step of flow/eco_vt.tcl takes, in
 # the base, the register gates whose storage reads under the operand target, and in the final
-# revision, whose storage clocks are held to the base's, every gate. flow/eco_slew.tcl sizes up
-# the registers that launch the worst operand reads (flow/eco_size.tcl) in the final revision,
-# whose writes into register word 19 leave its storage clocks no room to come earlier (run 59);
-# the base's early storage clocks took its margin to +37.1 ps without it (run 62)
+# revision, whose storage clocks are held to the base's, every gate.
+# flow/eco_slew.tcl sizes up the registers that launch the worst operand reads
+# (flow/eco_size.tcl) only where ECO_LAUNCH_SIZING is 1, which neither revision sets: on run 54's
+# route of the final revision (run 63, commit fab4d6e) it took the operand read margin from
+# +22.8 to +30.5 ps, but the new route of the sized registers' clock leaves broke the clock-pin
+# slew limit at TT (77.05 ps against 60 ps, four registers on one leaf of register gate 16)
 ifeq ($(FLOW_VARIANT),final)
 export ECO_EARLY_STORAGE = all
-export ECO_LAUNCH_SIZING = 1
 else
 export ECO_EARLY_STORAGE = operand
-export ECO_LAUNCH_SIZING = 0
 endif
+export ECO_LAUNCH_SIZING ?= 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -111,6 +111,9 @@ did not reach the stage that gives the figure.
    61   9c3b16f  signoff    -9.5        -0.01      \-        0         0         \-           \-
    62   9c3b16f  eco        -6.4        -0.01      +1.0      \-        0         \-           \-
    62   9c3b16f  signoff    -6.2        -0.01      +12.9     0         0         9,464        50.9%
+   63   9c3b16f  eco        +5.7        0.0        +3.2      \-        0         \-           \-
+   63   9c3b16f  signoff    +5.1        0.0        +17.2     0         0         10,354       54.6%
+   64   9c3b16f  eco        +5.7        0.0        +3.2      \-        0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -313,3 +316,9 @@ Run 62 (``62_base_hold_mend.rst``) is run 61's route of the base after the
 slew and hold session, through the threshold-voltage session of commit
 1701049 (the hold mend and the wider skew limit; ``eco``, over the stage's
 extraction, its hold at FF), the final stage, views and sign-off.
+
+Runs 63 and 64 (``63_final_launch_sizing.rst``) are run 54's route of the
+final revision through the ECO stage of commit fab4d6e, with the operand
+launches sized up and their nets routed again (``eco``, over the stage's
+extraction, its hold at FF), and sign-off, whose clock-pin slew fails at TT;
+run 64 is the same database with the operand swaps kept, not signed off.

@@ -80,31 +80,31 @@ of runs 60 and 59. Short excerpts of both sign-off runs are in `doc/signoff/`
 (run 60) and `doc/signoff/final/` (run 59). The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 60 | Final, run 59 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
+| Target | Limit | Base, run 62 | Final, run 59 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -41.1 ps, 320 endpoints (TNS -3.48 ns) | +7.5 ps (0 endpoints) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +64.5, +89.5 ps | +67.8, +93.9 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +14.6 ps | +22.8 ps | +23.1 ps | +35.1 ps | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +18.3, +8.3, +2.8 ps | +10.7, +9.8, +5.3 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +411.6 ps, hold as `func` | setup +455.5 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +14.6 ps | +22.8 ps | +23.1 ps | +35.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (355.8 ps mean) | +20.4 ps (376.2 ps, against run 60's base, 355.8 ps) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 46.0, 43.6, 45.1 ps at SS, TT, FF | 36.7, 32.8, 34.7 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 44.3 ps | 42.2 ps | 46.8 ps | 35.2 ps | signoff clocks |
-| Signal slew | Liberty's (320 ps) | pass, worst 304.7 ps at SS | pass, worst 307.2 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -6.2 ps, 3 endpoints (TNS -0.010 ns) | +7.5 ps (0 endpoints) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +54.3, +84.6 ps | +67.8, +93.9 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +37.1 ps | +22.8 ps | +23.1 ps | +35.1 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +12.9, +7.0, +1.0 ps | +10.7, +9.8, +5.3 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +415.4 ps, hold as `func` | setup +455.5 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +37.1 ps | +22.8 ps | +23.1 ps | +35.1 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (360.4 ps mean) | +20.4 ps (376.2 ps, against run 60's base, 355.8 ps) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 50.2, 36.6, 30.7 ps at SS, TT, FF | 36.7, 32.8, 34.7 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 48.9 ps | 42.2 ps | 46.8 ps | 35.2 ps | signoff clocks |
+| Signal slew | Liberty's (320 ps) | pass, worst 318.0 ps at SS | pass, worst 307.2 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | pass | pass | signoff electrical |
-| Static IR drop, VDD and VSS | <= 3% | 2.08%, 1.94% | 2.19%, 1.95% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 860.8 mm | 0; 917.1 mm | 0; 834.3 mm | 0 | signoff routing |
+| Static IR drop, VDD and VSS | <= 3% | 2.06%, 1.94% | 2.19%, 1.95% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
+| Routing on M2 to M7 | no violation | 0; 848.4 mm | 0; 917.1 mm | 0; 834.3 mm | 0 | signoff routing |
 | DRC, LVS | clean | both pass | both pass | both pass | both pass | signoff drc, lvs |
 | Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical (against run 60) | reference | identical | signoff frozen, `make pin_order` |
 | Macros and grid against the base | identical | reference | identical | reference | identical | `make frozen_floorplan` |
 | Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.7 mW | 79.1 mW | 77.1 mW | 78.8 mW | signoff power |
+| Power on the workload at TT | reported | 77.0 mW | 79.1 mW | 77.1 mW | 78.8 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
 | Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
-| SLVT share | <= 32% of cells | 31.0% | 28.5% | 27.2% | 28.8% | `make targets` |
+| SLVT share | <= 32% of cells | 28.5% | 28.5% | 27.2% | 28.8% | `make targets` |
 | Starting utilization | <= 48% | 44.1% | 47.2% | 44.1% | 47.0% | `make utilization` |
-| Placed utilization, cells | reported | 51.9%, 67,678 | 54.6%, 70,957 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
+| Placed utilization, cells | reported | 50.9%, 64,927 | 54.6%, 70,957 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 | Scan | 8 chains | passes (7 x 1,009 core flops, 280 ring flops) | passes (7 x 1,087, 350 ring flops) | passes (7 x 1,009 core flops, 280 ring flops) | passes in run 49 (7 x 1,087, 350 ring flops); not run on run 52 | `scripts/check_scan_shift.sh` |
@@ -157,7 +157,7 @@ KLayout, Verilator and Icarus Verilog.
 | `VARIANT=final` | Any target below for the final revision: `make final_sources VARIANT=final` applies `eco/final/*.patch` to a copy of `rtl/`, `tb/` and `model/` under `build/final/src`, and the flow's results go to `build/flow/results/asap7/history_unit/final`. `make frozen_floorplan VARIANT=final` compares its macros and VDD/VSS grid with the base's placed database (`scripts/compare_floorplan.py`), and `make frozen_floorplan_bad_input VARIANT=final` moves a macro and expects it to fail. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), then one more setup and hold repair whose legaliser moves only the cells that it adds or resizes (`flow/grt_locked_repair.tcl`, which keeps the stage's result as `5_1_grt_stage.odb`), and detailed routing, each from the saved database of the one before. |
-| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin, the buffers kept only if the worst setup slack and the TNS both read better with them than without them (`flow/eco_skew.tcl`); in the final revision, the registers that launch operand reads under 45 ps one size up (SDFHx1 to SDFHx2), register by register, each kept only where its output gains and setup, TNS, hold and the operand slack read no worse (`flow/eco_size.tcl`, `ECO_LAUNCH_SIZING` in `flow/config.mk`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), swaps for setup and for the operand outputs, a clock buffer a flavour slower above a register that still misses setup (useful skew), then each register gate's tree and the clocks of the registers that launch operand reads a flavour faster, trial by trial, each kept only where setup, TNS, hold, the operand slack and the skew limit hold with the port budgets read again (in the base only while a gate's storage reads under the operand target, `ECO_EARLY_STORAGE` in `flow/config.mk`), and last, for each endpoint under 3 ps of hold at FF, the cells of its data path a flavour slower and its capture clock a flavour faster, trial by trial under the same terms (`flow/eco_hold.tcl`). Then fill, GDS and the final reports. |
+| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin, the buffers kept only if the worst setup slack and the TNS both read better with them than without them (`flow/eco_skew.tcl`); where `ECO_LAUNCH_SIZING=1` is given (neither revision sets it: its run 63, at commit fab4d6e, broke the clock-pin slew limit), the registers that launch operand reads under 45 ps one size up (SDFHx1 to SDFHx2), register by register, each kept only where its output gains and setup, TNS, hold and the operand slack read no worse, their nets and clock leaves routed again with the others (`flow/eco_size.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), swaps for setup and for the operand outputs, a clock buffer a flavour slower above a register that still misses setup (useful skew), then each register gate's tree and the clocks of the registers that launch operand reads a flavour faster, trial by trial, each kept only where setup, TNS, hold, the operand slack and the skew limit hold with the port budgets read again (in the base only while a gate's storage reads under the operand target, `ECO_EARLY_STORAGE` in `flow/config.mk`), and last, for each endpoint under 3 ps of hold at FF, the cells of its data path a flavour slower and its capture clock a flavour faster, trial by trial under the same terms (`flow/eco_hold.tcl`). Then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written by `flow/timing_view.tcl` in a session of its own corner, from the functional constraints without the ports' driving cell), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views/base` or `build/views/final`. |
 | `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |

@@ -24,8 +24,10 @@ with the threshold-voltage swaps of commit 4f54992,
 ``runs/58_final_early_clocks.rst``), reads ``SIGNOFF PASS`` with 28 checks.
 Setup at SS is +7.5 ps, the port-register skew is 36.7, 32.8 and 34.7 ps, and
 hold is +10.7, +9.8 and +5.3 ps. ``make targets`` reads an operand read margin
-of +22.8 ps (limit 40 ps) and register-file clock leaves 20.4 ps after the
-base's mean of run 60 (limit +25 ps). The four-state, scan-shift and
+of +22.8 ps (limit 40 ps) and register-file clock leaves of 376.2 ps, 15.8 ps
+after the mean of run 62, the base's build of record (``make targets`` of
+run 59's database against run 62's report; limit +25 ps; against run 60's
+base, +20.4 ps). The four-state, scan-shift and
 scan-reset checks pass on run 59; the pin-order and floorplan comparisons
 pass on run 56, whose placement is the same. The sections below describe
 run 35.

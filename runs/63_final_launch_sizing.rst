@@ -1,5 +1,5 @@
-Runs 63 and 64: the final revision with sized operand launches
-================================================================
+Runs 63 to 65: the final revision with sized operand launches
+==============================================================
 
 Run 59 signed off the final revision of commit 9c3b16f (run 54's route) with
 an operand read margin of +22.8 ps. The worst reads came from register word
@@ -133,3 +133,27 @@ kept, but they read the operand outputs at +24.6 ps before and after them:
 The session ended at the same +29.9 ps as run 63, so the change gained
 nothing and is not in the flow. Run 64 was not signed off; its route is run
 63's, with the same clock leaf.
+
+Run 65: this flow without the sizing
+------------------------------------
+
+Run 65 is the threshold-voltage session of commit 1701049 (the hold mend and
+the useful-skew limit of 54 ps, no sizing) on run 54's slew-repaired
+database, the one that run 59 took (``ECO_EARLY_STORAGE = all``). Every line
+that the session printed is the same as run 59's, trial for trial; no trial
+there had come near the skew limit (the latest register read +39.2 ps at
+most). The hold mend then found no endpoint under 3 ps:
+
+.. code-block:: text
+
+   eco_vt: early clocks: 476 trials, 425 cells to SLVT, operand +24.9 ps
+   worst slack max 5.4
+   worst slack min 5.3
+   eco_vt: hold pass 1: 0 register endpoints under +3.0 ps
+   eco_vt: hold mend: 0 trials, 0 kept, worst hold +5.3 ps
+   eco_vt: 330 setup swaps; SLVT 20224 of 70957 standard cells (28.5%)
+
+Run 65 was not taken through the final stage or sign-off; run 59 stays the
+final revision's build of record. ``make targets`` of run 59's database
+against run 62's base report reads the register-file clock leaves +15.8 ps
+after the base's mean (limit +25 ps) and the operand read margin +22.8 ps.

@@ -114,6 +114,7 @@ did not reach the stage that gives the figure.
    63   9c3b16f  eco        +5.7        0.0        +3.2      \-        0         \-           \-
    63   9c3b16f  signoff    +5.1        0.0        +17.2     0         0         10,354       54.6%
    64   9c3b16f  eco        +5.7        0.0        +3.2      \-        0         \-           \-
+   65   9c3b16f  eco        +5.4        0.0        +5.3      \-        0         \-           \-
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -322,3 +323,6 @@ final revision through the ECO stage of commit fab4d6e, with the operand
 launches sized up and their nets routed again (``eco``, over the stage's
 extraction, its hold at FF), and sign-off, whose clock-pin slew fails at TT;
 run 64 is the same database with the operand swaps kept, not signed off.
+Run 65 (same record) is run 54's slew-repaired database, the one of run 59,
+through the threshold-voltage session of commit 1701049 (``eco``), not
+signed off.

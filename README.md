@@ -217,5 +217,7 @@ from one `make signoff VARIANT=final` of a clean checkout, and
 - Neither build is one `make signoff` of a clean checkout. The base's ECO
   stage ran on run 61's route; its route of the changed nets takes about an
   hour and a half and up to 39 GB. The final revision's build of record
-  (run 59) took the threshold-voltage swaps of commit 4f54992, without this
-  commit's hold mend and wider useful-skew limit.
+  (run 59) took the threshold-voltage swaps of commit 4f54992. This
+  commit's session on the same slew-repaired database (run 65, not signed
+  off) made the same swaps, trial for trial, and its hold mend found no
+  endpoint under 3 ps.

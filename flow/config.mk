@@ -117,10 +117,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # route of the final revision (run 63, commit fab4d6e) it took the operand read margin from
 # +22.8 to +30.5 ps, but the new route of the sized registers' clock leaves broke the clock-pin
 # slew limit at TT (77.05 ps against 60 ps, four registers on one leaf of register gate 16)
+# flow/eco_slew.tcl sizes up the logic cells on the worst operand reads (flow/eco_size.tcl, no
+# register and no clock net) where ECO_OPERAND_SIZING is 1, which the final revision sets
 ifeq ($(FLOW_VARIANT),final)
 export ECO_EARLY_STORAGE = all
+export ECO_OPERAND_SIZING ?= 1
 else
 export ECO_EARLY_STORAGE = operand
+export ECO_OPERAND_SIZING ?= 0
 endif
 export ECO_LAUNCH_SIZING ?= 0
 

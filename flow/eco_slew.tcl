@@ -28,6 +28,8 @@
 # the session again, which takes their wires out with the others (up to three attempts).
 # Operand launches: where ECO_LAUNCH_SIZING is 1, the registers that launch the worst operand
 # reads are sized up (flow/eco_size.tcl), and their clock leaves are routed again with the others.
+# Operand read paths: where ECO_OPERAND_SIZING is 1, the logic cells on the worst operand reads
+# are sized up (flow/eco_size.tcl); no clock net changes.
 # Useful skew: registers that end setup misses get a delay buffer on their clock pin where their
 # clock, the paths that start at them and their data pin's hold allow it (flow/eco_skew.tcl);
 # the leaf nets and the new clock nets are routed again with the others. In run 52 it took
@@ -103,8 +105,13 @@ set size_launch $::env(ECO_LAUNCH_SIZING)
 if {$size_launch ni {0 1}} {
   error "ECO_LAUNCH_SIZING is 0 or 1, not $size_launch"
 }
+# stronger operand read paths where ECO_OPERAND_SIZING is 1 (flow/eco_size.tcl)
+set size_logic $::env(ECO_OPERAND_SIZING)
+if {$size_logic ni {0 1}} {
+  error "ECO_OPERAND_SIZING is 0 or 1, not $size_logic"
+}
 set size_nets {}
-if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0 && [llength $skew_taken] == 0 && !$size_launch} {
+if {$slew_count + $cap_count == 0 && !$hold_repair && [llength $reroute] == 0 && [llength $skew_taken] == 0 && !$size_launch && !$size_logic} {
   puts "eco_slew: nothing to repair; the routed database is kept as it is"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_slew.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_slew.sdc
@@ -155,9 +162,16 @@ set hold_worst [sta::worst_slack -min]
 set hold_repair [expr {$hold_worst < 0}]
 puts [format "eco_slew: %d skew buffers; worst hold slack %.1f ps%s" [llength $skew_added] $hold_worst \
   [expr {$hold_repair ? ", to be repaired" : ""}]]
-if {$size_launch} {
+if {$size_launch || $size_logic} {
   source $::env(HISTORY_UNIT_FLOW)/eco_size.tcl
+}
+if {$size_launch} {
   size_launches
+}
+if {$size_logic} {
+  size_operand_cells
+}
+if {$size_launch || $size_logic} {
   set hold_worst [sta::worst_slack -min]
   set hold_repair [expr {$hold_worst < 0}]
 }

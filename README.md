@@ -162,7 +162,7 @@ KLayout, Verilator and Icarus Verilog.
 | `VARIANT=final` | Any target below for the final revision: `make final_sources VARIANT=final` applies `eco/final/*.patch` to a copy of `rtl/`, `tb/` and `model/` under `build/final/src`, and the flow's results go to `build/flow/results/asap7/history_unit/final`. `make frozen_floorplan VARIANT=final` compares its macros and VDD/VSS grid with the base's placed database (`scripts/compare_floorplan.py`), and `make frozen_floorplan_bad_input VARIANT=final` moves a macro and expects it to fail. |
 | `make place` | Synthesis, floorplan with scan insertion, placement (`build/flow`). |
 | `make cts`, `make grt`, `make route` | The clock tree (own set-up and taps, `flow/clock_tree.tcl`, `flow/cts.tcl`), global routing (the 10% most critical nets first and with resistance-aware layer costs, `flow/config.mk`) with a repair of slew, setup and hold over the global routes (`flow/grt_repair.tcl`), then one more setup and hold repair whose legaliser moves only the cells that it adds or resizes (`flow/grt_locked_repair.tcl`, which keeps the stage's result as `5_1_grt_stage.odb`), and detailed routing, each from the saved database of the one before. |
-| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin, the buffers kept only if the worst setup slack and the TNS both read better with them than without them (`flow/eco_skew.tcl`); where `ECO_LAUNCH_SIZING=1` is given (neither revision sets it: its run 63, at commit fab4d6e, broke the clock-pin slew limit), the registers that launch operand reads under 45 ps one size up (SDFHx1 to SDFHx2), register by register, each kept only where its output gains and setup, TNS, hold and the operand slack read no worse, their nets and clock leaves routed again with the others (`flow/eco_size.tcl`); a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), swaps for setup and for the operand outputs, a clock buffer a flavour slower above a register that still misses setup (useful skew), then each register gate's tree and the clocks of the registers that launch operand reads a flavour faster, trial by trial, each kept only where setup, TNS, hold, the operand slack and the skew limit hold with the port budgets read again (in the base only while a gate's storage reads under the operand target, `ECO_EARLY_STORAGE` in `flow/config.mk`), and last, for each endpoint under 3 ps of hold at FF, the cells of its data path a flavour slower and its capture clock a flavour faster, trial by trial under the same terms (`flow/eco_hold.tcl`). Then fill, GDS and the final reports. |
+| `make eco`, `make final` | The ECO stage on the routed database, each step over parasitics extracted in a session of their own by `flow/eco_extract.tcl`: the router's check of the routed original, tile by tile, listing the nets of end-of-line spacing markers between nets (`flow/eco_route_check.tcl`); a delay buffer on the clock pin of each register that ends a setup miss, where its clock stays within 30 ps of the mean, the paths it starts keep 40 ps and its data pin's hold the flow's margin, the buffers kept only if the worst setup slack and the TNS both read better with them than without them (`flow/eco_skew.tcl`); where `ECO_LAUNCH_SIZING=1` is given (neither revision sets it: its run 63, at commit fab4d6e, broke the clock-pin slew limit), the registers that launch operand reads under 45 ps one size up (SDFHx1 to SDFHx2), register by register, each kept only where its output gains and setup, TNS, hold and the operand slack read no worse, their nets and clock leaves routed again with the others (`flow/eco_size.tcl`); in the final revision (`ECO_OPERAND_SIZING` in `flow/config.mk`), the logic cells on operand reads under 50 ps, from the port back, each at up to three larger drives of its family and flavour, the best kept only where its output gains and setup, TNS, hold and the operand slack read no worse, with no register or clock cell changed (`flow/eco_size.tcl`), their nets routed again with the others; a repair of slew and capacitance (10% margins) and, where an endpoint misses hold, of hold to the flow's 10 ps margin (`flow/eco_slew.tcl`, clock cells and nets held), with a new route of only the nets it changed and the listed ones (where that route stops on pins without an access point, DRT-1231, the session lists their nets and runs again with them, up to three attempts), then threshold-voltage swaps by `flow/eco_vt.tcl`, which change no wire: SLVT buffers on the clock branches of registers later than the mean by over 35 ps (below the clock gate, or the leaf and the two levels above it where there is no gate), swaps for setup and for the operand outputs, a clock buffer a flavour slower above a register that still misses setup (useful skew), then each register gate's tree and the clocks of the registers that launch operand reads a flavour faster, trial by trial, each kept only where setup, TNS, hold, the operand slack and the skew limit hold with the port budgets read again (in the base only while a gate's storage reads under the operand target, `ECO_EARLY_STORAGE` in `flow/config.mk`), and last, for each endpoint under 3 ps of hold at FF, the cells of its data path a flavour slower and its capture clock a flavour faster, trial by trial under the same terms (`flow/eco_hold.tcl`). Then fill, GDS and the final reports. |
 | `make views` | GDS, LEF, Liberty (slow and fast, each written by `flow/timing_view.tcl` in a session of its own corner, from the functional constraints without the ports' driving cell), netlist, SPEF, and the SDC of each mode (`func`, `shift`) with its budgets resolved on the final tree (`scripts/write_mode_sdc.tcl`), in `build/views/base` or `build/views/final`. |
 | `make utilization` | Starting utilization of the synthesized netlist, cells and macros over the core area (`scripts/starting_utilization.py`), at most 48%; `make utilization_bad_input` adds ten macros to a copy and expects it to fail. |
 | `make pin_order` | Writes each placed pin's edge, order, layer, position and shape (`scripts/pin_order.py`) and compares them with `doc/pin_order.csv`, which `make pin_order_file` writes from the placed database. `make pin_order_bad_input` moves one pin and expects the comparison to fail. |

@@ -115,6 +115,8 @@ did not reach the stage that gives the figure.
    63   9c3b16f  signoff    +5.1        0.0        +17.2     0         0         10,354       54.6%
    64   9c3b16f  eco        +5.7        0.0        +3.2      \-        0         \-           \-
    65   9c3b16f  eco        +5.4        0.0        +5.3      \-        0         \-           \-
+   66   9c3b16f  eco        +4.8        0.0        +5.5      \-        0         \-           \-
+   66   9c3b16f  signoff    +3.6        0.0        +9.6      0         0         10,362       54.6%
    ===  =======  =========  ==========  =========  ========  ========  ======  ===========  =====
 
 Run 06's DRC column is the router's own count at its last iteration, and its
@@ -326,3 +328,9 @@ run 64 is the same database with the operand swaps kept, not signed off.
 Run 65 (same record) is run 54's slew-repaired database, the one of run 59,
 through the threshold-voltage session of commit 1701049 (``eco``), not
 signed off.
+
+Run 66 (``66_final_operand_logic_sizing.rst``) is run 54's route of the
+final revision through the ECO stage of commit 95b2661, with the logic cells
+on the worst operand reads sized up and their nets routed again (``eco``,
+over the stage's extraction, its hold at FF), the final stage, views and
+sign-off.

@@ -25,19 +25,19 @@ history_unit-final,bench_history_depth,192
 history_unit-final,bench_walk_cycles,52
 history_unit-final,bench_workload_cycles,2000
 history_unit-final,bench_workload_retired,8000
-history_unit-final,cell_area_um2,10352
+history_unit-final,cell_area_um2,10361.8
 history_unit-final,core_area_um2,24320.2
 history_unit-final,die_area_um2,25682.9
 history_unit-final,excepted_endpoints,8132
 history_unit-final,exceptions,14
 history_unit-final,first_restore_cycles,5
-history_unit-final,hold_slack_ns,0.005306
+history_unit-final,hold_slack_ns,0.005497
 history_unit-final,max_delays_ns,1.176
 history_unit-final,period_ns,1.176
-history_unit-final,power_mw,79.0569
+history_unit-final,power_mw,79.01
 history_unit-final,retire_rate,4
-history_unit-final,setup_slack_ns,0.007467
+history_unit-final,setup_slack_ns,0.003608
 history_unit-final,synth_cells,65075
 history_unit-final,timed_endpoints,34560
 history_unit-final,walk_overhead_cycles,4
-history_unit-final,wire_length_um,917150
+history_unit-final,wire_length_um,917220

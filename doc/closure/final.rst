@@ -19,18 +19,17 @@ clock gates for the parity slices, reads ``SIGNOFF PASS``
 (``runs/50_fitted_rc_final_route.rst``); this record has not been written
 again for it. Runs 35 and 52 are of the RTL before commit 9c3b16f, which
 changed the retire and walk control. The final revision of the RTL of
-commit 9c3b16f, run 59 (run 54's route, ``runs/54_final_locked_grt_repair.rst``,
-with the threshold-voltage swaps of commit 4f54992,
-``runs/58_final_early_clocks.rst``), reads ``SIGNOFF PASS`` with 28 checks.
-Setup at SS is +7.5 ps, the port-register skew is 36.7, 32.8 and 34.7 ps, and
-hold is +10.7, +9.8 and +5.3 ps. ``make targets`` reads an operand read margin
-of +22.8 ps (limit 40 ps) and register-file clock leaves of 376.2 ps, 15.8 ps
-after the mean of run 62, the base's build of record (``make targets`` of
-run 59's database against run 62's report; limit +25 ps; against run 60's
-base, +20.4 ps). The four-state, scan-shift and
-scan-reset checks pass on run 59; the pin-order and floorplan comparisons
-pass on run 56, whose placement is the same. The sections below describe
-run 35.
+commit 9c3b16f, run 66 (run 54's route, ``runs/54_final_locked_grt_repair.rst``,
+through the ECO stage of commit 95b2661 with the logic cells on the worst
+operand reads sized up, ``runs/66_final_operand_logic_sizing.rst``), reads
+``SIGNOFF PASS`` with 28 checks. Setup at SS is +3.6 ps, the port-register
+skew is 36.1, 31.3 and 33.3 ps, and hold is +9.6, +5.7 and +5.5 ps.
+``make targets`` reads an operand read margin of +42.6 ps (limit 40 ps) and
+register-file clock leaves of 375.3 ps, 14.9 ps after the mean of run 62, the
+base's build of record (limit +25 ps). The four-state, scan-shift and
+scan-reset checks pass on run 66, and its ``[frozen]`` check finds no change
+of pins or pin order against run 62; the floorplan comparison passes on run
+56, whose floorplan is the same. The sections below describe run 35.
 
 The final revision against the base
 -----------------------------------

@@ -15,19 +15,19 @@ metadata and the saved values.
 The picture is the base revision's final database of run 62 (SRAM columns on
 the west, register file along the east edge, control between them), of the
 RTL of commit 9c3b16f. The final revision, with register parity, has the
-same outline, pins, macros and grid (`doc/layout_final.png`, run 59, of the
+same outline, pins, macros and grid (`doc/layout_final.png`, run 66, of the
 same RTL, with the parity slices on clock gates of their own).
 
-With the RTL of this commit, the final revision reads `SIGNOFF PASS` (run 59,
-setup at SS +7.5 ps), but not from one `make signoff` of a clean checkout.
+With the RTL of this commit, the final revision reads `SIGNOFF PASS` (run 66,
+setup at SS +3.6 ps), but not from one `make signoff` of a clean checkout.
 The base reads `SIGNOFF OPEN` (run 62): setup at SS misses by 6.2 ps on 3
 endpoints, an open item, and every other class passes. The RTL before commit
 9c3b16f, which changed the retire and walk control of both revisions, reached
--9.2 ps in the base (run 37). The project's own operand read margin misses
-40 ps in both revisions: +37.1 ps in the base and +22.8 ps in the final
-revision, against +23.1 and +35.1 ps before commit 9c3b16f (runs 37 and 52).
-The final revision's register-file clock leaves (376.2 ps, run 59) come
-15.8 ps after the base's mean of run 62 (360.4 ps), inside their limit of
+-9.2 ps in the base (run 37). The project's own operand read margin of
+40 ps is met in the final revision, +42.6 ps, and missed in the base,
++37.1 ps, against +35.1 and +23.1 ps before commit 9c3b16f (runs 52 and 37).
+The final revision's register-file clock leaves (375.3 ps, run 66) come
+14.9 ps after the base's mean of run 62 (360.4 ps), inside their limit of
 25 ps.
 Every open item stands in `signoff/pending` with its figure and cause, and the
 closure records say what was closed and how (`doc/closure/base.rst`,
@@ -68,46 +68,47 @@ final stage, views, `signoff run --record` and the project's checks, in a
 copy of that clone (`runs/61_base_resistance_aware_fitted_rc.rst`,
 `runs/62_base_hold_mend.rst`).
 
-The final revision's figures are run 59. Run 54 is run 53's tree and global
+The final revision's figures are run 66. Run 54 is run 53's tree and global
 routes of the final revision, with the same repair and a detailed route at 11
-threads. It then went through the ECO stage's slew and hold session of commit
-c02cda7 and the threshold-voltage swaps of commit 4f54992, views, sign-off and
-the project's checks (`runs/54_final_locked_grt_repair.rst`,
-`runs/58_final_early_clocks.rst`). Its `[frozen]` reference was run 60's base;
-run 63, of the same route and pins, passed `[frozen]` against run 62's.
+threads. Run 66 took that route through this commit's ECO stage, with the
+logic cells on the worst operand reads sized up and a new route of their nets
+at 12 threads, then the final stage, views, `signoff run --record` against
+run 62's base and the project's checks, in run 54's clone
+(`runs/54_final_locked_grt_repair.rst`,
+`runs/66_final_operand_logic_sizing.rst`).
 
 Neither is one `make signoff` of a clean checkout of this commit.
 
 The last two columns are the builds of the RTL before commit 9c3b16f (runs
 37 and 52, `runs/37_eco_endpoint_swaps.rst`, `runs/50_fitted_rc_final_route.rst`).
 Both revisions' rows in `runs/signoff.csv` come from `signoff run --record`
-of runs 62 and 59. Short excerpts of both sign-off runs are in `doc/signoff/`
-(run 62) and `doc/signoff/final/` (run 59). The design is one flat level, so
+of runs 62 and 66. Short excerpts of both sign-off runs are in `doc/signoff/`
+(run 62) and `doc/signoff/final/` (run 66). The design is one flat level, so
 signoff times the whole block flat, with the SRAMs by their Liberty.
 
-| Target | Limit | Base, run 62 | Final, run 59 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
+| Target | Limit | Base, run 62 | Final, run 66 | Base, run 37 (RTL before 9c3b16f) | Final, run 52 (RTL before 9c3b16f) | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS, 850 MHz (`func`) | slack >= 0 | -6.2 ps, 3 endpoints (TNS -0.010 ns) | +7.5 ps (0 endpoints) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
-| Setup at TT, FF (`func`) | slack >= 0 | +54.3, +84.6 ps | +67.8, +93.9 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
-| Operand outputs, setup at SS | slack >= 0 | +37.1 ps | +22.8 ps | +23.1 ps | +35.1 ps | signoff slack |
-| Hold at SS, TT, FF (`func`) | slack >= 0 | +12.9, +7.0, +1.0 ps | +10.7, +9.8, +5.3 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
-| Setup and hold in `shift` | slack >= 0 | setup +415.4 ps, hold as `func` | setup +455.5 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
-| Operand read margin at SS | >= 40 ps | +37.1 ps | +22.8 ps | +23.1 ps | +35.1 ps | `make targets` |
-| Register-file clock leaves against the base | <= +25 ps | (360.4 ps mean) | +15.8 ps (376.2 ps against run 62's base, 360.4 ps; run 60's: +20.4 ps) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
-| Port-register clocks from the mean | 5% of the period (58.8 ps) | 50.2, 36.6, 30.7 ps at SS, TT, FF | 36.7, 32.8, 34.7 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
-| Clock-pin slew at TT | <= 60 ps | 48.9 ps | 42.2 ps | 46.8 ps | 35.2 ps | signoff clocks |
-| Signal slew | Liberty's (320 ps) | pass, worst 318.0 ps at SS | pass, worst 307.2 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
+| Setup at SS, 850 MHz (`func`) | slack >= 0 | -6.2 ps, 3 endpoints (TNS -0.010 ns) | +3.6 ps (0 endpoints) | -9.2 ps, 17 endpoints (TNS -0.06 ns) | +3.8 ps (0 endpoints) | signoff slack |
+| Setup at TT, FF (`func`) | slack >= 0 | +54.3, +84.6 ps | +66.7, +92.7 ps | +66.9, +100.1 ps | +75.1, +108.0 ps | signoff slack |
+| Operand outputs, setup at SS | slack >= 0 | +37.1 ps | +42.6 ps | +23.1 ps | +35.1 ps | signoff slack |
+| Hold at SS, TT, FF (`func`) | slack >= 0 | +12.9, +7.0, +1.0 ps | +9.6, +5.7, +5.5 ps | +16.6, +7.2, +1.6 ps | +11.5, +10.9, +5.1 ps | signoff slack |
+| Setup and hold in `shift` | slack >= 0 | setup +415.4 ps, hold as `func` | setup +453.5 ps, hold as `func` | setup +432.4 ps, hold +8.8, +7.2, +1.5 ps | setup +433.9 ps, hold as `func` | signoff slack |
+| Operand read margin at SS | >= 40 ps | +37.1 ps | +42.6 ps | +23.1 ps | +35.1 ps | `make targets` |
+| Register-file clock leaves against the base | <= +25 ps | (360.4 ps mean) | +14.9 ps (375.3 ps against run 62's base, 360.4 ps) | (run 25: 376.7 ps mean; run 28: 361.8 ps; run 37: 361.6 ps) | +14.0 ps (379.6 ps, against run 44's base, 365.6 ps) | `make targets VARIANT=final` |
+| Port-register clocks from the mean | 5% of the period (58.8 ps) | 50.2, 36.6, 30.7 ps at SS, TT, FF | 36.1, 31.3, 33.3 ps | 46.1, 52.1, 58.2 ps at SS, TT, FF | 48.3, 40.9, 40.3 ps | signoff clocks |
+| Clock-pin slew at TT | <= 60 ps | 48.9 ps | 42.1 ps | 46.8 ps | 35.2 ps | signoff clocks |
+| Signal slew | Liberty's (320 ps) | pass, worst 318.0 ps at SS | pass, worst 307.3 ps at SS | pass, worst 290.4 ps at FF | pass | signoff electrical |
 | Capacitance | Liberty's | pass | pass | pass | pass | signoff electrical |
 | Static IR drop, VDD and VSS | <= 3% | 2.06%, 1.94% | 2.19%, 1.95% | 1.89%, 1.94% | 1.94%, 1.95% | signoff ir |
-| Routing on M2 to M7 | no violation | 0; 848.4 mm | 0; 917.1 mm | 0; 834.3 mm | 0 | signoff routing |
+| Routing on M2 to M7 | no violation | 0; 848.4 mm | 0; 917.2 mm | 0; 834.3 mm | 0 | signoff routing |
 | DRC, LVS | clean | both pass | both pass | both pass | both pass | signoff drc, lvs |
-| Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical (against run 60; run 63, the same pins, against run 62) | reference | identical | signoff frozen, `make pin_order` |
-| Macros and grid against the base | identical | reference | identical | reference | identical | `make frozen_floorplan` |
+| Pins, pin order, outline, M8 and M9 against the base | identical | reference | identical (against run 62) | reference | identical | signoff frozen, `make pin_order` |
+| Macros and grid against the base | identical | reference | identical (run 56, the same floorplan) | reference | identical | `make frozen_floorplan` |
 | Netlist checks (equiv, rtl, structure, crossings, gatesim) | pass | all pass | all pass | all pass | all pass | signoff |
-| Power on the workload at TT | reported | 77.0 mW | 79.1 mW | 77.1 mW | 78.8 mW | signoff power |
+| Power on the workload at TT | reported | 77.0 mW | 79.0 mW | 77.1 mW | 78.8 mW | signoff power |
 | Die area | <= 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | 25,683 um2 | signoff goals |
 | Retirements per cycle, first restore, walk | 3.9, 5, 5 cycles | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | 4.0, 5, 5 | signoff goals, bench of this commit (walk: a fault at the head of a full window, off a row boundary, E53) |
-| SLVT share | <= 32% of cells | 28.5% | 28.5% | 27.2% | 28.8% | `make targets` |
+| SLVT share | <= 32% of cells | 28.5% | 28.2% | 27.2% | 28.8% | `make targets` |
 | Starting utilization | <= 48% | 44.1% | 47.2% | 44.1% | 47.0% | `make utilization` |
 | Placed utilization, cells | reported | 50.9%, 64,927 | 54.6%, 70,957 | 51.5%, 66,985 | 54.2%, 69,991 | signoff placement |
 | Line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | signoff coverage |
@@ -146,7 +147,7 @@ commit 022557e runs that repair only where a pin is over its limit, and
 commit 46392f6 lets the swaps take the register or clock gate at the end of a
 failing path. Run 37 is the base's build of commit 46392f6 on run 32's
 slew-repaired route. The hand-off views (`make views`) were last made from
-run 62 for the base and run 59 for the final revision, both of the RTL of
+run 62 for the base and run 66 for the final revision, both of the RTL of
 commit 9c3b16f.
 
 ## Build and test
@@ -192,7 +193,7 @@ no `tests/fixtures/`.
 
 ## Open items
 
-The base is not signed off. The final revision signs off (run 59), but not
+The base is not signed off. The final revision signs off (run 66), but not
 from one `make signoff VARIANT=final` of a clean checkout, and
 `signoff run --release` has not been run on it.
 
@@ -202,22 +203,15 @@ from one `make signoff VARIANT=final` of a clean checkout, and
   25's data pin, every cell on it SLVT. Word 25's storage clock is already
   the latest of the port registers (50.2 ps after their mean at SS, limit
   58.8 ps). The RTL before commit 9c3b16f reached -9.2 ps (run 37).
-- Both revisions: the operand read margin misses 40 ps. It is +37.1 ps in the
-  base (run 62) and +22.8 ps in the final revision (run 59). The RTL before
-  commit 9c3b16f reached +23.1 and +35.1 ps (runs 37 and 52). The reads start
-  at the storage registers and the read lines, and every cell on the worst
-  paths is SLVT. The ECO stage brings a gate's storage clocks earlier only
-  where the writes into that storage keep their setup, and in the final
-  revision the worst read comes from register word 19, whose writes have no
-  slack left for an earlier clock. Sizing the launching registers up with a
-  new route of their nets (`flow/eco_size.tcl`, run 63 at commit fab4d6e)
-  read +30.5 ps in the final revision, but the new route of one clock leaf
-  broke the clock-pin slew limit at TT (77.05 ps), so the sizing is off in
-  both revisions (`ECO_LAUNCH_SIZING` in `flow/config.mk`).
+- Base: the operand read margin misses 40 ps, +37.1 ps (run 62); the RTL
+  before commit 9c3b16f reached +23.1 ps (run 37). The base's build of record
+  was made without the ECO stage's operand logic sizing
+  (`ECO_OPERAND_SIZING` in `flow/config.mk`), which took the final revision
+  from +22.8 ps (run 59) to +42.6 ps (run 66). Sizing the launching registers
+  up instead (`ECO_LAUNCH_SIZING`, run 63 at commit fab4d6e) read +30.5 ps in
+  the final revision, but the new route of one clock leaf broke the
+  clock-pin slew limit at TT (77.05 ps); it is off in both revisions.
 - Neither build is one `make signoff` of a clean checkout. The base's ECO
-  stage ran on run 61's route; its route of the changed nets takes about an
-  hour and a half and up to 39 GB. The final revision's build of record
-  (run 59) took the threshold-voltage swaps of commit 4f54992. This
-  commit's session on the same slew-repaired database (run 65, not signed
-  off) made the same swaps, trial for trial, and its hold mend found no
-  endpoint under 3 ps.
+  stage ran on run 61's route and the final revision's on run 54's, each in
+  its own clone; a new route of the changed nets takes one to one and three
+  quarter hours and up to 39 GB.

@@ -21,7 +21,21 @@ set size_trials_max 160
 
 source $::env(HISTORY_UNIT_FLOW)/eco_trial.tcl
 
-# the register's worst setup slack at its outputs
+# the worst path to each operand output that reads under the target (ps), worst first
+proc operand_reads_under {target} {
+  return [find_timing_paths -to [get_ports operand_data*] -path_delay max -sort_by_slack \
+    -group_path_count 400 -endpoint_path_count 1 -slack_max $target]
+}
+
+# appends a cell's name to the caller's list unless it is there already or among the tried
+proc add_untried {list_name name tried} {
+  upvar 1 $list_name names
+  if {[lsearch -exact $names $name] < 0 && [lsearch -exact $tried $name] < 0} {
+    lappend names $name
+  }
+}
+
+# the cell's worst setup slack at its outputs
 proc size_output_slack {inst} {
   set slack 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
@@ -46,14 +60,10 @@ proc size_launches {} {
     # the paths are read as names before any swap (a path read before a swap and expanded after
     # it stopped a session in run 16)
     set starts {}
-    foreach path [find_timing_paths -to [get_ports operand_data*] -path_delay max -sort_by_slack \
-        -group_path_count 400 -endpoint_path_count 1 -slack_max $::size_target] {
+    foreach path [operand_reads_under $::size_target] {
       set pin [get_property $path startpoint]
       if {![$pin is_top_level_port]} {
-        set name [[sta::sta_to_db_inst [$pin instance]] getName]
-        if {[lsearch -exact $starts $name] < 0 && [lsearch -exact $tried $name] < 0} {
-          lappend starts $name
-        }
+        add_untried starts [[sta::sta_to_db_inst [$pin instance]] getName] $tried
       }
     }
     puts "eco_size: pass $pass: [llength $starts] registers launch operand reads under +$::size_target ps"
@@ -164,8 +174,7 @@ proc size_operand_cells {} {
     set kept_before $kept
     # the cells are read as names before any swap (flow/eco_size.tcl, size_launches)
     set cells {}
-    set paths [find_timing_paths -to [get_ports operand_data*] -path_delay max -sort_by_slack \
-      -group_path_count 400 -endpoint_path_count 1 -slack_max $::operand_cells_target]
+    set paths [operand_reads_under $::operand_cells_target]
     foreach path $paths {
       set names {}
       foreach point [get_property $path points] {
@@ -181,9 +190,7 @@ proc size_operand_cells {} {
         set names [linsert $names 0 [$inst getName]]
       }
       foreach name $names {
-        if {[lsearch -exact $cells $name] < 0 && [lsearch -exact $tried $name] < 0} {
-          lappend cells $name
-        }
+        add_untried cells $name $tried
       }
     }
     puts "eco_size: logic pass $pass: [llength $paths] operand reads under +$::operand_cells_target ps, [llength $cells] cells to try"
